@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading only the requirements
+and the plan, in passes that each hunted one kind of failure: ordinary
+operation, limits and mode changes, and the budgets. A second reading of the
+plan and the requirements later added the cases R2-1 to R2-4. Each row names
+the test or run that covers the case. A row whose test has not run yet says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - high
+     - A clipped reference kept at least 128 of 256 weight. A flat highlight
+       of 12,000 (reference and long clipped at 4031, short 12,000) came out
+       at 8016, and in shadows the short took half the weight with four times
+       the read noise.
+     - Clipped reference samples take the short's normalized value at every
+       read tap. Scores are capped by exposure ramps on reference luma.
+     - Model test ``highlight``; vector case ``ramps_clip`` in the bench run
+       ``malformed_ramps``.
+   * - DR-02
+     - high
+     - A 3x3 maximum after the box spread acceptance. A 2x2 ghost got
+       d_S = 114.
+     - A 3x3 minimum of the weight first, then the box mean.
+     - Model test ``ghosts``; vector case ``ghosts`` in the bench.
+   * - DR-03
+     - high
+     - A stall froze the capture stage while an SRAM read was in flight, and
+       the word on ``rd_out`` was lost.
+     - Every datapath register and every SRAM is clocked through clock gates
+       enabled by the stall register, so a frozen cycle never clocks a macro
+       and ``rd_out`` holds.
+     - Bench runs ``stall_toggle`` and ``stall_bursts`` (stalls at every
+       slot phase), bit-exact.
+   * - DR-04
+     - high
+     - A compute reset with ``out_ready`` low never reached flops behind
+       closed clock gates.
+     - Every clock gate is enabled while the synchronized reset is asserted.
+     - Bench run ``reset_compute`` (once with ``out_ready`` held low).
+   * - DR-05
+     - high
+     - Level-1 and level-2 traffic on odd passes needed about 580 bits a
+       cycle against 512.
+     - Deferrable level work moves to even passes (``doc/memory_map.rst``).
+     - Slot tables in ``doc/memory_map.rst``; full-width bench stripes.
+   * - DR-06
+     - medium
+     - Fifteen idle cycles per row gave 0.52 at W = 16.
+     - Rows run back to back with no idle cycle at any width.
+     - Bench runs ``workload``, ``sustained_w16`` and ``sustained_w64``.
+   * - DR-07
+     - medium
+     - A channel where a 256x256 faces another macro needed up to 1,044
+       vertical tracks in 12 um.
+     - Channels of about 20 um there, exits over the macros on M5 and M7.
+     - Global route of the first floorplan (``runs/``).
+   * - DR-08
+     - medium
+     - A ring reset during a pending commit could change the ring register
+       set while the compute side still saw the request.
+     - The ring register set has no reset. Only request and acknowledge
+       flops reset.
+     - Bench run ``reset_ring``.
+   * - DR-09
+     - medium
+     - Bytes sent right after ``ring_rst_n`` rose were lost with no framing.
+     - Packets framed by idle cycles; the node ignores bytes until one idle
+       cycle after the reset.
+     - Bench run ``reset_ring``.
+   * - DR-10
+     - medium
+     - The row filter restarts at each stripe edge, so a seam shows at high k.
+     - The specification states the overlap for each k.
+     - Model test ``stripe`` and the overlap table in ``doc/spec.rst``.
+   * - DR-11
+     - low
+     - Within a pass the B0 writer runs up to about 16 quads ahead of its
+       reader.
+     - Both B0 delay lines are circular buffers with spare words.
+     - ``doc/memory_map.rst``; full-width bench stripes with stalls.
+   * - R2-1
+     - high
+     - The integer row filter ``w += rnd((s - w) / 2^k)`` stops short of its
+       target (at 8 for k = 4 and s = 0), so ghosts keep 8/256 of their
+       weight and stripe seams never fade.
+     - The filter state keeps k fraction bits and settles exactly at s.
+     - Model test ``row_filter``.
+   * - R2-2
+     - high
+     - A sink that waits for ``out_valid`` before it raises ``out_ready``
+       deadlocks the block, because the first output needs eight input rows.
+     - Port rule: ``out_ready`` must not depend on ``out_valid``
+       (``doc/interface.rst``, Pixel buses).
+     - Bench sink assertion; to be checked at integration.
+   * - R2-3
+     - high
+     - Shadow registers copied when the next frame's ``in_sof`` quad is
+       accepted would renormalize the previous stripe's flush rows with the
+       new settings.
+     - The copy happens when the ``in_sof`` quad starts pass 0, after the
+       flush.
+     - Bench run ``frames`` (back-to-back stripes with different settings).
+   * - R2-4
+     - medium
+     - Stripe starts that are not on the 4-quad grid sample level 2
+       differently, so overlapping stripes disagree however wide the overlap.
+     - Stripe DMA rule: start columns on multiples of 4 quads.
+     - Model test ``stripe_grid``.

@@ -1,0 +1,401 @@
+Reef-HDRM interface
+===================
+
+Reef-HDRM (``reef_hdrm``) takes three aligned exposure brackets of 12-bit
+linear Bayer quads on one bus and returns one merged 16-bit linear quad stream
+on another. Frame settings arrive on a daisy-chained register ring with its
+own clock. This note gives what is seen at the ports and registers. The
+algorithm and its arithmetic are in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - compute clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - compute reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - bracket quad valid
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - bracket quad accepted when ``in_valid`` and ``in_ready`` are high
+   * - ``in_data``
+     - in
+     - 144
+     - clk
+     - bit ``48*b + 12*c + k``: bracket b (0 short, 1 reference, 2 long),
+       channel c (0 R, 1 Gr, 2 Gb, 3 B), bit k
+   * - ``in_sof``
+     - in
+     - 1
+     - clk
+     - first quad of a frame (first quad of its first stripe)
+   * - ``in_eol``
+     - in
+     - 1
+     - clk
+     - last quad of a row
+   * - ``in_eos``
+     - in
+     - 1
+     - clk
+     - last quad of a stripe, together with ``in_eol``
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - merged quad valid
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - merged quad taken when ``out_valid`` and ``out_ready`` are high
+   * - ``out_data``
+     - out
+     - 64
+     - clk
+     - bit ``16*c + k`` for channel c, bit k
+   * - ``out_sof``, ``out_eol``, ``out_eos``
+     - out
+     - 1
+     - clk
+     - markers of the merged stream, as on the input
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - ring byte valid
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ring_clk
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - forwarded ring byte valid
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ring_clk
+     - forwarded ring byte
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses both reset synchronizers; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - chain inputs (chain 7 on ``ring_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - chain outputs; tied low in the RTL, driven once the chains are stitched
+
+Pixel buses
+-----------
+
+Both buses use a plain valid/ready handshake. A transfer happens on a rising
+edge of ``clk`` at which valid and ready are both high. The merged bus keeps
+``out_valid`` and its data stable until the transfer. The sink must not make
+``out_ready`` depend on ``out_valid``: a sink that waits for ``out_valid``
+before raising ``out_ready`` deadlocks the block, because the first output
+quad needs eight input rows and the block stops taking input while
+``out_ready`` is low. The block may lower ``in_ready`` at any time, and the
+source may change ``in_valid`` and the data freely while no transfer happens.
+
+``in_ready`` falls at most 3 cycles after ``out_ready`` falls. Counting the
+cycle in which ``out_ready`` is first seen low at a rising edge as 1, the
+edge at the end of cycle 3 is the last one that can accept an input quad.
+No quad is lost or repeated, whatever the pattern of ``out_ready``.
+
+Stripe shape
+------------
+
+A stripe is W quads wide and H rows tall, W a multiple of 4 from 16 to 256
+and H a multiple of 4 from 16 to 4092. A stripe starts with the first quad
+after reset or after a quad with ``in_eos``. ``in_sof`` marks the first quad
+of the first stripe of a frame. ``in_eol`` ends every row and ``in_eos`` comes
+with the last ``in_eol``. The output stripe has the same shape and markers,
+``out_sof`` on its first quad when the input stripe started with ``in_sof``.
+
+The stripe DMA starts every stripe at a column of the frame that is a
+multiple of 4 quads, and makes stripes overlap by the amount the
+specification gives for the row-filter gain in use. The merged output of a
+stripe matches the merged output of the whole frame only inside the kept
+region (the stripe less the overlap at each inner edge).
+
+Malformed stripes
+-----------------
+
+A stripe of another shape is shaped at the input, merged as a well-formed
+stripe, and recorded in ``status``:
+
+- The first row sets W. A first row that reaches 256 quads without
+  ``in_eol`` ends there (W = 256), and the quads up to the next ``in_eol``
+  are dropped. A first row that ends below 16 quads or not on a multiple of
+  4 is padded with copies of its last quad up to the next legal width.
+  Either sets ``width_error``.
+- A later row that ends early is padded with copies of its last quad. A
+  later row that reaches W quads without ``in_eol`` ends there, and the quads
+  up to the next ``in_eol`` are dropped. Either sets ``length_error``.
+- A stripe whose ``in_eos`` row gives a height below 16 or not a multiple of
+  4 is padded with copies of its last row. A stripe that reaches 4092 rows
+  without ``in_eos`` ends there. Either sets ``height_error``.
+- ``in_eos`` on a quad without ``in_eol`` ends the row and the stripe there.
+- ``in_sof`` on any quad but the first of a stripe is ignored.
+
+Padding costs one cycle a padded quad, during which ``in_ready`` is low.
+Dropped quads are accepted and discarded at one a cycle. The output always
+carries the shaped stripe, W' quads by H' rows.
+
+Stripe sequence
+---------------
+
+The block takes the rows of a stripe back to back. After the last row it
+runs eight flush passes of W cycles with ``in_ready`` low, then 64 drain
+cycles, and then takes the first quad of the next stripe. Output row r
+leaves eight passes after input row r arrived.
+
+Register ring
+-------------
+
+The ring passes byte packets on ``ring_clk``. A packet is a run of bytes with
+``ring_in_valid`` high. Packets are separated by at least one cycle with
+``ring_in_valid`` low. Reef-HDRM forwards every byte it receives, one
+``ring_clk`` cycle later, on ``ring_out_valid`` and ``ring_out_data``, and
+changes only the data bytes of a read addressed to it.
+
+.. list-table:: Packet
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - header: bits 7 to 4 node id, bits 1 and 0 operation (0 write,
+       1 read, 2 commit, 3 reserved); bits 3 and 2 are 0
+   * - 1
+     - register address
+   * - 2
+     - data bits 7 to 0
+   * - 3
+     - data bits 15 to 8
+
+Reef-HDRM's node id is 0xA. A packet addressed to another id is forwarded
+unchanged. Every packet is four bytes. A packet of another length, an
+operation code of 3 or a header with bits 3 and 2 set is forwarded unchanged
+and sets ``packet_error``. A write to a read-only or unused address is
+dropped. A read of an unused address returns 0. A read returns the register
+in bytes 2 and 3 of the forwarded packet. A commit ignores bytes 1 to 3.
+
+Writes land in the ring-side register set. A commit raises a request that
+crosses to ``clk``. The compute side copies the whole set into its shadow
+registers at the start of pass 0 of the next stripe that starts with
+``in_sof``, that is when the quad with ``in_sof`` leaves the input buffer
+after the previous stripe's flush, and acknowledges. The request stays
+pending until the acknowledge is back in the ring domain. While a commit is
+pending, writes are refused (dropped, ``write_refused`` set), reads and
+forwarding go on, and a second commit is ignored. The flush passes of the
+previous stripe therefore always use the old settings.
+
+The ring-side set and the shadow set have no reset. Software writes every
+register before the first commit, and commits before the first frame. Until
+the first commit the merged data is undefined; the handshake and markers are
+not affected.
+
+Registers
+---------
+
+Every register is 16 bits wide on the ring; unused high bits read 0 and are
+ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - format
+     - use
+   * - 0x00 + 4b + c
+     - ``black[b][c]``
+     - 12
+     - unsigned
+     - black level of bracket b, channel c (addresses 0x00 to 0x0B)
+   * - 0x10
+     - ``ratio_s``
+     - 16
+     - U4.12
+     - short exposure ratio
+   * - 0x11
+     - ``ratio_l``
+     - 16
+     - U4.12
+     - long exposure ratio
+   * - 0x12
+     - ``clip_r``
+     - 12
+     - unsigned
+     - a raw reference sample at or above this is clipped
+   * - 0x13
+     - ``clip_l``
+     - 12
+     - unsigned
+     - a raw long sample at or above this is clipped
+   * - 0x14
+     - ``offset_s``
+     - 16
+     - unsigned
+     - noise threshold offset, short
+   * - 0x15
+     - ``offset_l``
+     - 16
+     - unsigned
+     - noise threshold offset, long
+   * - 0x16
+     - ``slope_s``
+     - 16
+     - U4.12
+     - noise threshold slope on reference luma, short
+   * - 0x17
+     - ``slope_l``
+     - 16
+     - U4.12
+     - noise threshold slope on reference luma, long
+   * - 0x18
+     - ``fall_s``
+     - 4
+     - unsigned
+     - consistency fall-off shift, short
+   * - 0x19
+     - ``fall_l``
+     - 4
+     - unsigned
+     - consistency fall-off shift, long
+   * - 0x1A
+     - ``ramp_lo_s``
+     - 16
+     - unsigned
+     - reference luma where the short's ramp starts to rise
+   * - 0x1B
+     - ``ramp_sh_s``
+     - 4
+     - unsigned
+     - short ramp shift
+   * - 0x1C
+     - ``ramp_hi_l``
+     - 16
+     - unsigned
+     - reference luma where the long's ramp reaches 0
+   * - 0x1D
+     - ``ramp_sh_l``
+     - 4
+     - unsigned
+     - long ramp shift
+   * - 0x1E
+     - ``filter_k``
+     - 3
+     - unsigned
+     - row filter gain shift k, 0 to 7
+   * - 0x20
+     - ``status``
+     - 7
+     - read; bits 1 and 2 write 1 to clear
+     - bit 0 ``commit_pending``, bit 1 ``write_refused``,
+       bit 2 ``packet_error``, bit 4 ``width_error``, bit 5
+       ``length_error``, bit 6 ``height_error``
+   * - 0x21
+     - ``id``
+     - 16
+     - read-only
+     - 0x4844
+
+Bits 4 to 6 of ``status`` are set in the ``clk`` domain by a malformed
+stripe and cleared there at each shadow copy. They reach the ring through a
+synchronizer, so they show a few ``ring_clk`` cycles after the stripe that
+set them. A status write is not refused while a commit is pending.
+
+Resets
+------
+
+Each domain has its own reset, and either may be asserted alone at any time.
+
+Compute reset (``rst_n`` low): the pipeline, both skid buffers, the stripe
+state and the ``clk`` side of the commit handshake are cleared. ``in_ready``
+and ``out_valid`` are low from the first rising edge of ``clk`` with
+``rst_n`` low until the reset ends, on the third rising edge after ``rst_n``
+rises. A quad in flight is lost, and a stripe that was in progress is
+abandoned: the first quad accepted after the reset starts a new stripe. The
+shadow set keeps its value. A pending commit stays pending and completes at
+the next stripe with ``in_sof``. The reset acts whatever ``out_ready`` is,
+because every clock gate is enabled while it is asserted.
+
+Ring reset (``ring_rst_n`` low): nothing is forwarded and nothing is decoded
+while it lasts. It ends on the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises. After it, the node ignores ``ring_in_valid`` until it has
+seen one cycle with ``ring_in_valid`` low, so a packet cut by the reset is
+neither decoded nor forwarded. The ring-side set is not reset. A commit
+that was pending is withdrawn: it either took effect in full before the
+compute side saw the withdrawal, or not at all. ``commit_pending`` and
+bits 1 and 2 of ``status`` read 0 after a ring reset.
+
+Test
+----
+
+In shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
+high. There are eight chains: chains 0 to 6 on ``clk`` and chain 7 on
+``ring_clk``, each from ``scan_in[n]`` to ``scan_out[n]``. In functional mode
+``scan_en`` and ``test_mode`` are 0.
+
+Where requests meet
+-------------------
+
+- A ring write and a shadow copy of the same register: cannot meet, because
+  writes are refused while the commit that leads to the copy is pending.
+- A commit arriving while one is pending is ignored; the pending one copies
+  the set as it stands, which no write can change.
+- A status clear and a new error in the same cycle: the new error wins.
+- ``in_sof`` and a pending commit: the copy happens at the start of pass 0
+  of that stripe, before any of its quads is normalized.
+- A compute reset and a shadow copy in the same cycle: the reset wins and
+  the commit stays pending.
+- Every SRAM port serves one read or one write a cycle by a fixed slot
+  table (``doc/memory_map.rst``), so two requests never meet on a macro.

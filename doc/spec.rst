@@ -1,0 +1,259 @@
+Reef-HDRM specification
+=======================
+
+Reef-HDRM merges three aligned exposure brackets (short, reference, long) of
+12-bit linear Bayer quads into one 16-bit linear quad stream for the tone
+mapper. It rejects ghosts, where a bracket disagrees with the reference, and
+blends the brackets under per-quad weights in a three-level Laplacian
+pyramid. It is one flat ASAP7 hard macro, ``reef_hdrm``, timed at 943 ps at
+SS (0.63 V, 100 C) with 5% OCV, with ten kit SRAMs and about 50,000 placed
+cells. Ports, packet format, registers and resets are in
+``doc/interface.rst``. The word layout and slot table of every SRAM are in
+``doc/memory_map.rst``.
+
+Algorithm
+---------
+
+The planes are at quad resolution: channel c of bracket b is a W x H plane,
+and every filter works on each of the twelve planes alone. Outside a plane,
+at every level, the nearest sample is used (edges replicate, indices
+clamped). Every division rounds half up, written here as
+``rnd(x, n) = (x + 2^(n-1)) >> n`` with an arithmetic shift, so negative
+values round towards plus infinity at the half. The C model
+(``model/hdrm_model.c``) is the reference, bit for bit.
+
+Normalization
+~~~~~~~~~~~~~
+
+For raw sample ``x`` of bracket b, channel c::
+
+    v = max(x - black[b][c], 0)
+    n_R = v                                    (reference)
+    n_S = min(rnd(v * ratio_s, 12), 65535)     (short)
+    n_L = min(rnd(v * ratio_l, 12), 65535)     (long)
+
+A reference sample is clipped when its raw value is at or above ``clip_r``.
+The reference plane then takes the short's normalized sample of the same
+channel and quad in place of ``n_R`` (reference repair). A quad's reference
+is clipped when any of its four raw reference samples is clipped, and its
+long is clipped when any of its four raw long samples is at or above
+``clip_l``. G0 of each bracket is the normalized plane, reference after
+repair, 16 bits unsigned.
+
+Scores
+~~~~~~
+
+For each quad, with the normalized (repaired) samples::
+
+    Y_b   = rnd(n0 + n1 + n2 + n3, 2)                 b = S, R, L
+    T_b   = offset_b + rnd(slope_b * Y_R, 12)         b = S, L
+    e_b   = |Y_b - Y_R| - T_b
+    c_b   = 128                       if e_b <= 0
+          = 128 - min(128, e_b >> fall_b)  otherwise
+    ramp_S = min(128, max(0, Y_R - ramp_lo_s) >> ramp_sh_s)
+    ramp_L = min(128, max(0, ramp_hi_l - Y_R) >> ramp_sh_l)
+    s_S   = min(ramp_S, 128 if the reference is clipped else c_S)
+    s_L   = 0 if the long is clipped else min(ramp_L, c_L)
+
+Row filter
+~~~~~~~~~~
+
+Each score runs through a first-order recursive filter along the row, with
+gain ``2^-k`` (``k = filter_k``). The state keeps k fraction bits, so the
+weight settles exactly on a constant score from any start::
+
+    a[0] = s[0] << k                        (restart at every row)
+    a[x] = a[x-1] + s[x] - w[x-1]           x >= 1
+    w[x] = rnd(a[x], k)                     (w = a when k = 0)
+
+``a`` fits 15 bits and ``w`` lies in 0..128. The loop closes in one cycle.
+
+Area filters
+~~~~~~~~~~~~
+
+A 3x3 minimum of w first (it dilates every ghost by one quad), then a 3x3
+box mean::
+
+    m[y][x] = min of w over rows y-1..y+1, columns x-1..x+1
+    d[y][x] = (sum of m over the same 3x3 + 4) / 9     (integer division)
+
+``(sum + 4) / 9`` is the half-up rounding of ``sum / 9``. ``d_S`` and ``d_L``
+lie in 0..128, and ``d_R = 256 - d_S - d_L``.
+
+Pyramid
+~~~~~~~
+
+For each plane, with ``k = [1 2 1]``::
+
+    reduce(G)[i][j] = rnd(sum over u, v in -1..1 of k[u] k[v] G[2i+u][2j+v], 4)
+    expand(G)[y][x] = rnd(sum over the taps below, 2)
+        y even, x even:  4 G[y/2][x/2]
+        y even, x odd:   2 G[y/2][(x-1)/2] + 2 G[y/2][(x+1)/2]
+        y odd,  x even:  2 G[(y-1)/2][x/2] + 2 G[(y+1)/2][x/2]
+        y odd,  x odd:   the four neighbours, weight 1 each
+
+``G1 = reduce(G0)``, ``G2 = reduce(G1)``, ``L0 = G0 - expand(G1)``,
+``L1 = G1 - expand(G2)``, ``L2 = G2``. Level 1 is W/2 x H/2 and level 2
+W/4 x H/4. The weights get their own pyramid ``D0 = d``, ``D1 = reduce(D0)``,
+``D2 = reduce(D1)`` for the short and the long, and the reference weight is
+``256 - D_S - D_L`` at each level.
+
+Blend and collapse::
+
+    B_k = rnd(D_S L_S + D_R L_R + D_L L_L, 8)      k = 0, 1, 2
+    R2  = B2
+    R1  = B1 + expand(R2)
+    R0  = B0 + expand(R1)
+    out = min(max(R0, 0), 65535)
+
+Widths: G 16 bits unsigned, L and B 17 bits signed, R1 18 bits signed, R0 19
+bits signed. Each sum is exact until its single rounding, so any order of
+addition gives the model's result.
+
+Stripes and overlap
+~~~~~~~~~~~~~~~~~~~
+
+A stripe is merged as if it were the whole image, so its edges replicate.
+Compared with the whole frame, a stripe differs near its inner edges by the
+pyramid's support and by the row filter's restart. The stripe DMA gives
+each inner edge an overlap of ``O_k`` quads, rounded up to a multiple of 4,
+and keeps only the part of each stripe beyond it. ``O_k`` per gain k is in
+the table below, from the stripe test of the C model (``make model-test``).
+
+.. include:: overlap_table.rst
+
+Stripe starts must lie on multiples of 4 quads in the frame. Otherwise the
+level-2 sampling grid of two overlapping stripes differs, and the same quad
+merges differently in each, however wide the overlap.
+
+Pipeline
+--------
+
+Passes
+~~~~~~
+
+With ``LANES`` = 4 the block takes one quad a cycle. We call the time in
+which input row r arrives pass r. A pass is exactly W cycles, rows run back
+to back, and every quantity has a fixed pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - pass
+   * - G0[r], scores, w[r]
+     - r
+   * - m[r]
+     - r + 1
+   * - d[r], L0[r], B0[r]
+     - r + 2
+   * - G1[i]
+     - 2i + 1
+   * - D1[i], B1[i], G2 accumulation
+     - 2i + 3
+   * - G2[k], D2[k], B2[k] = R2[k]
+     - 4k + 5
+   * - R1[i]
+     - 2i + 6 (i even), 2i + 7 (i odd)
+   * - R0[r], output row r
+     - r + 8
+
+After the stripe's last row (H' - 1) the block runs eight flush passes, H' to
+H' + 7, without input. In a flush pass the level-0 input row is a copy of
+the last row, and levels 1 and 2 replicate their own last rows, as the
+clamped indices of the algorithm say. Then 64 drain cycles empty the
+pipelines, and the next stripe starts with an empty pipeline.
+
+Slot bus
+~~~~~~~~
+
+The front end (``hdrm_input`` with ``hdrm_normalize``) feeds every engine
+with one slot a cycle while ``run`` is high. Every datapath register sits
+behind a clock gate enabled by ``run`` (or by the reset), so the datapath
+advances exactly one slot at each rising edge with ``run`` high and holds
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``run``
+     - 1
+     - the datapath advances at the next rising edge
+   * - ``slot_kind``
+     - 2
+     - 0 idle (drain), 1 live row, 2 pad row, 3 flush pass
+   * - ``slot_pass``
+     - 13
+     - pass index p, from 0
+   * - ``slot_col``
+     - 8
+     - column x, 0 to W - 1
+   * - ``slot_width``
+     - 9
+     - W of the stripe (16 to 256)
+   * - ``slot_last_row``
+     - 1
+     - this pass carries the stripe's last row H' - 1 (live or pad)
+   * - ``slot_raw``
+     - 144
+     - raw quad of a live slot, laid out as ``in_data``
+   * - ``slot_norm``
+     - 192
+     - normalized quad of a live slot: 16 bits a sample, sample
+       ``4b + c`` at bits ``16(4b + c)``, reference after repair
+   * - ``slot_clip``
+     - 2
+     - bit 0 reference clipped, bit 1 long clipped
+   * - ``slot_sof``
+     - 1
+     - the stripe started with ``in_sof`` (held for the stripe)
+
+A pad row is a pass that carries a row made by copying the previous row.
+The engines take their previous-row tap in place of the live row, as in a
+flush pass, but count it as a row of the stripe. ``slot_raw``, ``slot_norm``
+and ``slot_clip`` are meaningful only in live slots.
+
+Engine contract
+~~~~~~~~~~~~~~~
+
+- ``hdrm_weight_area`` (with ``hdrm_ghost`` and ``hdrm_weight_row``) delivers
+  ``d_S`` and ``d_L`` of row p - 2, column x, exactly 16 run cycles after
+  slot (p, x), for 2 <= p <= H' + 1.
+- The pyramid engines deliver ``out`` of row p - 8, column x, exactly
+  ``PYRAMID_LAG`` run cycles after slot (p, x), for 8 <= p <= H' + 7, with
+  ``PYRAMID_LAG`` below 64. ``hdrm_output`` attaches the markers.
+- Slots follow each other without gaps inside a stripe and its flush, so
+  every slot table keeps its phase from pass 0 to the last flush pass.
+
+Stall
+-----
+
+``out_ready`` is registered at its pin, and that register (``run``) gates
+every pipeline stage, SRAM slot counter, row counter and clock-gate enable
+in the next cycle. ``run`` is also low when a live slot has no input quad
+yet. An output skid buffer takes the quads that leave the pipeline after
+``out_ready`` fell, and an input skid buffer takes the quads that arrive
+before ``in_ready`` falls. ``in_ready`` falls within 3 cycles of
+``out_ready`` falling. The stall is never pipelined further. Every clock
+gate is enabled while the synchronized compute reset is asserted, so a reset
+with ``out_ready`` low still clears the pipeline.
+
+The SRAMs are clocked through the same gates, so a frozen cycle never
+clocks a macro and the word on ``rd_out`` stays until the pipeline takes it
+at the resume edge. A stall may therefore start at any slot phase.
+
+Clocks and resets
+-----------------
+
+``clk`` (943 ps) clocks all of the datapath; ``ring_clk`` (10 ns,
+asynchronous) clocks the ring node and its register set. The only crossings
+are the commit request (ring to clk, two-flop synchronizer), its
+acknowledge (clk to ring, two-flop synchronizer), the ring register set
+(static while the request is pending, so a qualified crossing) and the
+three stripe error bits (ring side, two-flop synchronizers, quasi-static).
+Each domain has one reset synchronizer, bypassed by ``test_mode``. All other
+flops reset synchronously or not at all, because ASAP7 has no scan flop with
+an asynchronous reset.
