@@ -257,3 +257,97 @@ three stripe error bits (ring side, two-flop synchronizers, quasi-static).
 Each domain has one reset synchronizer, bypassed by ``test_mode``. All other
 flops reset synchronously or not at all, because ASAP7 has no scan flop with
 an asynchronous reset.
+
+Floorplan
+---------
+
+The block is a rectangle 1.8 times as wide as it is tall, sized from the
+synthesized cell area at a starting utilization of 53% (cells and macros
+over the core). The ten macros are 84 um tall, so they form one row along
+the north edge, west to east in data-flow order: ``u_row_s0``, ``u_row_s1``,
+``u_row_r0``, ``u_row_r1``, ``u_row_l0``, ``u_row_l1``, ``u_wgt``,
+``u_lvl1``, ``u_lvl2``, ``u_col``. Every fakeram has its pins on one side
+edge (M4), so the macros are mirrored in pairs with their pin edges facing a
+shared channel that holds the interface registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - channel
+     - nets into the channel
+   * - ``u_row_s0`` and ``u_row_s1``
+     - 12 um
+     - 2 x 267
+   * - ``u_row_r0`` and ``u_row_r1``
+     - 12 um
+     - 2 x 267
+   * - ``u_row_l0`` and ``u_row_l1``
+     - 12 um
+     - 2 x 267
+   * - ``u_wgt`` and ``u_lvl1``
+     - 20 um
+     - 267 + 522
+   * - ``u_lvl2`` and ``u_col``
+     - 20 um
+     - 2 x 522
+
+The macros take 7 x 16.72 + 3 x 33.25 = 216.8 um of width and the channels
+76 um, 292.8 um in all. With the plan's estimate of 7,500 um2 of cells and
+18,210 um2 of macros, 53% gives a core of about 48,500 um2, 295 x 164 um at
+1.8:1, so the row fits with about 2 um to spare. The synthesized area sets
+the final figure (``runs/``). A 12 um channel has about 770 vertical tracks
+on M3, M5 and M7 together, enough for two 256x128 macros. Where a 256x256
+faces another macro up to 1,044 nets meet, so those channels are 20 um
+wide and some nets leave over the macros on M5 and M7, between the power
+straps.
+
+The logic band below the macros runs from the input pins in the south-west
+to the output pins in the south-east. Both pixel buses are on the south edge
+in the neighbors' order (bracket, channel, bit, LSB westmost), with the
+control pins of both buses together at the middle and ``in_ready`` next to
+``out_ready``, so the stall register sits at the centre of the band. Clock,
+resets, ring and scan pins are on the west edge, ``clk`` at its middle.
+``flow/reef_hdrm.pins`` is the pin file.
+
+Signals use M1 to M7. M8 and M9 carry the power mesh, whose straps are the
+block's supply pins. Straps over the macros join their M4 supply pins and
+leave room for signal exits on M5 and M7. The static drop stays within 3% of
+the supply on each rail with the SRAMs at 2.5 mW (256x128) and 4 mW
+(256x256).
+
+Clocking
+--------
+
+``clk`` enters at the middle of the west edge. Its tree feeds the clock
+gates of the engines, and every datapath register and macro hangs below a
+gate. The SRAM clock pins are taken off the tree builder's macro tree and
+hung on the register tree at a point that puts them at least 40 ps ahead of
+their interface flops at FF. That covers the macros' 50 ps hold (about 25 ps
+left at FF) without hold buffers and costs setup only on the SRAM inputs,
+which come from registers in the channels. ``ring_clk`` feeds a small tree
+at the west edge. The clock gates have their test enable on ``scan_en``.
+
+Scan uses eight chains stitched by location, seven on ``clk`` and one on
+``ring_clk``. No chain ends on a synchronizer's first stage.
+
+Timing budget
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS
+   * - register to register
+     - 943 ps less 30 ps uncertainty and 5% derate
+   * - row filter loop (one cycle)
+     - about 570 ps with prefix adders
+   * - SRAM read to the first register
+     - 218 ps clock to output, plus the 10% typical-view derate
+   * - ``out_ready`` pin to the stall register
+     - 943 - 470 ps
+   * - stall register to the farthest clock-gate enable
+     - one cycle, a fanout of about twenty gates
+   * - bracket bus pins to the input register
+     - 943 - 380 ps
