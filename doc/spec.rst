@@ -60,13 +60,19 @@ Row filter
 
 Each score runs through a first-order recursive filter along the row, with
 gain ``2^-k`` (``k = filter_k``). The state keeps k fraction bits, so the
-weight settles exactly on a constant score from any start::
+weight settles exactly on a constant score from any start, and it is capped
+at the current score::
 
-    a[0] = s[0] << k                        (restart at every row)
-    a[x] = a[x-1] + s[x] - w[x-1]           x >= 1
-    w[x] = rnd(a[x], k)                     (w = a when k = 0)
+    a[0] = s[0] << k                                  (restart at every row)
+    a[x] = min(a[x-1] + s[x] - w[x-1], s[x] << k)     x >= 1
+    w[x] = rnd(a[x], k)                               (w = a when k = 0)
 
-``a`` fits 15 bits and ``w`` lies in 0..128. The loop closes in one cycle.
+The cap lets the weight fall to a lower score at once, so a ghost only one
+or two quads wide is rejected in full and only the recovery is smoothed.
+Without it, a 2x2 ghost at k = 3 kept a weight of about 100. The cap also
+makes two runs of the filter that started apart equal as soon as both meet a
+score that caps them, which keeps stripe seams short. ``a`` fits 15 bits and
+``w`` lies in 0..128. The loop closes in one cycle.
 
 Area filters
 ~~~~~~~~~~~~

@@ -341,6 +341,8 @@ void hdrm_row_filter(const int32_t *score, int32_t *w, int count, int k)
     w[0] = hdrm_rnd(a, k);
     for (x = 1; x < count; x++) {
         a = a + score[x] - w[x - 1];
+        if (a > (score[x] << k))
+            a = score[x] << k;
         w[x] = hdrm_rnd(a, k);
     }
 }
