@@ -125,6 +125,9 @@ pyramid's support and by the row filter's restart. The stripe DMA gives
 each inner edge an overlap of ``O_k`` quads, rounded up to a multiple of 4,
 and keeps only the part of each stripe beyond it. ``O_k`` per gain k is in
 the table below, from the stripe test of the C model (``make model-test``).
+The figures hold for that test's frame; they are not a bound for every
+scene. At k = 7 no overlap that leaves a kept region in a 256-quad stripe
+hides the restart, so k = 7 is meant for frames merged as one stripe.
 
 .. include:: overlap_table.rst
 
