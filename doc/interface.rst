@@ -222,7 +222,10 @@ changes only the data bytes of a read addressed to it.
 Reef-HDRM's node id is 0xA. A packet addressed to another id is forwarded
 unchanged. Every packet is four bytes. A packet of another length, an
 operation code of 3 or a header with bits 3 and 2 set is forwarded unchanged
-and sets ``packet_error``. A write to a read-only or unused address is
+and sets ``packet_error`` when it is addressed to 0xA. Because forwarding
+adds one stage only, a read to 0xA that turns out shorter or longer than four
+bytes still has bytes 2 and 3 replaced. Writes and commits act at the end of
+the packet, so a packet of the wrong length never writes. A write to a read-only or unused address is
 dropped. A read of an unused address returns 0. A read returns the register
 in bytes 2 and 3 of the forwarded packet. A commit ignores bytes 1 to 3.
 
@@ -231,7 +234,9 @@ crosses to ``clk``. The compute side copies the whole set into its shadow
 registers at the start of pass 0 of the next stripe that starts with
 ``in_sof``, that is when the quad with ``in_sof`` leaves the input buffer
 after the previous stripe's flush, and acknowledges. The request stays
-pending until the acknowledge is back in the ring domain. While a commit is
+pending until the acknowledge is back in the ring domain and has fallen
+again, about three ``ring_clk`` cycles after the copy is acknowledged, so a
+second commit can never be mistaken for the first. While a commit is
 pending, writes are refused (dropped, ``write_refused`` set), reads and
 forwarding go on, and a second commit is ignored. The flush passes of the
 previous stripe therefore always use the old settings.
@@ -349,7 +354,7 @@ ignored on write.
      - 0x4844
 
 Bits 4 to 6 of ``status`` are set in the ``clk`` domain by a malformed
-stripe and cleared there at each shadow copy. They reach the ring through a
+stripe and cleared there at each shadow copy and by the compute reset. They reach the ring through a
 synchronizer, so they show a few ``ring_clk`` cycles after the stripe that
 set them. A status write is not refused while a commit is pending.
 
