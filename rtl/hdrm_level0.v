@@ -1,0 +1,228 @@
+// Level-0 reduce to G1, Laplacian L0 and blend to B0.
+module hdrm_level0 #(
+    parameter STAGES = 34
+) (
+    input              clk,
+    input              run,
+    input              reset,
+    input              scan_en,
+    input      [13*STAGES+12:0] stage_pass,
+    input      [8*STAGES+7:0] stage_col,
+    input      [2*STAGES+1:0] stage_kind,
+    input      [8:0]   width,
+    input      [12:0]  last_pass,
+    input      [191:0] norm,
+    input      [191:0] tap1_norm,
+    input      [191:0] tap2_norm,
+    input      [191:0] g1_stored,
+    input      [7:0]   d_s,
+    input      [7:0]   d_l,
+    output reg [191:0] g1_live,
+    output reg [67:0]  b0
+);
+
+    integer n;
+    integer c;
+    integer s;
+
+    wire gclk;
+
+    hdrm_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (run),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+    );
+
+    // TIMEBASE
+    // Flags of a stage are formed one stage earlier and registered.
+    wire [12:0] pass1;
+    wire [1:0]  kind2;
+    wire [7:0]  col2;
+    wire [7:0]  col3;
+    wire [12:0] pass3;
+    wire [12:0] pass4;
+    wire [7:0]  col4;
+    wire [7:0]  col6;
+    wire [7:0]  col7;
+    reg         row_one2;       // pass 1 at stage 2
+    reg         col_one3;       // column 1 at stage 3
+    reg         g1_clamp;       // past the last G1 row at stage 4
+    reg         col7_last;
+
+    assign pass1 = stage_pass[13*1 +: 13];
+    assign kind2 = stage_kind[2*2 +: 2];
+    assign col2  = stage_col[8*2 +: 8];
+    assign col3  = stage_col[8*3 +: 8];
+    assign pass3 = stage_pass[13*3 +: 13];
+    assign pass4 = stage_pass[13*4 +: 13];
+    assign col4  = stage_col[8*4 +: 8];
+    assign col6  = stage_col[8*6 +: 8];
+    assign col7  = stage_col[8*7 +: 8];
+
+    always @(posedge gclk) begin
+        row_one2  <= (pass1 == 13'd1);
+        col_one3  <= (col2 == 8'd1);
+        g1_clamp  <= ({1'b0, pass3} >= {1'b0, last_pass} + 14'd2);
+        col7_last <= ({1'b0, col6} == width - 9'd1);
+    end
+
+    // ROWS
+    // Tap 2 stands for row -1 in pass 1, so it takes tap 1 (row 0) there.
+    reg  [191:0] norm_d1;
+    reg  [191:0] norm_d2;
+    wire [191:0] live;
+    wire [191:0] upper;
+
+    always @(posedge gclk) begin
+        norm_d1 <= norm;
+        norm_d2 <= norm_d1;
+    end
+
+    assign live  = (kind2 == 2'd1) ? norm_d2 : tap1_norm;
+    assign upper = row_one2 ? tap1_norm : tap2_norm;
+
+    // VERTICAL REDUCE
+    wire [17:0] vertical [0:11];
+    reg  [17:0] vertical_q [0:11];
+    reg  [17:0] vertical_p1 [0:11];
+    reg  [17:0] vertical_p2 [0:11];
+
+    genvar p;
+    generate
+        for (p = 0; p < 12; p = p + 1) begin : g_vertical
+            hdrm_reduce #(.WIDTH(16)) u_reduce (
+                .outer_a (upper[16*p +: 16]),
+                .centre  (tap1_norm[16*p +: 16]),
+                .outer_b (live[16*p +: 16]),
+                .sum     (vertical[p])
+            );
+        end
+    endgenerate
+
+    always @(posedge gclk) begin
+        for (n = 0; n < 12; n = n + 1) begin
+            vertical_q[n]  <= vertical[n];
+            vertical_p1[n] <= vertical_q[n];
+            vertical_p2[n] <= vertical_p1[n];
+        end
+    end
+
+    // HORIZONTAL REDUCE
+    // G1 column j is formed when column 2j + 1 reaches stage 3.
+    wire [19:0] horizontal [0:11];
+    wire [19:0] horizontal_round [0:11];
+
+    generate
+        for (p = 0; p < 12; p = p + 1) begin : g_horizontal
+            hdrm_reduce #(.WIDTH(18)) u_reduce (
+                .outer_a (col_one3 ? vertical_p1[p] : vertical_p2[p]),
+                .centre  (vertical_p1[p]),
+                .outer_b (vertical_q[p]),
+                .sum     (horizontal[p])
+            );
+            assign horizontal_round[p] = horizontal[p] + 20'd8;
+        end
+    endgenerate
+
+    always @(posedge gclk) begin
+        if (col3[0]) begin
+            for (n = 0; n < 12; n = n + 1) begin
+                g1_live[16*n +: 16] <= horizontal_round[n][19:4];
+            end
+        end
+    end
+
+    // VERTICAL EXPAND
+    // Past the last G1 row the stored row stands in for the live one.
+    wire signed [17:0] vertical_expand [0:11];
+    reg  signed [17:0] expand_q [0:11];
+    reg  signed [17:0] expand_p [0:11];
+
+    generate
+        for (p = 0; p < 12; p = p + 1) begin : g_vertical_expand
+            hdrm_expand #(.WIDTH(17)) u_expand (
+                .near    ({1'b0, g1_stored[16*p +: 16]}),
+                .far     (g1_clamp ? {1'b0, g1_stored[16*p +: 16]} : {1'b0, g1_live[16*p +: 16]}),
+                .between (pass4[0]),
+                .sum     (vertical_expand[p])
+            );
+        end
+    endgenerate
+
+    always @(posedge gclk) begin
+        if (col4[0]) begin
+            for (n = 0; n < 12; n = n + 1) begin
+                expand_q[n] <= vertical_expand[n];
+                expand_p[n] <= expand_q[n];
+            end
+        end
+    end
+
+    // HORIZONTAL EXPAND AND L0
+    wire signed [18:0] horizontal_expand [0:11];
+    wire [18:0]        expand_round [0:11];
+    reg  [191:0]       g0_delay [3:7];
+    reg  signed [16:0] l0 [8:17][0:11];
+
+    generate
+        for (p = 0; p < 12; p = p + 1) begin : g_horizontal_expand
+            hdrm_expand #(.WIDTH(18)) u_expand (
+                .near    (col7[0] ? expand_p[p] : expand_q[p]),
+                .far     (col7_last ? expand_p[p] : expand_q[p]),
+                .between (col7[0]),
+                .sum     (horizontal_expand[p])
+            );
+            assign expand_round[p] = horizontal_expand[p] + 19'sd2;
+        end
+    endgenerate
+
+    always @(posedge gclk) begin
+        g0_delay[3] <= tap2_norm;
+        for (s = 4; s <= 7; s = s + 1) begin
+            g0_delay[s] <= g0_delay[s - 1];
+        end
+        for (n = 0; n < 12; n = n + 1) begin
+            l0[8][n] <= $signed({1'b0, g0_delay[7][16*n +: 16]}) - $signed({1'b0, expand_round[n][17:2]});
+            for (s = 9; s <= 17; s = s + 1) begin
+                l0[s][n] <= l0[s - 1][n];
+            end
+        end
+    end
+
+    // BLEND
+    // d arrives 16 cycles after its slot, so L0 waits nine stages for it.
+    // Each channel has its own copy of the weights, which keeps the fan-out
+    // of a weight bit to one multiplier.
+    reg         [7:0]  weight_s [0:3];
+    reg         [7:0]  weight_l [0:3];
+    reg         [8:0]  weight_r [0:3];
+    reg  signed [25:0] product [0:11];
+    wire signed [27:0] blend_sum [0:3];
+
+    always @(posedge gclk) begin
+        for (c = 0; c < 4; c = c + 1) begin
+            weight_s[c]    <= d_s;
+            weight_l[c]    <= d_l;
+            weight_r[c]    <= 9'd256 - {1'b0, d_s} - {1'b0, d_l};
+            product[c]     <= $signed({1'b0, weight_s[c]}) * l0[17][c];
+            product[4 + c] <= $signed({1'b0, weight_r[c]}) * l0[17][4 + c];
+            product[8 + c] <= $signed({1'b0, weight_l[c]}) * l0[17][8 + c];
+        end
+    end
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_blend
+            assign blend_sum[b] = product[b] + product[4 + b] + product[8 + b] + 28'sd128;
+        end
+    endgenerate
+
+    always @(posedge gclk) begin
+        for (c = 0; c < 4; c = c + 1) begin
+            b0[17*c +: 17] <= blend_sum[c][24:8];
+        end
+    end
+
+endmodule
