@@ -55,74 +55,50 @@ module hdrm_input (
     );
 
     // INPUT BUFFER
-    // Three entries written straight from the pins, then the head register that
+    // Eight entries written straight from the pins, then the head register that
     // feeds normalization. The head keeps the last quad of a row for padding.
-    // The room check ignores the quad that leaves at the same edge, which costs
-    // the third entry but keeps the cursor logic off the in_ready path.
+    // The room check ignores the quad that leaves at the same edge, which keeps
+    // the cursor logic off the in_ready path. In the first row of a stripe the
+    // buffer also gives the width four quads before the cursor needs it.
+    localparam DEPTH = 8;
+
     wire         accept;
     wire [146:0] in_quad;
-    reg  [146:0] buffer_0;
-    reg  [146:0] buffer_1;
-    reg  [146:0] buffer_2;
-    reg  [1:0]   write_index;
-    reg  [1:0]   read_index;
-    reg  [1:0]   buffer_count;
-    reg  [146:0] buffer_out;
+    wire [147*DEPTH-1:0] buffer;
+    reg  [2:0]   write_index;
+    reg  [2:0]   read_index;
+    reg  [3:0]   buffer_count;
+    wire [146:0] buffer_out;
     wire         buffer_any;
     wire         buffer_out_end;
 
     assign accept         = in_valid && in_ready;
     assign in_quad        = {in_eos, in_eol, in_sof, in_data};
-    assign buffer_any     = buffer_count != 2'd0;
+    assign buffer_any     = buffer_count != 4'd0;
+    assign buffer_out     = buffer[147*read_index +: 147];
     assign buffer_out_end = buffer_out[EOL] || buffer_out[EOS];
 
-    always @(*) begin
-        case (read_index)
-            2'd1: buffer_out = buffer_1;
-            2'd2: buffer_out = buffer_2;
-            default: buffer_out = buffer_0;
-        endcase
-    end
+    genvar entry;
+    generate
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+            wire         gclk_entry;
+            reg  [146:0] entry_quad;
 
-    wire gclk_buffer_0;
-    wire gclk_buffer_1;
-    wire gclk_buffer_2;
+            hdrm_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (accept && write_index == entry),
+                .force_on    (reset),
+                .test_enable (scan_en),
+                .gclk        (gclk_entry)
+            );
 
-    hdrm_clock_gate u_clock_gate_buffer_0 (
-        .clk         (clk),
-        .enable      (accept && write_index == 2'd0),
-        .force_on    (reset),
-        .test_enable (scan_en),
-        .gclk        (gclk_buffer_0)
-    );
+            always @(posedge gclk_entry) begin
+                entry_quad <= in_quad;
+            end
 
-    hdrm_clock_gate u_clock_gate_buffer_1 (
-        .clk         (clk),
-        .enable      (accept && write_index == 2'd1),
-        .force_on    (reset),
-        .test_enable (scan_en),
-        .gclk        (gclk_buffer_1)
-    );
-
-    hdrm_clock_gate u_clock_gate_buffer_2 (
-        .clk         (clk),
-        .enable      (accept && write_index == 2'd2),
-        .force_on    (reset),
-        .test_enable (scan_en),
-        .gclk        (gclk_buffer_2)
-    );
-
-    always @(posedge gclk_buffer_0) begin
-        buffer_0 <= in_quad;
-    end
-
-    always @(posedge gclk_buffer_1) begin
-        buffer_1 <= in_quad;
-    end
-
-    always @(posedge gclk_buffer_2) begin
-        buffer_2 <= in_quad;
-    end
+            assign buffer[147*entry +: 147] = entry_quad;
+        end
+    endgenerate
 
     reg  [146:0] head_quad;
     reg          head_fresh;   // the head holds a quad that no slot has taken
@@ -172,6 +148,61 @@ module hdrm_input (
     assign cursor_fresh       = cursor_kind == KIND_LIVE && !cursor_pad;
     assign head_end           = head_quad[EOL] || head_quad[EOS];
     assign quad_eos           = head_quad[EOS] || tail_eos;
+
+    // FIRST ROW WIDTH
+    // Counted as the quads arrive, by the shaping rules of the cursor below, so
+    // that the slot bus carries W' from four slots before the end of the first
+    // row. The row buffers need it one group ahead to wrap their fetches.
+    reg  [8:0] early_count;
+    reg        early_known;
+    reg  [8:0] early_width;
+    reg        early_first_row;
+    reg        early_new_stripe;
+    reg [11:0] early_rows;
+    reg        early_closed;       // the quad that ends the stripe has arrived
+    wire [8:0] arrival_count;
+    wire       arrival_end;
+    wire [7:0] arrival_last_col;
+    wire       arrival_stripe_end;
+
+    assign arrival_count      = early_new_stripe ? 9'd1 : early_count + 9'd1;
+    assign arrival_end        = in_eol || in_eos;
+    assign arrival_last_col   = arrival_count[7:0] - 8'd1 < 8'd15 ? 8'd15 : ((arrival_count[7:0] - 8'd1) | 8'd3);
+    assign arrival_stripe_end = in_eos || (arrival_end && early_rows == 12'd4091);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            early_count      <= 9'd0;
+            early_known      <= 1'b0;
+            early_width      <= 9'd256;
+            early_first_row  <= 1'b1;
+            early_new_stripe <= 1'b1;
+            early_rows       <= 12'd0;
+            early_closed     <= 1'b0;
+        end else if (accept) begin
+            if (early_new_stripe || (early_first_row && !early_known)) begin
+                early_count <= arrival_count;
+                if (arrival_end || arrival_count == 9'd256) begin
+                    early_known <= 1'b1;
+                    early_width <= {1'b0, arrival_last_col} + 9'd1;
+                end else if (early_new_stripe) begin
+                    early_known <= 1'b0;
+                    early_width <= 9'd256;
+                end
+            end
+            if (early_new_stripe) begin
+                early_first_row <= !arrival_end;
+                early_rows      <= arrival_end ? 12'd1 : 12'd0;
+            end else if (arrival_end) begin
+                early_first_row <= 1'b0;
+                early_rows      <= early_rows + 12'd1;
+            end
+            early_new_stripe <= arrival_stripe_end;
+            early_closed     <= arrival_stripe_end;
+        end else if (cursor_kind == KIND_IDLE && cursor_col == 8'd63) begin
+            early_closed <= 1'b0;
+        end
+    end
 
     // ROW AND STRIPE LENGTHS
     // A padded length ends at the next multiple of 4 (at least 16), so its last
@@ -227,7 +258,7 @@ module hdrm_input (
         next_last_pass     = cursor_last_pass;
         next_sof           = cursor_sof;
         next_flush         = cursor_flush;
-        emit_width         = {1'b0, cursor_last_col} + 9'd1;
+        emit_width         = (cursor_first_row && early_known) ? early_width : {1'b0, cursor_last_col} + 9'd1;
         emit_last_row      = 1'b0;
         emit_sof           = cursor_sof;
         found_width_error  = 1'b0;
@@ -421,19 +452,19 @@ module hdrm_input (
 
     always @(posedge clk) begin
         if (reset) begin
-            buffer_count <= 2'd0;
-            write_index  <= 2'd0;
-            read_index   <= 2'd0;
+            buffer_count <= 4'd0;
+            write_index  <= 3'd0;
+            read_index   <= 3'd0;
             head_fresh   <= 1'b0;
             tail_done    <= 1'b0;
             tail_eos     <= 1'b0;
         end else begin
-            buffer_count <= buffer_count + {1'b0, accept} - {1'b0, pop};
+            buffer_count <= buffer_count + {3'd0, accept} - {3'd0, pop};
             if (accept) begin
-                write_index <= write_index == 2'd2 ? 2'd0 : write_index + 2'd1;
+                write_index <= write_index + 3'd1;
             end
             if (pop) begin
-                read_index <= read_index == 2'd2 ? 2'd0 : read_index + 2'd1;
+                read_index <= read_index + 3'd1;
             end
             head_fresh <= load_head || (head_fresh && !consume);
             if (consume) begin
@@ -468,8 +499,14 @@ module hdrm_input (
     assign after_tail_done  = !consume && (tail_done || (drop && buffer_out_end));
     assign after_blocked    = after_at_last && !after_head_end && !after_tail_done;
 
-    assign input_ok   = !after_fresh || (after_head_fresh && !after_blocked);
-    assign input_room = {1'b0, buffer_count} + {2'd0, accept} <= 3'd2 && input_open;
+    // A fresh slot of the first row waits until four more quads or the width
+    // are in, counted without this edge's arrival and with its departure.
+    wire first_row_hold;
+
+    assign first_row_hold = cursor_first_row && !early_known && buffer_count < 4'd5;
+
+    assign input_ok   = !after_fresh || (after_head_fresh && !after_blocked && !first_row_hold);
+    assign input_room = buffer_count + {3'd0, accept} <= 4'd6 && input_open && !early_closed;
 
     // STRIPE SHAPE AND STATUS
     assign stripe_last_col  = cursor_last_col;
