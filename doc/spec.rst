@@ -158,12 +158,16 @@ to back, and every quantity has a fixed pass:
      - r + 2
    * - G1[i]
      - 2i + 1
-   * - D1[i], B1[i], G2 accumulation
+   * - D1[i]
      - 2i + 3
-   * - G2[k], D2[k], B2[k] = R2[k]
+   * - G2[k]
+     - 4k + 3
+   * - B1[i]
+     - 2i + 5
+   * - D2[k], B2[k] = R2[k]
      - 4k + 5
    * - R1[i]
-     - 2i + 6 (i even), 2i + 7 (i odd)
+     - 2i + 7
    * - R0[r], output row r
      - r + 8
 
@@ -202,7 +206,9 @@ otherwise.
      - column x, 0 to W - 1
    * - ``slot_width``
      - 9
-     - W of the stripe (16 to 256)
+     - W' of the stripe (16 to 256); 256 in the first row until the front
+       end has seen the row's end, which is at least four slots before the
+       row's last slot
    * - ``slot_last_row``
      - 1
      - this pass carries the stripe's last row H' - 1 (live or pad)
@@ -233,7 +239,7 @@ Engine contract
   slot (p, x), for 2 <= p <= H' + 1.
 - The pyramid engines deliver ``out`` of row p - 8, column x, exactly
   ``PYRAMID_LAG`` run cycles after slot (p, x), for 8 <= p <= H' + 7, with
-  ``PYRAMID_LAG`` below 64. ``hdrm_output`` attaches the markers.
+  ``PYRAMID_LAG`` below 64 (it is 36). ``hdrm_output`` attaches the markers.
 - Slots follow each other without gaps inside a stripe and its flush, so
   every slot table keeps its phase from pass 0 to the last flush pass.
 
