@@ -1,0 +1,62 @@
+# SIMULATOR
+SIM_TOOL := poppy
+SIM_THREADS ?= 2
+SIM_OPTIONS = -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+PYTHON ?= python3
+TOP ?= reef_hdrm
+FLOW_BUILD ?= build/$(TOP)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_DIR ?= $(FLOW_BUILD)/checks
+
+# NETLISTS UNDER TEST
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_REFERENCE ?= $(SCAN_NETLIST)
+XPROP_NETLIST ?= $(PLACED_NETLIST)
+
+# CELL MODELS
+# The kit models RVT cells only. The LVT and SLVT models are copies with the
+# cell names changed, made in the build folder, because the cells of the
+# three flavors share their function.
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SRAM_MODELS := $(wildcard tb/models/*.v)
+CELL_LIST := $(CHECKS_DIR)/cells.f
+
+$(CELL_LIST): $(KIT_CELL_MODELS) $(SRAM_MODELS)
+	test -n "$(KIT_CELL_MODELS)" || { echo "FAIL cell models: none in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	rm -rf $(CHECKS_DIR)/cells
+	mkdir -p $(CHECKS_DIR)/cells
+	for model in $(KIT_CELL_MODELS); do \
+	    for flavor in L SL; do \
+	        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $$model > $(CHECKS_DIR)/cells/$${flavor}_$$(basename $$model) || exit 1; \
+	    done; \
+	done
+	printf '%s\n' $(KIT_CELL_MODELS) $(CHECKS_DIR)/cells/*.v $(abspath $(SRAM_MODELS)) > $@
+
+# RESULT
+# A check passes on a zero exit together with its PASS line. A log without
+# either line fails.
+check_result = status=$$?; \
+    grep -E "^(PASS|FAIL) " $(1) || { tail -20 $(1); echo "FAIL $(2): no result in $(1)"; }; \
+    test $$status -eq 0 && grep -q "^PASS " $(1)
+
+.PHONY: scan-shift reset-xprop
+
+# SCAN SHIFT
+scan-shift: $(SCAN_NETLIST) $(SCAN_REFERENCE) $(CELL_LIST) tests/scan/scan_chains.py tests/scan/scan_shift_tb.sv
+	rm -rf $(CHECKS_DIR)/scan
+	mkdir -p $(CHECKS_DIR)/scan
+	$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_REFERENCE) --top $(TOP) \
+	    --include $(CHECKS_DIR)/scan/scan_chains.svh
+	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(CELL_LIST) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
+	    -I $(CHECKS_DIR)/scan --top scan_shift_tb > $(CHECKS_DIR)/scan/shift.log 2>&1; \
+	    $(call check_result,$(CHECKS_DIR)/scan/shift.log,scan shift)
+
+# FOUR-STATE RESET
+# Every register and SRAM word starts unknown.
+reset-xprop: $(XPROP_NETLIST) $(CELL_LIST) tests/xprop/reset_xprop_tb.sv
+	rm -rf $(CHECKS_DIR)/xprop
+	mkdir -p $(CHECKS_DIR)/xprop
+	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(CELL_LIST) $(XPROP_NETLIST) tests/xprop/reset_xprop_tb.sv \
+	    --top reset_xprop_tb > $(CHECKS_DIR)/xprop/reset.log 2>&1; \
+	    $(call check_result,$(CHECKS_DIR)/xprop/reset.log,reset xprop)
