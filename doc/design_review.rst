@@ -25,14 +25,13 @@ so.
        the read noise.
      - Clipped reference samples take the short's normalized value at every
        read tap. Scores are capped by exposure ramps on reference luma.
-     - Model test ``highlight``; vector case ``ramps_clip`` in the bench run
-       ``malformed_ramps``.
+     - Model test ``highlight``; bench run ``ramps_clip``.
    * - DR-02
      - high
      - A 3x3 maximum after the box spread acceptance. A 2x2 ghost got
        d_S = 114.
      - A 3x3 minimum of the weight first, then the box mean.
-     - Model test ``ghosts``; vector case ``ghosts`` in the bench.
+     - Model test ``ghosts``; bench run ``ghosts_noise``.
    * - DR-03
      - high
      - A stall froze the capture stage while an SRAM read was in flight, and
@@ -102,7 +101,8 @@ so.
        deadlocks the block, because the first output needs eight input rows.
      - Port rule: ``out_ready`` must not depend on ``out_valid``
        (``doc/interface.rst``, Pixel buses).
-     - Bench sink assertion; to be checked at integration.
+     - Bench sink assertion ``sink_never_waits``; the tone mapper's owner
+       confirms the rule at integration.
    * - R2-3
      - high
      - Shadow registers copied when the next frame's ``in_sof`` quad is

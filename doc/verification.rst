@@ -1,0 +1,332 @@
+Reef-HDRM verification
+======================
+
+The top-level testbench ``tb/reef_hdrm_tb.sv`` drives ``reef_hdrm`` only
+through its ports and compares every merged quad with the vectors of the C
+model. It was written from ``doc/interface.rst`` and ``doc/spec.rst`` alone.
+It has one run per ``+test=NAME``, reads its cases from ``tests/cases/NAME/``
+with ``$readmemh`` and takes the clock period from ``+period_ns`` (default
+0.943). ``ring_clk`` runs at 10 ns, with its first edge 3.3 ns after time 0,
+so the two clocks drift against each other. The design sees no DPI, no file
+writes, no hierarchical reference and no parameter override.
+
+Testbench
+---------
+
+The bench has four parts that run side by side:
+
+- The source presents ``in.hex`` in order and moves on only on a transfer.
+  While ``in_valid`` is low it drives random data and markers, which the
+  interface allows. Runs choose ``in_valid`` held high or with random gaps.
+- The sink drives ``out_ready`` from its own pattern (held high, toggling
+  every cycle, random bursts, or rare single-cycle drops) and never from
+  ``out_valid``. An assertion in the sink documents that rule (R2-2 in
+  ``doc/design_review.rst``). Every transfer is compared with the next line
+  of ``out.hex``, data and markers together. Quads after the last expected
+  one also fail.
+- The ring driver sends four-byte packets with one or more idle cycles
+  between them and reads registers back. The ring monitor predicts every
+  forwarded byte one ``ring_clk`` cycle after it was sent and checks it, and
+  captures the data bytes of reads addressed to node 0xA.
+- A register model of the ring-side set holds what each read must return,
+  with the unused high bits masked off.
+
+Every run starts with both resets, writes the case's ``regs.hex`` over the
+ring, commits, checks that ``commit_pending`` is set and then sends the
+case. A commit only takes effect at a stripe that starts with ``in_sof``, so
+the bench sets ``in_sof`` on the first quad of a case when ``in.hex`` lacks it
+and expects ``out_sof`` on the first output quad. After a case the bench
+waits for ``commit_pending`` to clear and expects the other status bits to
+read 0.
+
+Checks made in every run:
+
+- each output quad and its markers against ``out.hex``, in order, and the
+  number of input quads taken equal to the number sent, so no quad is lost
+  or repeated
+- ``out_valid`` and the quad held until the transfer
+- ``in_ready`` and ``out_valid`` low at every rising edge after the first
+  edge with ``rst_n`` low, up to and including the third edge after
+  ``rst_n`` rises
+- ``ring_out_valid`` and ``ring_out_data`` against the prediction at every
+  ``ring_clk`` edge, including the reset windows
+- the stall bound whenever ``out_ready`` falls (below)
+- no unknown value on ``in_ready``, ``out_valid`` or ``ring_out_valid``, nor
+  on the output quad while ``out_valid`` is high, once the power-on reset
+  has ended (meaningful in a four-state run)
+- a watchdog: 4,000 ``clk`` cycles without any pixel or ring transfer, or
+  200,000 cycles in all, end the run as failed
+
+Stall bound
+~~~~~~~~~~~
+
+Edge 0 is the first rising edge of ``clk`` that sees ``out_ready`` low.
+Edges 0 to 2 may still accept a quad, and ``in_ready`` must be low at
+edge 3 unless ``out_ready`` has risen again. The figure ``stall_cycles`` is
+the largest number of edges from edge 0 at which ``in_ready`` was still high,
+so it is 3 at the limit. A stall that ends before ``in_ready`` falls gives
+no sample. The bound is checked whether or not ``in_valid`` is high, because
+the interface states it without condition.
+
+Figures
+~~~~~~~
+
+``throughput`` is the number of output quads of a stripe over the cycles from
+its first to its last output transfer, both included. ``stripe_throughput``
+counts from the first input transfer of the stripe instead, so it includes
+the eight-row fill and the flush. With several stripes the bench prints the
+lowest value. A run fails when a throughput figure is below 0.94 or the stall
+bound is broken.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 48 10 14
+
+   * - run
+     - cases
+     - what it checks
+     - review case
+     - figures
+   * - ``workload``
+     - ``natural_w256``
+     - W = 256 stripe with ``in_valid`` and ``out_ready`` held high
+     - DR-05, DR-06, DR-11
+     - ``throughput``, ``stripe_throughput``
+   * - ``sustained_w16``
+     - ``w16``
+     - throughput of at least 0.94 at the narrowest width
+     - DR-06
+     - ``throughput_w16``
+   * - ``sustained_w64``
+     - ``w64``
+     - two stripes back to back, each at least 0.94
+     - DR-06
+     - ``throughput_w64``
+   * - ``small``
+     - ``w20``, ``w16``
+     - W = 20 with random ``in_valid`` gaps, then W = 16 with rare
+       ``out_ready`` drops
+     -
+     -
+   * - ``stall_bursts``
+     - ``w20``, ``w64``, ``natural_w256``
+     - random ``out_ready`` bursts of 1 to 40 cycles, with a stall started at
+       every input column of a row (checked), W = 64 also with ``in_valid``
+       gaps
+     - DR-03, DR-11
+     - ``stall_cycles``
+   * - ``stall_toggle``
+     - ``w64``
+     - ``out_ready`` toggling every cycle over two stripes
+     - DR-03
+     -
+   * - ``frames``
+     - ``frames``
+     - register writes by packets and read-back of every register, id
+       0x4844, unused and read-only addresses, high bits ignored, packets
+       for other nodes, malformed packets and ``packet_error`` (cleared by a
+       one, kept by a zero), refused writes, an ignored second commit,
+       status clears while pending, the copy at ``in_sof``, a second commit
+       made while stripe 1 is held in its last row, then stripe 2 back to
+       back: stripe 1 (flush included) must match the first set and stripe 2
+       the second
+     - R2-3
+     -
+   * - ``reset_compute``
+     - ``w16``
+     - a pending commit kept through a compute reset, then a reset in
+       mid-stripe, one during the flush with ``out_ready`` held low and one
+       in mid-row while stalled, each followed by a full stripe offered from
+       the first cycle after the reset ends
+     - DR-04
+     -
+   * - ``reset_ring``
+     - ``frames``
+     - while stripe 1 finishes: a write cut by a ring reset whose tail forms
+       a whole write packet (neither decoded nor forwarded), then a write in
+       the first cycle after a ring reset (decoded and forwarded), status
+       bits 0 to 2 clear after each reset, the ring-side set kept; then four
+       commits withdrawn by a ring reset while ``in_sof`` crosses, each
+       followed by a check that the shadow holds one set entirely, and a
+       clean commit at the end
+     - DR-08, DR-09
+     -
+   * - ``malformed``
+     - ``malformed``
+     - shaped output of every malformed stripe, and ``status`` bits 4 to 6
+       after each stripe (each stripe gets its own commit, so every shadow
+       copy clears them), not cleared by writing ones
+     -
+     -
+   * - ``ramps_clip``
+     - ``ramps_clip``
+     - clipped highlights and the exposure ramps, with ``in_valid`` gaps and
+       rare ``out_ready`` drops
+     - DR-01
+     -
+   * - ``ghosts_noise``
+     - ``ghosts``, ``noise``
+     - ghost rejection and noise thresholds
+     - DR-02
+     -
+
+The commit race in ``reset_ring`` cannot choose its outcome. The bench runs
+the stripe that matches the new set and counts differences. If there are
+none, the new set is in force. Otherwise it runs the stripe that matches the
+old set, which must then match exactly. A run in which neither matches
+fails with both counts.
+
+Readings of the interface
+-------------------------
+
+Where ``doc/interface.rst`` leaves room, the bench takes these readings:
+
+- Stall counting as given above: the cycle that ends at edge 0 is cycle 1,
+  so edge 2 is the last that can accept a quad.
+- The ring node acts normally from the third ``ring_clk`` edge after
+  ``ring_rst_n`` rises. If ``ring_in_valid`` is low at that edge, it counts
+  as the idle cycle, so a packet whose first byte is sampled at the fourth
+  edge is decoded. A packet that starts at the third edge itself is not
+  sent, because its outcome is not defined.
+- A later row shorter than W' sets ``length_error``. That includes the rows
+  of a stripe whose first row was padded (rows of 18 quads give width and
+  length errors) and a last row cut by ``in_eos`` without ``in_eol``.
+- A packet with a header error or a length other than four does not act. A
+  three-byte write and a write with header bit 2 set must leave the register
+  unchanged. A five-byte write carries the value already held, because the
+  node may act on byte 3 before it sees the fifth byte.
+- Reads are sent as four-byte packets only (and one two-byte read for
+  ``packet_error``), because a read's data bytes are replaced as they pass.
+- Writing ones to ``status`` bits 4 to 6 leaves them set.
+
+Running the bench
+-----------------
+
+The bench builds in Verilator with the RTL, the SRAM models and the kit's
+cell models for the clock gate::
+
+    verilator --binary --timing -Wno-fatal --top-module reef_hdrm_tb -Mdir build/bench/obj \
+        tb/reef_hdrm_tb.sv rtl/*.v tb/models/*.v \
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    build/bench/obj/Vreef_hdrm_tb +test=workload +period_ns=0.943
+
+A run prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+``+show_misses=N`` prints the first N differing quads with their stripe, row
+and column (default 8). ``+cases=DIR`` reads the cases from another folder.
+The same file list runs in the four-state simulator (``tools/README.rst``).
+
+Results
+-------
+
+We ran every run on the RTL with all engines present, built by Verilator
+with the RTL, the SRAM models of ``tb/models`` and the kit's clock-gate
+model. All twelve runs pass. The four-state simulator printed the same lines
+for every run. Cycles count ``clk`` cycles, and seconds are the run alone,
+without the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - cycles
+     - seconds
+     - notes
+   * - ``workload``
+     - pass
+     - 12,117
+     - 0.31
+     - ``throughput`` 1.0, ``stripe_throughput`` 0.797
+   * - ``sustained_w16``
+     - pass
+     - 2,266
+     - 0.05
+     - ``throughput_w16`` 1.0
+   * - ``sustained_w64``
+     - pass
+     - 7,070
+     - 0.18
+     - ``throughput_w64`` 1.0 (both stripes)
+   * - ``small``
+     - pass
+     - 4,673
+     - 0.07
+     -
+   * - ``stall_bursts``
+     - pass
+     - 40,717
+     - 0.85
+     - ``stall_cycles`` 1 over 1,573 stalls, every row phase hit
+   * - ``stall_toggle``
+     - pass
+     - 12,298
+     - 0.18
+     - largest count 0 over 1,164 stalls
+   * - ``frames``
+     - pass
+     - 12,382
+     - 0.15
+     -
+   * - ``reset_compute``
+     - pass
+     - 3,867
+     - 0.06
+     -
+   * - ``reset_ring``
+     - pass
+     - 13,623
+     - 0.17
+     - three races left the new set in force, the late one the old set
+   * - ``malformed``
+     - pass
+     - 13,920
+     - 0.22
+     - error bits of all eight stripes as expected
+   * - ``ramps_clip``
+     - pass
+     - 3,793
+     - 0.07
+     -
+   * - ``ghosts_noise``
+     - pass
+     - 7,844
+     - 0.12
+     -
+
+All twelve runs take 2.4 to 3.0 s together (135,000 cycles). One fault was
+reported against earlier RTL and then fixed: differences of up to 4,543
+codes in the top-left corner (rows 0 to 3, columns 0 to 7) of every stripe
+narrower than 256 quads, seen in eleven runs. While it stood, the commit
+races could not be judged, because both sets gave differences.
+
+Before the RTL was complete, the bench ran against a behavioural stand-in
+of the ports (not kept), where all twelve runs passed. Four faults put into
+the stand-in were each caught by the run aimed at them: a data bit (all
+runs), ``in_ready`` held high through a stall (``stall_bursts``), ``in_ready``
+high during a compute reset (``reset_compute``) and a ring node that decodes
+without the idle cycle after a reset (``reset_ring``). A stuck ``out_valid``
+ended every run through the watchdog. A changed bit in ``out.hex``,
+a cleared marker, a wrong count in ``len.hex`` and a missing case each
+failed their run, and one changed quad in ``natural_w256`` failed the
+``workload`` run on the RTL.
+
+Not covered
+-----------
+
+- scan shift and ``test_mode`` high (the bench ties ``scan_en``,
+  ``test_mode`` and ``scan_in`` low)
+- a compute reset in the same cycle as a shadow copy, a status clear in the
+  same cycle as a new error, and a packet that starts at the edge that ends
+  a ring reset, which the bench cannot time from the ports
+- ``in_ready`` during the flush passes. The interface says that the flush
+  runs with ``in_ready`` low, but also that the ``in_sof`` quad leaves the
+  input buffer after the flush, so quads may wait in that buffer. The RTL
+  takes five quads of the next stripe right after the ``in_eos`` quad.
+- stripes of 4,092 rows, and a first row ended by ``in_eos``
+- gate-level runs, which sign-off makes on the synthesized and final
+  netlists
+- the stripe overlap against whole-frame results, which the model tests
+  cover
