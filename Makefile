@@ -1,0 +1,96 @@
+TOP := reef_hdrm
+BUILD ?= build
+FLOW_BUILD ?= $(BUILD)/$(TOP)
+THREADS ?= 4
+PYTHON ?= python3
+
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# LIBRARIES
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS := RVT LVT
+SLOW_LIBS := $(foreach vt,$(VT_FLAVORS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+
+# Flops without a scan twin, the scan cells and clock gates (placed by hand)
+# and the platform's weak sizes stay out of synthesis. Layout may size the
+# scan cells once they are in.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# RESULTS
+SYNTH_DIR := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SOURCES = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+LAYOUT_WORK := $(abspath $(FLOW_BUILD))/layout
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/base
+LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/$(TOP)/base
+PLACE_DIR := $(FLOW_BUILD)/place
+GLOBAL_PLACED := $(LAYOUT_RESULTS)/3_3_place_gp.odb
+DETAIL_PLACED := $(LAYOUT_RESULTS)/3_place.odb
+CLOCK_TREE := $(LAYOUT_RESULTS)/4_cts.odb
+PLACED_DEF := $(PLACE_DIR)/$(TOP).def
+FLOORPLAN_DEF := $(PLACE_DIR)/$(TOP)_floorplan.def
+PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
+EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
+CHECK_SDC_DIR ?= flow
+FLOW_SOURCES := flow/config.mk flow/reef_hdrm.pins flow/reef_hdrm_func.sdc $(wildcard flow/*.tcl)
+
+include tools/tools.mk
+include tools/checks.mk
+include model/model.mk
+
+.PHONY: synth place-global placed check-placed check-floorplan early equivalence \
+        timing-placed congestion picture clock-tree ci-flow ci-signoff ci-model ci clean-flow
+
+synth: $(SYNTH_NETLIST)
+place-global: $(GLOBAL_PLACED)
+placed: $(PLACED_DEF) $(PLACED_NETLIST)
+timing-placed: $(PLACE_DIR)/timing_func.log
+congestion: $(PLACE_DIR)/congestion.rpt
+clock-tree: $(CLOCK_TREE)
+
+# PICTURE
+# Drawn by the open layout viewer from the placed DEF.
+picture: $(PLACE_DIR)/placement.png
+
+$(PLACE_DIR)/placement.png: $(PLACED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen REEF_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" REEF_DEF=$(PLACED_DEF) \
+	    REEF_IMAGE=$@ openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+# CHECKS
+check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(FLOORPLAN_DEF) --config flow/config.mk \
+	    --pins flow/reef_hdrm.pins --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+ci-flow: check-placed check-floorplan early equivalence
+
+ci-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+
+# The model tests run one by one, so that a miss listed in signoff/pending
+# is reported without stopping the others.
+ci-model: $(addprefix $(MODEL_BUILD)/test_,$(MODEL_TESTS))
+	$(MODEL_BUILD)/test_highlight
+	$(MODEL_BUILD)/test_ghosts
+	$(MODEL_BUILD)/test_row_filter
+	$(MODEL_BUILD)/test_stripe_grid
+	$(PYTHON) scripts/run_listed.py model-stripe -- $(MODEL_BUILD)/test_stripe
+
+ci: ci-model ci-signoff ci-flow
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

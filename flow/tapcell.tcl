@@ -1,0 +1,10 @@
+# TAPS
+# Row pieces narrower than the least width are dropped, so that no short row
+# without taps is left in a channel between two macros.
+tapcell \
+    -distance 25 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+    -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+    -row_min_width $::env(REEF_ROW_MIN_WIDTH)

@@ -1,0 +1,135 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS with 5% OCV
+(10% on the SRAMs) and 30 ps of setup uncertainty, on wires estimated from
+placement, with ideal clocks up to placement and the built tree after it.
+Hold is the worst hold slack at the stage named. Overflow counts the
+overflowing edges of a global route after detailed placement. The SRAM views
+are typical only, so slacks on SRAM pins are estimates. Areas are the core
+and the placed cells without taps, from the LEF sizes. The record of each run
+is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - real1
+     - 16:37
+     - global placement
+     - -86
+     - -22.6
+     - +30
+     - 23
+     - not run
+     - core 64,931, cells 16,726
+     - ``first_floorplan.rst``
+   * - real2
+     - 16:37
+     - global placement, then detailed placement
+     - -407, -93 detailed
+     - -17.2, -11.8 detailed
+     - +30
+     - 47
+     - not run
+     - core 64,951, cells 16,749
+     - ``first_floorplan.rst``
+   * - real3
+     - 16:37
+     - global placement, keep-out 3.24 um (rejected)
+     - -611
+     - -24.9
+     - not run
+     - 66
+     - not run
+     - core 64,951, cells 16,746
+     - ``first_floorplan.rst``
+   * - real2, tree 1
+     - 16:37
+     - clock tree, SRAMs on their gate outputs
+     - -514
+     - -446
+     - -372 (FF)
+     - not run
+     - not run
+     - 23,929 hold buffers added
+     - ``clock_tree_trial.rst``
+   * - real2, tree 2
+     - 16:37
+     - clock tree, SRAMs behind a buffer at the pin
+     - -30 (clk group)
+     - not run
+     - -18 (FF)
+     - not run
+     - not run
+     - 7,447 hold buffers added
+     - ``clock_tree_trial.rst``
+   * - ci1
+     - 17:12
+     - global placement, all CI checks; equivalence failed
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - core 64,787, cells 16,649
+     - ``ci_flow.rst``
+   * - ci2
+     - 17:27
+     - global placement, all CI checks passed
+     - -75
+     - -1.54
+     - +32
+     - 20
+     - not run
+     - core 65,156, cells 16,834
+     - ``ci_flow.rst``
+   * - halo2
+     - 17:27
+     - global placement, keep-out beside macros 2.16 um (kept)
+     - -53
+     - -0.89
+     - +31
+     - 11
+     - not run
+     - core 65,156, cells 16,827
+     - ``ci_flow.rst``
+   * - pins3
+     - 17:27
+     - global placement, ``clk`` at the middle of the west edge
+     - -149
+     - -12.6
+     - +5
+     - 26
+     - not run
+     - core 65,156, cells 16,863
+     - ``ci_flow.rst``
+   * - ci3
+     - 17:43 (committed)
+     - global placement, all CI checks passed
+     - -95
+     - -3.18
+     - +4
+     - 17
+     - not run
+     - core 65,857, cells 17,202
+     - ``ci_flow.rst``
+   * - ci4
+     - 17:43 (committed)
+     - global placement, scan outputs gated, all CI checks passed
+     - -53
+     - -0.78
+     - +4
+     - not run
+     - not run
+     - core 65,857, cells 17,203
+     - ``ci_flow.rst``
