@@ -1,0 +1,108 @@
+# TOOLS
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := /usr/local/bin/laypnr
+EQUIVALENCE_TOOL := eqcheck
+SYNTH_EFFORT ?= medium
+EQUIVALENCE_WALL ?= 900
+
+# SYNTHESIS
+# The sources are copied first, so that synthesis and the reference of the
+# equivalence check read the same text while the tree changes under them.
+$(SYNTH_NETLIST): $(RTL_FILES) flow/reef_hdrm_func.sdc tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	SYNTH_TOP=$(TOP) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBERTY="$(SLOW_LIBS) $(SRAM_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" SYNTH_RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(SYNTH_SOURCES)" SYNTH_SDC=flow/reef_hdrm_func.sdc \
+	    $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYNTH_DIR)/synth.log | sort -u
+	grep -E "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# The flow runs from the netlist above, so its own synthesis targets are
+# marked as made.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) NUM_CORES=$(THREADS) \
+    OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+    DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+    -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(GLOBAL_PLACED): $(SYNTH_NETLIST) $(FLOW_SOURCES)
+	rm -rf $(LAYOUT_WORK)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp flow/reef_hdrm_func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) $(GLOBAL_PLACED)
+
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(GLOBAL_PLACED) flow/write_placed.tcl
+	mkdir -p $(PLACE_DIR)
+	REEF_DB=$(GLOBAL_PLACED) REEF_DEF=$(PLACED_DEF) REEF_NETLIST=$(PLACED_NETLIST) \
+	    $(LAYOUT_TOOL) -exit flow/write_placed.tcl > $(PLACE_DIR)/write_placed.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/write_placed.log; exit 1; }
+
+$(DETAIL_PLACED): $(GLOBAL_PLACED)
+	$(LAYOUT_MAKE) $(DETAIL_PLACED)
+
+$(CLOCK_TREE): $(DETAIL_PLACED) flow/pre_cts.tcl flow/post_cts.tcl
+	rm -f $(LAYOUT_RESULTS)/4_*
+	$(LAYOUT_MAKE) $(CLOCK_TREE)
+
+$(FLOORPLAN_DEF): $(GLOBAL_PLACED) flow/write_placed.tcl
+	mkdir -p $(PLACE_DIR)
+	REEF_DB=$(LAYOUT_RESULTS)/2_floorplan.odb REEF_DEF=$@ \
+	    $(LAYOUT_TOOL) -exit flow/write_placed.tcl > $(PLACE_DIR)/write_floorplan.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/write_floorplan.log; exit 1; }
+
+# TIMING AND ROUTES OF THE PLACED DESIGN
+$(PLACE_DIR)/timing_func.log: $(GLOBAL_PLACED) flow/report_timing.tcl
+	mkdir -p $(PLACE_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) REEF_DB=$(GLOBAL_PLACED) REEF_SDC=flow/reef_hdrm_func.sdc \
+	REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" $(LAYOUT_TOOL) -exit flow/report_timing.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+	grep -E "^(tns|wns|worst slack)" $@
+
+$(PLACE_DIR)/congestion.rpt: $(DETAIL_PLACED) flow/congestion.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) REEF_DB=$(DETAIL_PLACED) REEF_REPORT=$@ REEF_GUIDES=$(PLACE_DIR)/route.guide \
+	    $(LAYOUT_TOOL) -exit flow/congestion.tcl > $(PLACE_DIR)/congestion.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/congestion.log; exit 1; }
+	grep -E -A12 "Final congestion report" $(PLACE_DIR)/congestion.log
+
+# CONSTRAINTS AND SUPPLIES OF THE PLACED DESIGN
+# Each mode's constraints are read on the placed design. A name that matches
+# nothing, an endpoint without a constraint and an instance supply pin
+# without a net fail the check.
+PLACED_CHECK_FAILS := not found|unconstrained endpoint
+
+check-placed: $(PLACED_DEF)
+	for mode in func shift; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) REEF_DB=$(GLOBAL_PLACED) REEF_SDC=$(CHECK_SDC_DIR)/reef_hdrm_$$mode.sdc REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	        $(LAYOUT_TOOL) -exit flow/check_placed.tcl > $(PLACE_DIR)/check_$$mode.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] || grep -E "$(PLACED_CHECK_FAILS)" $(PLACE_DIR)/check_$$mode.log; then \
+	        tail -20 $(PLACE_DIR)/check_$$mode.log; echo "check-placed: $$mode fails"; exit 1; \
+	    fi; \
+	    grep -E "^Check:" $(PLACE_DIR)/check_$$mode.log; \
+	done
+	PLATFORM_DIR=$(PLATFORM_DIR) REEF_DB=$(LAYOUT_RESULTS)/2_floorplan.odb \
+	    $(LAYOUT_TOOL) -exit flow/check_grid.tcl > $(PLACE_DIR)/check_grid.log 2>&1 \
+	    || { grep -v PSM-0039 $(PLACE_DIR)/check_grid.log | tail -20; echo "check-placed: supply grid fails"; exit 1; }
+	grep -E "^Check:" $(PLACE_DIR)/check_grid.log
+
+# EQUIVALENCE
+# The prover refuses paths through links and inputs in its working folder, so
+# it runs in the resolved build folder with its inputs one level down. The
+# scan outputs come off both designs and scan_en is held low.
+equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS) $(SRAM_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/reference.v $(SYNTH_SOURCES) \
+	    > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
+	$(PYTHON) tools/drop_ports.py scan_out < $(PLACED_NETLIST) > $(EQUIVALENCE_DIR)/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+	$(PYTHON) tools/equivalence_job.py --top $(TOP) --libs $(SLOW_LIBS) $(SRAM_LIBS) \
+	    --wall $(EQUIVALENCE_WALL) --threads $(THREADS) > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
+	    status=$$?; tail -15 equivalence.log; exit $$status
