@@ -307,15 +307,20 @@ shared channel that holds the interface registers:
      - 20 um
      - 2 x 522
 
-The macros take 7 x 16.72 + 3 x 33.25 = 216.8 um of width and the channels
-76 um, 292.8 um in all. With the plan's estimate of 7,500 um2 of cells and
-18,210 um2 of macros, 53% gives a core of about 48,500 um2, 295 x 164 um at
-1.8:1, so the row fits with about 2 um to spare. The synthesized area sets
-the final figure (``runs/``). A 12 um channel has about 770 vertical tracks
-on M3, M5 and M7 together, enough for two 256x128 macros. Where a 256x256
-faces another macro up to 1,044 nets meet, so those channels are 20 um
-wide and some nets leave over the macros on M5 and M7, between the power
-straps.
+The macros take 7 x 16.72 + 3 x 33.25 = 216.8 um of width and the
+nominal channels 76 um, 292.8 um in all. The plan's estimate of 7,500 um2 of
+cells would have given a core of about 295 x 164 um. Synthesis gives about
+108,000 cells and 15,172 um2 of cells (LEF sizes), and the scan swap adds
+1,513 um2. With the 18,210 um2 of macros, 53% needs a core of 65,839 um2.
+With a 2.16 um margin from die to core, ``(1.8 h - 4.32)(h - 4.32)`` equal to
+the core area gives a die of 350.30 x 194.67 um (68,193 um2) and a core of
+345.98 x 190.35 um (65,858 um2). The macro row then leaves 129.2 um for the
+five channels, which share it evenly: 22.59 um between two 256x128 macros and
+30.58 um where a 256x256 faces another macro, wider than the 12 and 20 um
+that the nets need. A 2.16 um keep-out beside the macros leaves rows of at
+least 18 um in every channel, above the 14 um that taps need, so the
+interface registers sit in the channels. The keep-out under the macros is
+1.08 um, and the logic band below them is about 104 um tall.
 
 The logic band below the macros runs from the input pins in the south-west
 to the output pins in the south-east. Both pixel buses are on the south edge
