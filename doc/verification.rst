@@ -128,7 +128,8 @@ Runs
      - register writes by packets and read-back of every register, id
        0x4844, unused and read-only addresses, high bits ignored, packets
        for other nodes, malformed packets and ``packet_error`` (cleared by a
-       one, kept by a zero), refused writes, an ignored second commit,
+       one, kept by a zero), a twelve-byte packet whose last four bytes form
+       a write (nothing written), refused writes, an ignored second commit,
        status clears while pending, the copy at ``in_sof``, a second commit
        made while stripe 1 is held in its last row, then stripe 2 back to
        back: stripe 1 (flush included) must match the first set and stripe 2
@@ -150,15 +151,20 @@ Runs
        the first cycle after a ring reset (decoded and forwarded), status
        bits 0 to 2 clear after each reset, the ring-side set kept; then four
        commits withdrawn by a ring reset while ``in_sof`` crosses, each
-       followed by a check that the shadow holds one set entirely, and a
-       clean commit at the end
+       followed by a check that the shadow holds one set entirely; then a
+       ring reset with ``test_mode`` high that cuts a write packet while a
+       commit is pending, a write was refused and ``packet_error`` is set
+       (nothing forwarded, status 0 after it); and a clean commit at the end
      - DR-08, DR-09
      -
    * - ``malformed``
      - ``malformed``
      - shaped output of every malformed stripe, and ``status`` bits 4 to 6
        after each stripe (each stripe gets its own commit, so every shadow
-       copy clears them), not cleared by writing ones
+       copy clears them), not cleared by writing ones. The ten stripes
+       cover each shaping rule, among them a first row of 10 quads
+       followed by rows of 16 (W' = 16, ``width_error`` alone) and a stripe
+       of 6 rows (H' = 16)
      -
      -
    * - ``ramps_clip``
@@ -201,6 +207,12 @@ Where ``doc/interface.rst`` leaves room, the bench takes these readings:
 - Reads are sent as four-byte packets only (and one two-byte read for
   ``packet_error``), because a read's data bytes are replaced as they pass.
 - Writing ones to ``status`` bits 4 to 6 leaves them set.
+- With ``test_mode`` high the ring reset follows ``ring_rst_n`` without the
+  synchronizer, so it may end at the first edge after the pin rises. The
+  bench sends only the tail of the cut packet in the next two edges and then
+  keeps ``ring_in_valid`` low, so both readings give the same forwarding.
+  ``test_mode`` changes only while ``ring_rst_n`` and ``rst_n`` have been
+  high for several edges.
 
 Running the bench
 -----------------
@@ -238,37 +250,37 @@ without the build.
    * - ``workload``
      - pass
      - 12,117
-     - 0.31
+     - 0.21
      - ``throughput`` 1.0, ``stripe_throughput`` 0.797
    * - ``sustained_w16``
      - pass
      - 2,266
-     - 0.05
+     - 0.04
      - ``throughput_w16`` 1.0
    * - ``sustained_w64``
      - pass
      - 7,070
-     - 0.18
+     - 0.13
      - ``throughput_w64`` 1.0 (both stripes)
    * - ``small``
      - pass
      - 4,673
-     - 0.07
+     - 0.06
      -
    * - ``stall_bursts``
      - pass
      - 40,717
-     - 0.85
+     - 0.55
      - ``stall_cycles`` 1 over 1,573 stalls, every row phase hit
    * - ``stall_toggle``
      - pass
      - 12,298
-     - 0.18
+     - 0.17
      - largest count 0 over 1,164 stalls
    * - ``frames``
      - pass
-     - 12,382
-     - 0.15
+     - 12,754
+     - 0.12
      -
    * - ``reset_compute``
      - pass
@@ -277,26 +289,26 @@ without the build.
      -
    * - ``reset_ring``
      - pass
-     - 13,623
+     - 14,259
      - 0.17
      - three races left the new set in force, the late one the old set
    * - ``malformed``
      - pass
-     - 13,920
+     - 15,479
      - 0.22
-     - error bits of all eight stripes as expected
+     - error bits of all ten stripes as expected
    * - ``ramps_clip``
      - pass
      - 3,793
-     - 0.07
+     - 0.05
      -
    * - ``ghosts_noise``
      - pass
      - 7,844
-     - 0.12
+     - 0.11
      -
 
-All twelve runs take 2.4 to 3.0 s together (135,000 cycles). One fault was
+All twelve runs take about 1.9 s together (137,500 cycles). One fault was
 reported against earlier RTL and then fixed: differences of up to 4,543
 codes in the top-left corner (rows 0 to 3, columns 0 to 7) of every stripe
 narrower than 256 quads, seen in eleven runs. While it stood, the commit
@@ -311,13 +323,110 @@ without the idle cycle after a reset (``reset_ring``). A stuck ``out_valid``
 ended every run through the watchdog. A changed bit in ``out.hex``,
 a cleared marker, a wrong count in ``len.hex`` and a missing case each
 failed their run, and one changed quad in ``natural_w256`` failed the
-``workload`` run on the RTL.
+``workload`` run on the RTL. The checks added since were each seen to fail
+once: the twelve-byte packet on a copy of the ring node whose byte count
+wraps, the first row of 10 quads and the ring reset with ``test_mode`` high
+on their mutants (below).
+
+Together the runs reach 100% of the RTL's lines (1,059) and 99.8% of its
+branches (470 of 471) in sign-off's coverage check. The branch missed is the
+true arm of ``early_rows <= arrival_end ? ...`` in ``hdrm_input``.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and a mutant is caught when one of the twelve runs fails or hangs. We ran the
+default draw before and after the tests of this section were added. The RTL
+changed between the two runs (timing work in the pyramid engines and the
+SRAM wrappers), so the draw differs in a few places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+   * - before
+     - 27 of 30 caught
+     - 16 of 20 caught
+   * - after
+     - 28 of 30 caught
+     - 18 of 20 caught
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - survivor of the first run
+     - before
+     - after
+     - answer
+   * - first-row width: ``cursor_col < 8'd15`` stuck at 0 in ``hdrm_input``
+     - survived
+     - caught
+     - ``malformed``, the stripe whose first row has 10 quads
+   * - ring reset synchronizer: ``rst_n`` stuck at 1 in the ``test_mode``
+       bypass
+     - survived
+     - caught
+     - ``reset_ring``, the ring reset with ``test_mode`` high
+   * - ``u_collapse.r1_odd[16]`` inverted at the register output
+     - survived
+     - caught
+     - ``sustained_w16``, after the collapse was reworked
+   * - tap-2 normalizer: bit 9 of the long product stuck at 1
+     - survived
+     - survived
+     - equivalent
+   * - ``u_pyramid.stage_pass_r[3]``: bit 2 of the reset value inverted
+     - survived
+     - survived
+     - equivalent
+   * - ``u_level2``: the load enable of ``d1_row`` stuck at 1
+     - survived
+     - survived
+     - equivalent
+   * - ``u_row_buffer``: bit 3 of the next ``line_count`` inverted
+     - survived
+     - survived
+     - equivalent
+
+No input can reveal the four equivalent mutants:
+
+- Tap-2 normalizer. The rounding adds 2048 to the product and keeps bits 12
+  and up. Forcing bit 9 adds 512 only where bit 9 is 0, and a new carry into
+  bit 12 would need the low twelve bits in 1536 to 2047, where bit 9 is
+  always 1. We checked all 4,096 values of the low bits.
+- Stage 3 pass counter. Every stripe start clears the counter on the edge
+  that brings the stripe's first slot into stage 3, so only the idle time
+  between a compute reset and the next stripe sees the wrong value. There it
+  drives the level-0 clamp, which cannot fire while the last pass holds its
+  reset value 0x1FFF, and the level-1 tap select, and no output is produced.
+- ``d1_row``. It is read only in the cycle with stage-20 column 3, the cycle
+  after its normal load. The extra loads are overwritten before any read.
+- ``line_count``. The inverted bit toggles at the three edges without an
+  increment, so in slot phase 3, the only phase that uses the count, it
+  holds the true count plus 8. The write and read addresses of both delay
+  lines come from that same count, so the lines only move by four words in
+  each bank.
+
+``r1_odd[16]`` was equivalent on the earlier RTL. The inverted output also
+fed the register's own hold path, so the bit toggled at every edge without a
+load, and the row words took the field exactly two edges after each load,
+when the toggles had cancelled. The sign of R1 made no difference.
 
 Not covered
 -----------
 
-- scan shift and ``test_mode`` high (the bench ties ``scan_en``,
-  ``test_mode`` and ``scan_in`` low)
+- scan shift and a compute reset with ``test_mode`` high (the bench ties
+  ``scan_en`` and ``scan_in`` low, and raises ``test_mode`` only for one ring
+  reset in ``reset_ring``). Scan shift has its own testbench on the placed
+  netlist (``make scan-shift``). Its chain walker
+  (``tests/scan/scan_chains.py``) follows each chain from ``scan_in[n]``
+  through SI and QN, buffers and inverters, and the AND with ``scan_en`` that
+  the layout puts before ``scan_out[n]``, and fails on a fork, a loop, a
+  wrong end or a scan flop left off every chain.
 - a compute reset in the same cycle as a shadow copy, a status clear in the
   same cycle as a new error, and a packet that starts at the edge that ends
   a ring reset, which the bench cannot time from the ports

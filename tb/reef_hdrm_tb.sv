@@ -1123,6 +1123,23 @@ module reef_hdrm_tb;
         ring_packet(5);
         check_reg(ADDR_STATUS, 16'h0004, 16'h0077, "packet_error after a five-byte write");
         ring_write(ADDR_STATUS, 16'h0004);
+        // Bytes 8 to 11 of a twelve-byte packet form a write. A byte count
+        // that wraps instead of holding would take them for a packet of four.
+        ring_bytes[0] = {NODE_ID, 4'b0000};
+        ring_bytes[1] = regs_a[1][23:16];
+        ring_bytes[2] = ring_model[regs_a[1][23:16]][7:0];
+        ring_bytes[3] = ring_model[regs_a[1][23:16]][15:8];
+        for (int i = 4; i < 8; i++) begin
+            ring_bytes[i] = 8'h00;
+        end
+        ring_bytes[8] = {NODE_ID, 4'b0000};
+        ring_bytes[9] = regs_a[0][23:16];
+        ring_bytes[10] = ~regs_a[0][7:0];
+        ring_bytes[11] = ~regs_a[0][15:8];
+        ring_packet(12);
+        check_model(regs_a[0][23:16], "after a twelve-byte packet");
+        check_reg(ADDR_STATUS, 16'h0004, 16'h0077, "packet_error after a twelve-byte packet");
+        ring_write(ADDR_STATUS, 16'h0004);
         check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status clear before the commit");
 
         // commit, refused write, ignored second commit, status clear while pending
@@ -1287,6 +1304,43 @@ module reef_hdrm_tb;
         probe_mode = 1'b0;
     endtask
 
+    // With test_mode high the pin drives the node's reset directly. The node
+    // must drop a packet cut by the reset and clear the pending commit and the
+    // status bits, as in functional mode. test_mode changes only while both
+    // synchronizers are out of reset, where both paths give the same reset.
+    task automatic ring_reset_test_mode();
+        logic [7:0] target;
+        logic [15:0] value;
+        target = regs_a[0][23:16];
+        value = ~ring_model[target] & reg_mask(target);
+        ring_bytes[0] = {NODE_ID, 4'b0011};
+        ring_packet(1);
+        commit_and_check("commit before a ring reset in test mode");
+        ring_write(target, value);
+        check_reg(ADDR_STATUS, 16'h0007, 16'h0077, "status before a ring reset in test mode");
+
+        @(negedge ring_clk);
+        test_mode = 1'b1;
+        ring_steps[0] = {1'b0, NODE_ID, 4'b0000};
+        ring_steps[1] = {1'b0, target};
+        ring_steps[2] = {1'b0, value[7:0]};
+        ring_steps[3] = {1'b0, value[15:8]};
+        ring_steps[4] = 9'h0C3;
+        ring_steps[5] = 9'h05A;
+        ring_steps[6] = 9'h0A5;
+        for (int i = 7; i < 12; i++) begin
+            ring_steps[i] = 9'h100;
+        end
+        for (int i = 0; i < 12; i++) begin
+            ring_resets[i] = !(i >= 2 && i <= 4);
+        end
+        ring_sequence(12);
+        test_mode = 1'b0;
+        model_pending = 1'b0;
+        check_model(target, "register after a write cut by a ring reset in test mode");
+        check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after a ring reset in test mode");
+    endtask
+
     task automatic test_reset_ring();
         logic [7:0] target;
         logic [15:0] old_value;
@@ -1370,6 +1424,7 @@ module reef_hdrm_tb;
         commit_race(0, 6);
         commit_race(1, 0);
         commit_race(0, 60);
+        ring_reset_test_mode();
         tick(80);
         program_changes(!shadow_second);
         commit_and_check("commit after the races");

@@ -273,6 +273,14 @@ static int case_malformed(const char *root)
         emit_row(&stream, &scene, 176, y, 16, 1, y == 15);
     stream.quads[first + 3 * 16 + 5].sof = 1;
 
+    /* first row of 10 quads, later rows of 16: W' = 16 */
+    for (y = 0; y < 16; y++)
+        emit_row(&stream, &scene, 128, y, y == 0 ? 10 : 16, 1, y == 15);
+
+    /* 6 rows: H' = 16 */
+    for (y = 0; y < 6; y++)
+        emit_row(&stream, &scene, 96, y, 16, 1, y == 5);
+
     status = write_case(root, "malformed", &regs, 1, &stream, 1);
     free(stream.quads);
     return status;

@@ -8,6 +8,7 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "s
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+AND_GATE = re.compile(r"^AND2x")
 
 
 class NetlistError(Exception):
@@ -122,8 +123,25 @@ class Design:
                 if net is None:
                     continue
                 if (SCAN_FLOP.match(master) and pin == "SI") or \
-                        ((BUFFER.match(master) or INVERTER.match(master)) and pin == "A"):
+                        ((BUFFER.match(master) or INVERTER.match(master)) and pin == "A") or \
+                        (AND_GATE.match(master) and pin in ("A", "B")):
                     self.loads.setdefault(self.root(net), []).append((name, pin))
+        self.scan_enables = self.buffered("scan_en")
+
+    def buffered(self, net):
+        """The net and every copy of it made by buffers."""
+        copies = set()
+        front = [self.root(net)]
+        while front:
+            net = front.pop()
+            if net in copies:
+                continue
+            copies.add(net)
+            for name, pin in self.loads.get(net, []):
+                master, _, pins = self.instances[name]
+                if BUFFER.match(master) and pins.get("Y") is not None:
+                    front.append(self.root(pins["Y"]))
+        return copies
 
     def root(self, net):
         while net in self.parent:
@@ -146,6 +164,12 @@ class Design:
                 master, _, pins = self.instances[name]
                 if pin == "SI":
                     found.append(("flop", name, inversions))
+                elif AND_GATE.match(master):
+                    # The layout gates each chain end with scan_en so that
+                    # scan_out stays low in functional mode.
+                    other = pins.get("B" if pin == "A" else "A")
+                    if other is not None and self.root(other) in self.scan_enables and pins.get("Y") is not None:
+                        front.append((self.root(pins["Y"]), inversions))
                 elif "Y" in pins and pins["Y"] is not None:
                     step = 1 if INVERTER.match(master) else 0
                     front.append((self.root(pins["Y"]), inversions + step))
