@@ -198,12 +198,15 @@ module hdrm_collapse #(
     end
 
     hdrm_sram_256x256 u_col (
-        .clk   (gclk),
-        .ce    (col_ce),
-        .we    (col_we),
-        .addr  (col_addr),
-        .wdata (col_wdata),
-        .rdata (col_rdata)
+        .clk         (clk),
+        .enable      (run),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .ce          (col_ce),
+        .we          (col_we),
+        .addr        (col_addr),
+        .wdata       (col_wdata),
+        .rdata       (col_rdata)
     );
 
     always @(posedge gclk) begin

@@ -184,12 +184,15 @@ module hdrm_level1 #(
     end
 
     hdrm_sram_256x256 u_lvl1 (
-        .clk   (gclk),
-        .ce    (lvl1_ce),
-        .we    (lvl1_we),
-        .addr  (lvl1_addr),
-        .wdata (lvl1_wdata),
-        .rdata (lvl1_rdata)
+        .clk         (clk),
+        .enable      (run),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .ce          (lvl1_ce),
+        .we          (lvl1_we),
+        .addr        (lvl1_addr),
+        .wdata       (lvl1_wdata),
+        .rdata       (lvl1_rdata)
     );
 
     always @(posedge gclk) begin

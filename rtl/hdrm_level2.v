@@ -162,12 +162,15 @@ module hdrm_level2 #(
     assign lvl1_g2_wdata = wdata[0];
 
     hdrm_sram_256x256 u_lvl2 (
-        .clk   (gclk),
-        .ce    (claim[1] ? ce[1] : lvl2_ce),
-        .we    (claim[1] ? we[1] : lvl2_we),
-        .addr  (claim[1] ? addr[1] : lvl2_addr),
-        .wdata (claim[1] ? wdata[1] : lvl2_wdata),
-        .rdata (lvl2_rdata)
+        .clk         (clk),
+        .enable      (run),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .ce          (claim[1] ? ce[1] : lvl2_ce),
+        .we          (claim[1] ? we[1] : lvl2_we),
+        .addr        (claim[1] ? addr[1] : lvl2_addr),
+        .wdata       (claim[1] ? wdata[1] : lvl2_wdata),
+        .rdata       (lvl2_rdata)
     );
 
     always @(posedge gclk) begin

@@ -182,12 +182,12 @@ module hdrm_row_buffer #(
         end
     end
 
-    hdrm_sram_256x128 u_row_s0 (.clk(gclk), .ce(ce[0]), .we(we[0]), .addr(addr[0]), .wdata(wdata[0]), .rdata(rdata[0]));
-    hdrm_sram_256x128 u_row_s1 (.clk(gclk), .ce(ce[1]), .we(we[1]), .addr(addr[1]), .wdata(wdata[1]), .rdata(rdata[1]));
-    hdrm_sram_256x128 u_row_r0 (.clk(gclk), .ce(ce[2]), .we(we[2]), .addr(addr[2]), .wdata(wdata[2]), .rdata(rdata[2]));
-    hdrm_sram_256x128 u_row_r1 (.clk(gclk), .ce(ce[3]), .we(we[3]), .addr(addr[3]), .wdata(wdata[3]), .rdata(rdata[3]));
-    hdrm_sram_256x128 u_row_l0 (.clk(gclk), .ce(ce[4]), .we(we[4]), .addr(addr[4]), .wdata(wdata[4]), .rdata(rdata[4]));
-    hdrm_sram_256x128 u_row_l1 (.clk(gclk), .ce(ce[5]), .we(we[5]), .addr(addr[5]), .wdata(wdata[5]), .rdata(rdata[5]));
+    hdrm_sram_256x128 u_row_s0 (.clk(clk), .enable(run), .force_on(reset), .test_enable(scan_en), .ce(ce[0]), .we(we[0]), .addr(addr[0]), .wdata(wdata[0]), .rdata(rdata[0]));
+    hdrm_sram_256x128 u_row_s1 (.clk(clk), .enable(run), .force_on(reset), .test_enable(scan_en), .ce(ce[1]), .we(we[1]), .addr(addr[1]), .wdata(wdata[1]), .rdata(rdata[1]));
+    hdrm_sram_256x128 u_row_r0 (.clk(clk), .enable(run), .force_on(reset), .test_enable(scan_en), .ce(ce[2]), .we(we[2]), .addr(addr[2]), .wdata(wdata[2]), .rdata(rdata[2]));
+    hdrm_sram_256x128 u_row_r1 (.clk(clk), .enable(run), .force_on(reset), .test_enable(scan_en), .ce(ce[3]), .we(we[3]), .addr(addr[3]), .wdata(wdata[3]), .rdata(rdata[3]));
+    hdrm_sram_256x128 u_row_l0 (.clk(clk), .enable(run), .force_on(reset), .test_enable(scan_en), .ce(ce[4]), .we(we[4]), .addr(addr[4]), .wdata(wdata[4]), .rdata(rdata[4]));
+    hdrm_sram_256x128 u_row_l1 (.clk(clk), .enable(run), .force_on(reset), .test_enable(scan_en), .ce(ce[5]), .we(we[5]), .addr(addr[5]), .wdata(wdata[5]), .rdata(rdata[5]));
 
     // READ CAPTURE
     // The read addresses trail the group counter by the line lengths, which

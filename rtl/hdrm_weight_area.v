@@ -122,12 +122,15 @@ module hdrm_weight_area (
     end
 
     hdrm_sram_256x128 u_wgt (
-        .clk   (gclk),
-        .ce    (mem_ce),
-        .we    (mem_we),
-        .addr  ({1'b0, mem_addr}),
-        .wdata ({record_p13, record_p14}),
-        .rdata (mem_rdata)
+        .clk         (clk),
+        .enable      (run),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .ce          (mem_ce),
+        .we          (mem_we),
+        .addr        ({1'b0, mem_addr}),
+        .wdata       ({record_p13, record_p14}),
+        .rdata       (mem_rdata)
     );
 
     reg [127:0] read_word;
