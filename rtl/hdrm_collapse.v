@@ -40,7 +40,6 @@ module hdrm_collapse #(
     );
 
     // TIMEBASE
-    wire [7:0]  col1;
     wire [7:0]  col15;
     wire [7:0]  col19;
     wire [7:0]  col22;
@@ -50,15 +49,12 @@ module hdrm_collapse #(
     wire [7:0]  col29;
     wire [7:0]  col30;
     wire [12:0] pass30;
-    wire [12:0] pass31;
     wire [7:0]  col31;
     wire [7:0]  col33;
-    wire [7:0]  col34;
     wire [12:0] pass34;
     wire [1:0]  kind34;
-    wire [1:0]  phase;
+    reg  [1:0]  phase;
 
-    assign col1   = stage_col[8*1 +: 8];
     assign col15  = stage_col[8*15 +: 8];
     assign col19  = stage_col[8*19 +: 8];
     assign col22  = stage_col[8*22 +: 8];
@@ -68,26 +64,43 @@ module hdrm_collapse #(
     assign col29  = stage_col[8*29 +: 8];
     assign col30  = stage_col[8*30 +: 8];
     assign pass30 = stage_pass[13*30 +: 13];
-    assign pass31 = stage_pass[13*31 +: 13];
     assign col31  = stage_col[8*31 +: 8];
     assign col33  = stage_col[8*33 +: 8];
-    assign col34  = stage_col[8*34 +: 8];
     assign pass34 = stage_pass[13*34 +: 13];
     assign kind34 = stage_kind[2*34 +: 2];
-    assign phase  = col1[1:0] + 2'd1;
 
-    // Flags of a stage are formed one stage earlier and registered.
-    reg r2_clamp;       // past the last R2 row at stage 24
-    reg col30_last;
-    reg r1_clamp;       // past the last R1 row at stage 31
-    reg col34_last;
-    reg output_row;     // stage 35 holds an output row
+    // The slot phase is formed here from stage 0 as the timebase forms stage
+    // 1, so that the controls of u_col start at a register of their own.
+    always @(posedge gclk) begin
+        if (reset) begin
+            phase <= 2'd1;
+        end else begin
+            phase <= stage_col[1:0] + 2'd1;
+        end
+    end
+
+    // Flags of a stage are formed one stage earlier and registered. The
+    // selects of the R1 and R0 adders have one copy a channel, so that no
+    // select net reaches across all four.
+    reg       r2_clamp;       // past the last R2 row at stage 24
+    reg [3:0] r2_pick_p;      // col30[1]
+    reg [3:0] r2_far_p;       // col30 is the last column
+    reg [3:0] tap2_pick;      // pass31[0]
+    reg [3:0] tap_high;       // col31[1]
+    reg [3:0] r1_live;        // pass31[0], and the live R1 row is not past the last
+    reg [3:0] r1_pick_p;      // col34[0]
+    reg [3:0] r1_far_p;       // col34 is the last column
+    reg       output_row;     // stage 35 holds an output row
 
     always @(posedge gclk) begin
         r2_clamp   <= ({1'b0, pass23} >= {1'b0, last_pass} + 14'd6);
-        col30_last <= ({1'b0, col29} == width - 9'd1);
-        r1_clamp   <= ({1'b0, pass30} >= {1'b0, last_pass} + 14'd8);
-        col34_last <= ({1'b0, col33} == width - 9'd1);
+        r2_pick_p  <= {4{col29[1]}};
+        r2_far_p   <= {4{({1'b0, col29} == width - 9'd1)}};
+        tap2_pick  <= {4{pass30[0]}};
+        tap_high   <= {4{col30[1]}};
+        r1_live    <= {4{pass30[0] && ({1'b0, pass30} < {1'b0, last_pass} + 14'd8)}};
+        r1_pick_p  <= {4{col33[0]}};
+        r1_far_p   <= {4{({1'b0, col33} == width - 9'd1)}};
         output_row <= (kind34 != 2'd0) && (pass34 >= 13'd8) && ({1'b0, pass34} <= {1'b0, last_pass} + 14'd8);
     end
 
@@ -143,6 +156,7 @@ module hdrm_collapse #(
     reg  [255:0] col_wdata;
     wire [255:0] col_rdata;
     reg  [7:0]   line_b_back;
+    reg  [255:0] line_a_late;
     reg  [255:0] line_b_hold;
     reg  [199:0] record_hold;
     reg  [67:0]  b1_even;
@@ -187,7 +201,7 @@ module hdrm_collapse #(
             2'd2: begin
                 col_we    = 1'b1;
                 col_addr  = line_b_count;
-                col_wdata = line_a_out;
+                col_wdata = line_a_late;
             end
             default: begin
                 col_we    = 1'b1;
@@ -209,8 +223,11 @@ module hdrm_collapse #(
         .rdata       (col_rdata)
     );
 
+    // Line A leaves the row buffer at psi 0 and is written at psi 2, so it
+    // takes a register on the way across the block.
     always @(posedge gclk) begin
         if (phase == 2'd1) begin
+            line_a_late <= line_a_out;
             line_b_hold <= col_rdata;
         end
         if (phase == 2'd2) begin
@@ -232,15 +249,27 @@ module hdrm_collapse #(
     end
 
     // R1
+    // R1 = B1 + rnd(expand(R2), 2) is summed as (4 B1 + 2 + near + far) >> 2,
+    // which is one carry-save add in place of two carry chains.
     wire signed [17:0] r2_vertical [0:3];
     reg  signed [17:0] r2_expand_q [0:3];
     reg  signed [17:0] r2_expand_p [0:3];
-    wire signed [18:0] r2_horizontal [0:3];
-    wire signed [18:0] r2_round [0:3];
+    wire [135:0]       b1_exit_next;
+    reg  [67:0]        b1_term;
+    wire signed [17:0] r2_near [0:3];
+    wire signed [17:0] r2_far [0:3];
+    wire signed [20:0] r1_sum [0:3];
     reg  signed [17:0] r1 [0:3];
+    reg  signed [17:0] r1_ride [0:3];    // r1 a cycle later, for the row words
     reg  [71:0]        r1_even;
     reg  [71:0]        r1_odd;
 
+    // B1 of the column at stage 30, picked a cycle ahead from what b1_exit holds then.
+    assign b1_exit_next = (col30[1:0] == 2'd0) ? record_hold[199:64] : b1_exit;
+
+    always @(posedge gclk) begin
+        b1_term <= b1_exit_next[68*col29[1] +: 68];
+    end
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_r1
@@ -250,13 +279,9 @@ module hdrm_collapse #(
                 .between (pass24[1:0] == 2'd1),
                 .sum     (r2_vertical[p])
             );
-            hdrm_expand #(.WIDTH(18)) u_horizontal (
-                .near    (col30[1] ? r2_expand_p[p] : r2_expand_q[p]),
-                .far     (col30_last ? r2_expand_p[p] : r2_expand_q[p]),
-                .between (col30[1]),
-                .sum     (r2_horizontal[p])
-            );
-            assign r2_round[p] = r2_horizontal[p] + 19'sd2;
+            assign r2_near[p] = r2_pick_p[p] ? r2_expand_p[p] : r2_expand_q[p];
+            assign r2_far[p]  = r2_far_p[p] ? r2_expand_p[p] : r2_expand_q[p];
+            assign r1_sum[p]  = $signed({b1_term[17*p +: 17], 2'b10}) + r2_near[p] + r2_far[p];
         end
     endgenerate
 
@@ -269,50 +294,66 @@ module hdrm_collapse #(
         end
         if (col30[0]) begin
             for (c = 0; c < 4; c = c + 1) begin
-                r1[c] <= $signed(b1_exit[68*col30[1] + 17*c +: 17]) + (r2_round[c] >>> 2);
+                r1[c] <= r1_sum[c][19:2];
             end
         end
     end
 
     // R1 rides in the row words and returns after W (tap 1) and 2W (tap 2).
+    // An R1 pair is taken a cycle after r1 holds it, from r1_ride, so that
+    // r1 itself stays beside the R0 adders. The odd pair still lands before
+    // the row word is written at psi 0.
     always @(posedge gclk) begin
-        if (col31[1:0] == 2'd1) begin
-            r1_even <= {r1[3], r1[2], r1[1], r1[0]};
+        for (c = 0; c < 4; c = c + 1) begin
+            r1_ride[c] <= r1[c];
         end
-        if (col31[1:0] == 2'd3) begin
-            r1_odd <= {r1[3], r1[2], r1[1], r1[0]};
+        if (col31[1:0] == 2'd2) begin
+            r1_even <= {r1_ride[3], r1_ride[2], r1_ride[1], r1_ride[0]};
+        end
+        if (col31[1:0] == 2'd0) begin
+            r1_odd <= {r1_ride[3], r1_ride[2], r1_ride[1], r1_ride[0]};
         end
     end
 
     assign ride_in = {r1_odd, r1_even};
 
     // R0
-    wire [143:0]       r1_stored_pair;
+    // As for R1, R0 = (4 B0 + 2 + near + far) >> 2. The B0 sample of the
+    // column is picked a cycle ahead from what line_b_hold and sign_late hold
+    // at stage 34.
+    wire [143:0]       r1_stored [0:3];
+    wire signed [17:0] r1_near_row [0:3];
+    wire signed [17:0] r1_far_row [0:3];
     wire signed [18:0] r1_vertical [0:3];
     reg  signed [18:0] r1_expand_q [0:3];
     reg  signed [18:0] r1_expand_p [0:3];
-    wire signed [19:0] r1_horizontal [0:3];
-    wire signed [19:0] r1_round [0:3];
-    reg  [15:0]        b0_low;
+    wire [255:0]       line_b_word;
+    wire [15:0]        sign_next [1:2];
+    reg  [67:0]        b0_term;
+    wire signed [18:0] r1_near [0:3];
+    wire signed [18:0] r1_far [0:3];
+    wire signed [21:0] r0_sum [0:3];
     reg  signed [18:0] r0 [0:3];
 
-    assign r1_stored_pair = pass31[0] ? ride_tap2 : ride_tap1;
+    assign line_b_word  = (phase == 2'd1) ? col_rdata : line_b_hold;
+    assign sign_next[1] = (phase == 2'd3) ? sign_late[0] : sign_late[1];
+    assign sign_next[2] = (phase == 2'd3) ? sign_late[1] : sign_late[2];
+
+    always @(posedge gclk) begin
+        for (c = 0; c < 4; c = c + 1) begin
+            b0_term[17*c +: 17] <= {sign_next[col33[1] ? 2 : 1][4*col33[1:0] + c], line_b_word[64*col33[1:0] + 16*c +: 16]};
+        end
+    end
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_r0
-            hdrm_expand #(.WIDTH(18)) u_vertical (
-                .near    ($signed(r1_stored_pair[72*col31[1] + 18*p +: 18])),
-                .far     (r1_clamp ? $signed(r1_stored_pair[72*col31[1] + 18*p +: 18]) : r1[p]),
-                .between (pass31[0]),
-                .sum     (r1_vertical[p])
-            );
-            hdrm_expand #(.WIDTH(19)) u_horizontal (
-                .near    (col34[0] ? r1_expand_p[p] : r1_expand_q[p]),
-                .far     (col34_last ? r1_expand_p[p] : r1_expand_q[p]),
-                .between (col34[0]),
-                .sum     (r1_horizontal[p])
-            );
-            assign r1_round[p] = r1_horizontal[p] + 20'sd2;
+            assign r1_stored[p]   = tap2_pick[p] ? ride_tap2 : ride_tap1;
+            assign r1_near_row[p] = r1_stored[p][72*tap_high[p] + 18*p +: 18];
+            assign r1_far_row[p]  = r1_live[p] ? r1[p] : r1_near_row[p];
+            assign r1_vertical[p] = r1_near_row[p] + r1_far_row[p];
+            assign r1_near[p]     = r1_pick_p[p] ? r1_expand_p[p] : r1_expand_q[p];
+            assign r1_far[p]      = r1_far_p[p] ? r1_expand_p[p] : r1_expand_q[p];
+            assign r0_sum[p]      = $signed({b0_term[17*p +: 17], 2'b10}) + r1_near[p] + r1_far[p];
         end
     endgenerate
 
@@ -324,7 +365,7 @@ module hdrm_collapse #(
             end
         end
         for (c = 0; c < 4; c = c + 1) begin
-            r0[c] <= $signed({sign_late[col34[1] ? 2 : 1][4*col34[1:0] + c], line_b_hold[64*col34[1:0] + 16*c +: 16]}) + (r1_round[c] >>> 2);
+            r0[c] <= r0_sum[c][20:2];
         end
     end
 

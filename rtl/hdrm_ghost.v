@@ -52,13 +52,17 @@ module hdrm_ghost (
     reg [15:0] luma_s;
     reg [15:0] luma_r;
     reg [15:0] luma_l;
+    reg [15:0] luma_slope_s;   // copies of luma_r for the slope products
+    reg [15:0] luma_slope_l;
     reg [1:0]  clip_p1;
 
     always @(posedge gclk) begin
-        luma_s  <= luma_sum_s[17:2];
-        luma_r  <= luma_sum_r[17:2];
-        luma_l  <= luma_sum_l[17:2];
-        clip_p1 <= slot_clip;
+        luma_s       <= luma_sum_s[17:2];
+        luma_r       <= luma_sum_r[17:2];
+        luma_l       <= luma_sum_l[17:2];
+        luma_slope_s <= luma_sum_r[17:2];
+        luma_slope_l <= luma_sum_r[17:2];
+        clip_p1      <= slot_clip;
     end
 
     // STAGE 2 SLOPE PRODUCTS, DEVIATIONS, RAMP BASES
@@ -89,10 +93,10 @@ module hdrm_ghost (
     reg [1:0]  clip_p2;
 
     always @(posedge gclk) begin
-        product_low_s  <= cfg_slope_s * luma_r[7:0];
-        product_high_s <= cfg_slope_s * luma_r[15:8];
-        product_low_l  <= cfg_slope_l * luma_r[7:0];
-        product_high_l <= cfg_slope_l * luma_r[15:8];
+        product_low_s  <= cfg_slope_s * luma_slope_s[7:0];
+        product_high_s <= cfg_slope_s * luma_slope_s[15:8];
+        product_low_l  <= cfg_slope_l * luma_slope_l[7:0];
+        product_high_l <= cfg_slope_l * luma_slope_l[15:8];
         deviation_s_p2 <= short_minus_ref[16] ? ref_minus_short[15:0] : short_minus_ref[15:0];
         deviation_l_p2 <= long_minus_ref[16] ? ref_minus_long[15:0] : long_minus_ref[15:0];
         ramp_base_s    <= rise_s[16] ? 16'd0 : rise_s[15:0];

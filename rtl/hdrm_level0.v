@@ -45,11 +45,11 @@ module hdrm_level0 #(
     wire [12:0] pass4;
     wire [7:0]  col4;
     wire [7:0]  col6;
-    wire [7:0]  col7;
     reg         row_one2;       // pass 1 at stage 2
     reg         col_one3;       // column 1 at stage 3
     reg         g1_clamp;       // past the last G1 row at stage 4
-    reg         col7_last;
+    reg  [11:0] pick_p7;        // col7[0], one copy a plane
+    reg  [11:0] far_p7;         // col7 is the last column
 
     assign pass1 = stage_pass[13*1 +: 13];
     assign kind2 = stage_kind[2*2 +: 2];
@@ -59,13 +59,13 @@ module hdrm_level0 #(
     assign pass4 = stage_pass[13*4 +: 13];
     assign col4  = stage_col[8*4 +: 8];
     assign col6  = stage_col[8*6 +: 8];
-    assign col7  = stage_col[8*7 +: 8];
 
     always @(posedge gclk) begin
         row_one2  <= (pass1 == 13'd1);
         col_one3  <= (col2 == 8'd1);
         g1_clamp  <= ({1'b0, pass3} >= {1'b0, last_pass} + 14'd2);
-        col7_last <= ({1'b0, col6} == width - 9'd1);
+        pick_p7   <= {12{col6[0]}};
+        far_p7    <= {12{({1'b0, col6} == width - 9'd1)}};
     end
 
     // ROWS
@@ -161,20 +161,19 @@ module hdrm_level0 #(
     end
 
     // HORIZONTAL EXPAND AND L0
-    wire signed [18:0] horizontal_expand [0:11];
-    wire [18:0]        expand_round [0:11];
+    // L0 = G0 - rnd(near + far, 2) is formed as (4 G0 + 1 - near - far) >> 2,
+    // which rounds the same way and needs one carry chain.
+    wire signed [17:0] expand_near [0:11];
+    wire signed [17:0] expand_far [0:11];
+    wire signed [19:0] l0_sum [0:11];
     reg  [191:0]       g0_delay [3:7];
     reg  signed [16:0] l0 [8:17][0:11];
 
     generate
         for (p = 0; p < 12; p = p + 1) begin : g_horizontal_expand
-            hdrm_expand #(.WIDTH(18)) u_expand (
-                .near    (col7[0] ? expand_p[p] : expand_q[p]),
-                .far     (col7_last ? expand_p[p] : expand_q[p]),
-                .between (col7[0]),
-                .sum     (horizontal_expand[p])
-            );
-            assign expand_round[p] = horizontal_expand[p] + 19'sd2;
+            assign expand_near[p] = pick_p7[p] ? expand_p[p] : expand_q[p];
+            assign expand_far[p]  = far_p7[p] ? expand_p[p] : expand_q[p];
+            assign l0_sum[p]      = $signed({2'b00, g0_delay[7][16*p +: 16], 2'b01}) - expand_near[p] - expand_far[p];
         end
     endgenerate
 
@@ -184,7 +183,7 @@ module hdrm_level0 #(
             g0_delay[s] <= g0_delay[s - 1];
         end
         for (n = 0; n < 12; n = n + 1) begin
-            l0[8][n] <= $signed({1'b0, g0_delay[7][16*n +: 16]}) - $signed({1'b0, expand_round[n][17:2]});
+            l0[8][n] <= l0_sum[n][18:2];
             for (s = 9; s <= 17; s = s + 1) begin
                 l0[s][n] <= l0[s - 1][n];
             end
@@ -194,21 +193,46 @@ module hdrm_level0 #(
     // BLEND
     // d arrives 16 cycles after its slot, so L0 waits nine stages for it.
     // Each channel has its own copy of the weights, which keeps the fan-out
-    // of a weight bit to one multiplier.
+    // of a weight bit to one multiplier. The products take the weight in
+    // base-4 digits, with 3 L0 formed a stage ahead beside L0 itself.
     reg         [7:0]  weight_s [0:3];
     reg         [7:0]  weight_l [0:3];
     reg         [8:0]  weight_r [0:3];
+    reg  signed [18:0] l0_triple [0:11];
     reg  signed [25:0] product [0:11];
     wire signed [27:0] blend_sum [0:3];
 
+    function signed [25:0] scale;
+        input        [8:0]  weight;
+        input signed [16:0] value;
+        input signed [18:0] triple;
+        integer digit;
+        reg signed [25:0] multiple;
+        begin
+            scale = weight[8] ? $signed({value, 8'd0}) : 26'sd0;
+            for (digit = 0; digit < 4; digit = digit + 1) begin
+                case (weight[2*digit +: 2])
+                    2'd0: multiple = 26'sd0;
+                    2'd1: multiple = value;
+                    2'd2: multiple = $signed({value, 1'b0});
+                    default: multiple = triple;
+                endcase
+                scale = scale + (multiple <<< (2*digit));
+            end
+        end
+    endfunction
+
     always @(posedge gclk) begin
+        for (n = 0; n < 12; n = n + 1) begin
+            l0_triple[n] <= $signed({l0[16][n], 1'b0}) + l0[16][n];
+        end
         for (c = 0; c < 4; c = c + 1) begin
             weight_s[c]    <= d_s;
             weight_l[c]    <= d_l;
             weight_r[c]    <= 9'd256 - {1'b0, d_s} - {1'b0, d_l};
-            product[c]     <= $signed({1'b0, weight_s[c]}) * l0[17][c];
-            product[4 + c] <= $signed({1'b0, weight_r[c]}) * l0[17][4 + c];
-            product[8 + c] <= $signed({1'b0, weight_l[c]}) * l0[17][8 + c];
+            product[c]     <= scale({1'b0, weight_s[c]}, l0[17][c], l0_triple[c]);
+            product[4 + c] <= scale(weight_r[c], l0[17][4 + c], l0_triple[4 + c]);
+            product[8 + c] <= scale({1'b0, weight_l[c]}, l0[17][8 + c], l0_triple[8 + c]);
         end
     end
 

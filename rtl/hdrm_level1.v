@@ -54,7 +54,7 @@ module hdrm_level1 #(
 
     // TIMEBASE
     wire [12:0] pass1;
-    wire [7:0]  col1;
+    reg  [7:0]  col1;
     wire [12:0] pass3;
     wire [7:0]  col4;
     wire [12:0] pass5;
@@ -63,7 +63,6 @@ module hdrm_level1 #(
     wire [7:0]  col6;
     wire [7:0]  col10;
     wire [7:0]  col11;
-    wire [7:0]  col12;
     wire [7:0]  col16;
     wire [7:0]  col17;
     wire [12:0] pass17;
@@ -74,7 +73,6 @@ module hdrm_level1 #(
     wire [1:0]  phase;
 
     assign pass1  = stage_pass[13*1 +: 13];
-    assign col1   = stage_col[8*1 +: 8];
     assign pass3  = stage_pass[13*3 +: 13];
     assign col4   = stage_col[8*4 +: 8];
     assign pass5  = stage_pass[13*5 +: 13];
@@ -83,7 +81,6 @@ module hdrm_level1 #(
     assign col6   = stage_col[8*6 +: 8];
     assign col10  = stage_col[8*10 +: 8];
     assign col11  = stage_col[8*11 +: 8];
-    assign col12  = stage_col[8*12 +: 8];
     assign col16  = stage_col[8*16 +: 8];
     assign col17  = stage_col[8*17 +: 8];
     assign pass17 = stage_pass[13*17 +: 13];
@@ -93,11 +90,23 @@ module hdrm_level1 #(
     assign pass24 = stage_pass[13*24 +: 13];
     assign phase  = col1[1:0] + 2'd1;
 
+    // The stage-1 column is copied here from stage 0 as the timebase forms
+    // it, so that the macro controls start at registers of their own.
+    always @(posedge gclk) begin
+        if (reset) begin
+            col1 <= 8'd0;
+        end else begin
+            col1 <= stage_col[7:0];
+        end
+    end
+
     // Flags of a stage are formed one stage earlier and registered.
     reg row_three4;     // pass 3 at stage 4
     reg group_zero5;    // level-2 column 0 at stage 5
     reg g2_clamp;       // past the last G2 row at stage 6
-    reg col11_last;
+    reg [11:0] pick_p11;        // col11[1], one copy a plane
+    reg [11:0] far_p11;         // col11 is the last column
+    reg [3:0]  weight_high12;   // col12[1], one copy a channel
     reg col_one17;
     reg row_two18;
 
@@ -105,7 +114,9 @@ module hdrm_level1 #(
         row_three4  <= (pass3 == 13'd3);
         group_zero5 <= (col4[7:2] == 6'd0);
         g2_clamp    <= ({1'b0, pass5} >= {1'b0, last_pass} + 14'd4);
-        col11_last  <= ({1'b0, col10} == width - 9'd1);
+        pick_p11    <= {12{col10[1]}};
+        far_p11     <= {12{({1'b0, col10} == width - 9'd1)}};
+        weight_high12 <= {4{col11[1]}};
         col_one17   <= (col16 == 8'd1);
         row_two18   <= (pass17 == 13'd2);
     end
@@ -272,13 +283,15 @@ module hdrm_level1 #(
 
     // L1
     // Tap 2 waits seven cycles for the G2 column to its right, in a shift
-    // register that moves once a level-1 column.
+    // register that moves once a level-1 column. As for L0, L1 is formed as
+    // (4 G1 + 1 - near - far) >> 2.
     reg  [191:0]       tap2_delay [0:3];
     wire signed [17:0] vertical_expand [0:11];
     reg  signed [17:0] expand_q [0:11];
     reg  signed [17:0] expand_p [0:11];
-    wire signed [18:0] horizontal_expand [0:11];
-    wire [18:0]        expand_round [0:11];
+    wire signed [17:0] expand_near [0:11];
+    wire signed [17:0] expand_far [0:11];
+    wire signed [19:0] l1_sum [0:11];
     reg  signed [16:0] l1 [0:11];
 
     always @(posedge gclk) begin
@@ -298,13 +311,9 @@ module hdrm_level1 #(
                 .between (pass6[1]),
                 .sum     (vertical_expand[p])
             );
-            hdrm_expand #(.WIDTH(18)) u_horizontal (
-                .near    (col11[1] ? expand_p[p] : expand_q[p]),
-                .far     (col11_last ? expand_p[p] : expand_q[p]),
-                .between (col11[1]),
-                .sum     (horizontal_expand[p])
-            );
-            assign expand_round[p] = horizontal_expand[p] + 19'sd2;
+            assign expand_near[p] = pick_p11[p] ? expand_p[p] : expand_q[p];
+            assign expand_far[p]  = far_p11[p] ? expand_p[p] : expand_q[p];
+            assign l1_sum[p]      = $signed({2'b00, tap2_delay[3][16*p +: 16], 2'b01}) - expand_near[p] - expand_far[p];
         end
     endgenerate
 
@@ -317,7 +326,7 @@ module hdrm_level1 #(
         end
         if (col11[0]) begin
             for (n = 0; n < 12; n = n + 1) begin
-                l1[n] <= $signed({1'b0, tap2_delay[3][16*n +: 16]}) - $signed({1'b0, expand_round[n][17:2]});
+                l1[n] <= l1_sum[n][18:2];
             end
         end
     end
@@ -436,24 +445,48 @@ module hdrm_level1 #(
     assign weight_in = width_odd_groups ? record_late : record_next;
 
     // B1
+    // The products take the weight in base-4 digits, with 3 L1 registered
+    // beside L1.
     reg         [7:0]  weight1_s [0:3];
     reg         [7:0]  weight1_l [0:3];
     reg         [8:0]  weight1_r [0:3];
     reg  signed [16:0] l1_q [0:11];
+    reg  signed [18:0] l1_triple [0:11];
     reg  signed [25:0] product [0:11];
     wire signed [27:0] blend_sum [0:3];
 
+    function signed [25:0] scale;
+        input        [8:0]  weight;
+        input signed [16:0] value;
+        input signed [18:0] triple;
+        integer digit;
+        reg signed [25:0] multiple;
+        begin
+            scale = weight[8] ? $signed({value, 8'd0}) : 26'sd0;
+            for (digit = 0; digit < 4; digit = digit + 1) begin
+                case (weight[2*digit +: 2])
+                    2'd0: multiple = 26'sd0;
+                    2'd1: multiple = value;
+                    2'd2: multiple = $signed({value, 1'b0});
+                    default: multiple = triple;
+                endcase
+                scale = scale + (multiple <<< (2*digit));
+            end
+        end
+    endfunction
+
     always @(posedge gclk) begin
         for (n = 0; n < 12; n = n + 1) begin
-            l1_q[n] <= l1[n];
+            l1_q[n]      <= l1[n];
+            l1_triple[n] <= $signed({l1[n], 1'b0}) + l1[n];
         end
         for (c = 0; c < 4; c = c + 1) begin
-            weight1_s[c]   <= weight_out[44 + 16*col12[1] +: 8];
-            weight1_l[c]   <= weight_out[52 + 16*col12[1] +: 8];
-            weight1_r[c]   <= 9'd256 - {1'b0, weight_out[44 + 16*col12[1] +: 8]} - {1'b0, weight_out[52 + 16*col12[1] +: 8]};
-            product[c]     <= $signed({1'b0, weight1_s[c]}) * l1_q[c];
-            product[4 + c] <= $signed({1'b0, weight1_r[c]}) * l1_q[4 + c];
-            product[8 + c] <= $signed({1'b0, weight1_l[c]}) * l1_q[8 + c];
+            weight1_s[c]   <= weight_out[44 + 16*weight_high12[c] +: 8];
+            weight1_l[c]   <= weight_out[52 + 16*weight_high12[c] +: 8];
+            weight1_r[c]   <= 9'd256 - {1'b0, weight_out[44 + 16*weight_high12[c] +: 8]} - {1'b0, weight_out[52 + 16*weight_high12[c] +: 8]};
+            product[c]     <= scale({1'b0, weight1_s[c]}, l1_q[c], l1_triple[c]);
+            product[4 + c] <= scale(weight1_r[c], l1_q[4 + c], l1_triple[4 + c]);
+            product[8 + c] <= scale({1'b0, weight1_l[c]}, l1_q[8 + c], l1_triple[8 + c]);
         end
     end
 

@@ -43,7 +43,7 @@ module hdrm_level2 #(
 
     // TIMEBASE
     wire [12:0] pass1;
-    wire [7:0]  col1;
+    reg  [7:0]  col1;
     wire [12:0] pass2;
     wire [7:0]  col2;
     wire [12:0] pass5;
@@ -61,7 +61,6 @@ module hdrm_level2 #(
     wire [1:0]  phase;
 
     assign pass1  = stage_pass[13*1 +: 13];
-    assign col1   = stage_col[8*1 +: 8];
     assign pass2  = stage_pass[13*2 +: 13];
     assign col2   = stage_col[8*2 +: 8];
     assign pass5  = stage_pass[13*5 +: 13];
@@ -77,6 +76,16 @@ module hdrm_level2 #(
     assign col21  = stage_col[8*21 +: 8];
     assign col23  = stage_col[8*23 +: 8];
     assign phase  = col1[1:0] + 2'd1;
+
+    // The stage-1 column is copied here from stage 0 as the timebase forms
+    // it, so that the macro controls start at registers of their own.
+    always @(posedge gclk) begin
+        if (reset) begin
+            col1 <= 8'd0;
+        end else begin
+            col1 <= stage_col[7:0];
+        end
+    end
 
     // Flags of a stage are formed one stage earlier and registered.
     reg group_zero19;   // level-2 column 0 at stage 19
@@ -249,12 +258,34 @@ module hdrm_level2 #(
     end
 
     // B2
-    reg  [7:0]  weight_s [0:3];
-    reg  [7:0]  weight_l [0:3];
-    reg  [8:0]  weight_r [0:3];
+    // The products take the weight in base-4 digits, with 3 G2 loaded beside G2.
+    reg  [7:0]   weight_s [0:3];
+    reg  [7:0]   weight_l [0:3];
+    reg  [8:0]   weight_r [0:3];
     reg  [191:0] g2_q;
-    reg  [24:0] product [0:11];
-    wire [25:0] blend_sum [0:3];
+    reg  [17:0]  g2_triple [0:11];
+    reg  [24:0]  product [0:11];
+    wire [25:0]  blend_sum [0:3];
+
+    function [24:0] scale;
+        input [8:0]  weight;
+        input [15:0] value;
+        input [17:0] triple;
+        integer digit;
+        reg [24:0] multiple;
+        begin
+            scale = weight[8] ? {1'b0, value, 8'd0} : 25'd0;
+            for (digit = 0; digit < 4; digit = digit + 1) begin
+                case (weight[2*digit +: 2])
+                    2'd0: multiple = 25'd0;
+                    2'd1: multiple = value;
+                    2'd2: multiple = {value, 1'b0};
+                    default: multiple = triple;
+                endcase
+                scale = scale + (multiple << (2*digit));
+            end
+        end
+    endfunction
 
     always @(posedge gclk) begin
         if (col21[1:0] == 2'd3) begin
@@ -264,11 +295,14 @@ module hdrm_level2 #(
                 weight_r[c] <= 9'd256 - {1'b0, d2_q[0]} - {1'b0, d2_q[1]};
             end
             g2_q <= late_hold;
+            for (m = 0; m < 12; m = m + 1) begin
+                g2_triple[m] <= {1'b0, late_hold[16*m +: 16], 1'b0} + {2'b00, late_hold[16*m +: 16]};
+            end
         end
         for (c = 0; c < 4; c = c + 1) begin
-            product[c]     <= weight_s[c] * g2_q[16*c +: 16];
-            product[4 + c] <= weight_r[c] * g2_q[16*(4 + c) +: 16];
-            product[8 + c] <= weight_l[c] * g2_q[16*(8 + c) +: 16];
+            product[c]     <= scale({1'b0, weight_s[c]}, g2_q[16*c +: 16], g2_triple[c]);
+            product[4 + c] <= scale(weight_r[c], g2_q[16*(4 + c) +: 16], g2_triple[4 + c]);
+            product[8 + c] <= scale({1'b0, weight_l[c]}, g2_q[16*(8 + c) +: 16], g2_triple[8 + c]);
         end
     end
 

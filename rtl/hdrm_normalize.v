@@ -31,23 +31,17 @@ module hdrm_normalize (
         end
 
         // SHORT
+        // A product stays below 2^28 (4095 * 65535 + 2048), so the clamp at
+        // 65535 can never act and is left out of the carry path.
         for (c = 0; c < 4; c = c + 1) begin
-            product[c] = level[c] * ratio_s + 29'd2048;
-            if (product[c][28]) begin
-                scaled_s[c] = 16'hffff;
-            end else begin
-                scaled_s[c] = product[c][27:12];
-            end
+            product[c]  = level[c] * ratio_s + 29'd2048;
+            scaled_s[c] = product[c][27:12];
         end
 
         // LONG
         for (c = 0; c < 4; c = c + 1) begin
-            product[c] = level[8 + c] * ratio_l + 29'd2048;
-            if (product[c][28]) begin
-                scaled_l[c] = 16'hffff;
-            end else begin
-                scaled_l[c] = product[c][27:12];
-            end
+            product[c]  = level[8 + c] * ratio_l + 29'd2048;
+            scaled_l[c] = product[c][27:12];
         end
 
         // REFERENCE REPAIR

@@ -30,7 +30,7 @@ module hdrm_pyramid #(
 
     // Stages whose position the engines read; the others keep only their
     // start and kind bits.
-    localparam [STAGES:0] STAGE_USED = 35'b110_1110_0001_1111_1111_1001_1100_1111_1110;
+    localparam [STAGES:0] STAGE_USED = 35'b110_1110_0001_1111_1111_1000_1100_0111_1110;
 
     wire gclk;
 

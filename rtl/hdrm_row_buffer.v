@@ -49,23 +49,33 @@ module hdrm_row_buffer #(
     // The slot phase and the fetch group come from stage 1, so no macro input
     // depends on the slot bus of the same cycle. Only the first cycle of a
     // stripe sees a wrong phase, and its taps are not used.
-    wire [12:0] pass1;
-    wire [7:0]  col1;
+    reg         pass1_odd;
+    reg  [7:0]  col1;
     wire [1:0]  kind1;
     wire [1:0]  phase;
     wire [1:0]  phase_next;
     reg         group1_last;
     reg  [5:0]  group_count_less;
-    wire [12:0] fetch_pass;
+    wire        fetch_odd;
     wire [5:0]  fetch_group;
 
-    assign pass1       = stage_pass[25:13];
-    assign col1        = stage_col[15:8];
     assign kind1       = stage_kind[3:2];
     assign phase       = col1[1:0] + 2'd1;
     assign phase_next  = phase + 2'd1;
-    assign fetch_pass  = group1_last ? pass1 + 13'd1 : pass1;
+    assign fetch_odd   = pass1_odd ^ group1_last;
     assign fetch_group = group1_last ? 6'd0 : col1[7:2] + 6'd1;
+
+    // The stage-1 position is copied here from stage 0 as the timebase forms
+    // it, so that the macro controls start at registers of their own.
+    always @(posedge gclk) begin
+        if (reset) begin
+            pass1_odd <= 1'b0;
+            col1      <= 8'd0;
+        end else begin
+            pass1_odd <= stage_pass[0];
+            col1      <= stage_col[7:0];
+        end
+    end
 
     always @(posedge gclk) begin
         group_count_less <= width[7:2] - 6'd1;
@@ -141,7 +151,7 @@ module hdrm_row_buffer #(
             case (phase)
                 2'd0: begin
                     we[n]   = 1'b1;
-                    addr[n] = {1'b0, pass1[0], col1[7:2]};
+                    addr[n] = {1'b0, pass1_odd, col1[7:2]};
                     for (q = 0; q < 4; q = q + 1) begin
                         for (k = 0; k < 2; k = k + 1) begin
                             if (q == 3) begin
@@ -154,10 +164,10 @@ module hdrm_row_buffer #(
                     wdata[n][127:96] = field_in[n][127:96];
                 end
                 2'd1: begin
-                    addr[n] = {1'b0, ~fetch_pass[0], fetch_group};
+                    addr[n] = {1'b0, ~fetch_odd, fetch_group};
                 end
                 2'd2: begin
-                    addr[n] = {1'b0, fetch_pass[0], fetch_group};
+                    addr[n] = {1'b0, fetch_odd, fetch_group};
                 end
                 default: begin
                     if (n < 4) begin
