@@ -16,6 +16,12 @@ SLOW_LIBS := $(foreach vt,$(VT_FLAVORS), \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+FAST_LIBS := $(foreach vt,$(VT_FLAVORS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x256.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -38,19 +44,36 @@ PLACE_DIR := $(FLOW_BUILD)/place
 GLOBAL_PLACED := $(LAYOUT_RESULTS)/3_3_place_gp.odb
 DETAIL_PLACED := $(LAYOUT_RESULTS)/3_place.odb
 CLOCK_TREE := $(LAYOUT_RESULTS)/4_cts.odb
+GLOBAL_ROUTED := $(LAYOUT_RESULTS)/5_1_grt.odb
+DETAIL_ROUTED := $(LAYOUT_RESULTS)/5_2_route.odb
+FINAL_DB := $(LAYOUT_RESULTS)/6_final.odb
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
+FINAL_SDC := $(FINAL_DIR)/$(TOP).sdc
+FINAL_LEF := $(FINAL_DIR)/$(TOP).lef
+FINAL_LIBS := $(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_DIR)/$(TOP)_ff.lib
+SIGNOFF_JOBS ?= 4
 PLACED_DEF := $(PLACE_DIR)/$(TOP).def
 FLOORPLAN_DEF := $(PLACE_DIR)/$(TOP)_floorplan.def
 PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
 CHECK_SDC_DIR ?= flow
-FLOW_SOURCES := flow/config.mk flow/reef_hdrm.pins flow/reef_hdrm_func.sdc $(wildcard flow/*.tcl)
+# Hooks of the stages after placement restart the flow only from their own stage.
+ROUTE_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/write_views.tcl \
+    flow/write_final.tcl flow/picture.tcl
+FLOW_SOURCES := flow/config.mk flow/reef_hdrm.pins flow/reef_hdrm_func.sdc \
+    $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 
 include tools/tools.mk
 include tools/checks.mk
 include model/model.mk
 
 .PHONY: synth place-global placed check-placed check-floorplan early equivalence \
-        timing-placed congestion picture clock-tree ci-flow ci-signoff ci-model ci clean-flow
+        timing-placed congestion picture clock-tree global-route route final views layout-picture \
+        clock-report signoff ci-flow ci-signoff ci-model ci clean-flow
 
 synth: $(SYNTH_NETLIST)
 place-global: $(GLOBAL_PLACED)
@@ -58,6 +81,11 @@ placed: $(PLACED_DEF) $(PLACED_NETLIST)
 timing-placed: $(PLACE_DIR)/timing_func.log
 congestion: $(PLACE_DIR)/congestion.rpt
 clock-tree: $(CLOCK_TREE)
+global-route: $(GLOBAL_ROUTED)
+route: $(DETAIL_ROUTED)
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC)
+views: final $(FINAL_LEF) $(FINAL_LIBS)
+layout-picture: $(FINAL_DIR)/layout.png
 
 # PICTURE
 # Drawn by the open layout viewer from the placed DEF.
@@ -67,6 +95,12 @@ $(PLACE_DIR)/placement.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen REEF_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" REEF_DEF=$(PLACED_DEF) \
 	    REEF_IMAGE=$@ openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+# The routed picture is drawn coarser, so that it stays small enough to keep.
+$(FINAL_DIR)/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen REEF_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" REEF_DEF=$(FINAL_DEF) \
+	    REEF_IMAGE=$@ REEF_RESOLUTION=0.6 openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
 # CHECKS
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
@@ -91,6 +125,24 @@ ci-model: $(addprefix $(MODEL_BUILD)/test_,$(MODEL_TESTS))
 	$(PYTHON) scripts/run_listed.py model-stripe -- $(MODEL_BUILD)/test_stripe
 
 ci: ci-model ci-signoff ci-flow
+
+# SIGN-OFF
+# Every stage is rebuilt from the RTL. The sign-off command judges the result,
+# and the project's own checks then run on the routed netlist. A failure of
+# any of them fails the target, after all have run.
+SIGNOFF_FAILED = $(FINAL_DIR)/signoff.failed
+OWN_CHECK = $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD) SCAN_NETLIST=$(abspath $(FINAL_NETLIST)) \
+    XPROP_NETLIST=$(abspath $(FINAL_NETLIST))
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP).toml -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	$(OWN_CHECK) scan-shift || touch $(SIGNOFF_FAILED)
+	$(OWN_CHECK) reset-xprop || touch $(SIGNOFF_FAILED)
+	$(OWN_CHECK) clock-report || touch $(SIGNOFF_FAILED)
+	$(OWN_CHECK) check-floorplan || touch $(SIGNOFF_FAILED)
+	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST) || touch $(SIGNOFF_FAILED)
+	test ! -e $(SIGNOFF_FAILED)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -10,6 +10,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(FLOW_DIR)/../rtl/*.v))
 export SDC_FILE = $(FLOW_DIR)/reef_hdrm_func.sdc
 export REEF_FUNC_SDC = $(FLOW_DIR)/reef_hdrm_func.sdc
+export REEF_SHIFT_SDC = $(FLOW_DIR)/reef_hdrm_shift.sdc
 
 # LIBRARIES
 # RVT gives the flops, taps and clock buffers, LVT the fast logic.
@@ -34,6 +35,7 @@ export REEF_ASPECT = 1.8
 export REEF_CORE_MARGIN = 2.16
 export REEF_NARROW_CHANNEL = 12
 export REEF_WIDE_CHANNEL = 20
+export REEF_MACRO_GAP = 0.216
 
 # MACROS AND TAPS
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -52,9 +54,28 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Slew is repaired with a fifth in hand: the routed wires of route5 took the
+# scan_en tree 14% past the 320 ps limit that repair had met on estimates.
+export SLEW_MARGIN = 20
 export REEF_SCAN_CHAINS = 8
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# SRAM clocks are hung 40 ps ahead of their interface flops at FF, plus the
+# 25 ps by which the routed offsets of route5 fell short of the estimate.
+export REEF_SRAM_CLOCK_AHEAD = 65
+# Hold is repaired 10 ps past zero, for the step from estimated to extracted wires.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+
+# FILL
+# The rows are filled before detailed routing (detail_route.tcl). The fill
+# stage after it only checks that no gap is left, with plain filler cells.
+export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

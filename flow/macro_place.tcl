@@ -48,6 +48,11 @@ foreach {first second} $macros {
     }
     set taken [expr {$taken + [lindex $channels end]}]
 }
+# Neighbouring pairs stand back to back with a gap between them. At the
+# rounding gap alone (0.02 um) each supply pin on the M4 edge of one macro
+# broke the wide-metal spacing to the obstruction of the other.
+set pair_gap $::env(REEF_MACRO_GAP)
+set taken [expr {$taken + ([llength $channels] - 1) * $pair_gap}]
 set share [expr {($core_ux - $core_lx - $taken) / [llength $channels]}]
 set channels [lmap channel $channels {
     expr {floor(($channel + $share) / $site_width + 1e-6) * $site_width}
@@ -56,10 +61,15 @@ set channels [lmap channel $channels {
 set height [expr {[[[lindex $macros 0] getMaster] getHeight] / $dbu}]
 set y [expr {$core_ly + floor(($core_uy - $core_ly - $height) / $row_height + 1e-6) * $row_height}]
 set x $core_lx
+# Without -exact each macro is moved by less than a track so that its M4 pins
+# lie on the routing tracks, where the router can reach them.
 foreach {first second} $macros {first_width second_width} $widths channel $channels {
-    place_macro -macro_name [$first getName] -location [list $x $y] -orientation MY -exact
+    if {$x > $core_lx} {
+        set x [expr {$x + $pair_gap}]
+    }
+    place_macro -macro_name [$first getName] -location [list $x $y] -orientation MY
     set x [expr {$x + $first_width + $channel}]
-    place_macro -macro_name [$second getName] -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name [$second getName] -location [list $x $y] -orientation R0
     set x [expr {$x + $second_width}]
     puts [format "Macro row: %s MY and %s R0 about a %.3f um channel" \
         [$first getName] [$second getName] $channel]

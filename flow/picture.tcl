@@ -17,4 +17,5 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.25 $::env(REEF_IMAGE)
+set resolution [expr {[info exists ::env(REEF_RESOLUTION)] ? $::env(REEF_RESOLUTION) : 0.25}]
+save_image -resolution $resolution $::env(REEF_IMAGE)

@@ -1,110 +1,212 @@
 # SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM goes back on the tree of its own clock gate through a buffer beside
-# its clock pin, fed from the latest net of that tree that still clocks the SRAM
-# at least 40 ps ahead of every flop on the gate at the fast corner. That covers
-# the SRAM's hold without hold buffers and costs setup only on its inputs. The
-# buffer keeps the long wire from the tree to the macro edge off the SRAM pin.
+# Each SRAM goes back on the tree at the latest point that still clocks it at
+# least 40 ps ahead of its interface flops at the fast corner. That covers the
+# SRAM's 50 ps hold without hold buffers and costs setup only on its inputs.
+# The aim set in the flow settings is higher than 40 ps, because the repair
+# after this step and the routed wires move the offsets.
+# An SRAM with a gate of its own gets the gate placed beside its clock pin, and
+# the gate's clock input moves up the branch of the interface flops until the
+# offset is met. An SRAM on a shared gate gets a buffer beside its pin, fed
+# from the subtree of that gate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set sram_ahead 40.0
+set sram_ahead $::env(REEF_SRAM_CLOCK_AHEAD)
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
-proc sram_arrival {iterm} {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin arrival_min_rise]
+proc pin_of {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-set index 0
-foreach {name net_name} $::sram_clock_nets {
-    set root [$block findNet $net_name]
-    if {$root eq "NULL"} {
-        error "SRAM clock: net $net_name of $name is gone"
-    }
-    set sram [$block findInst $name]
-    set clock_pin [$sram findITerm clk]
+proc early_arrival {iterm} {
+    return [get_property [pin_of $iterm] arrival_min_rise]
+}
 
-    # Nets of the gate's subtree with the arrival at their driver, and its flops.
-    set nets {}
-    set flops {}
-    set front [list $root]
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lappend nets [list $net [sram_arrival $iterm]]
-                    continue
-                }
-                set load [$iterm getInst]
-                set master [[$load getMaster] getName]
-                if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-                    lappend next [[$load findITerm Y] getNet]
-                } elseif {[regexp {^(DFF|SDF)} $master]} {
-                    lappend flops [sram_arrival $iterm]
-                }
-            }
-        }
-        set front $next
+proc move_input {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
     }
-    if {![llength $flops]} {
-        error "SRAM clock: the gate of $name clocks no flop"
-    }
-    set first_flop [tcl::mathfunc::min {*}$flops]
+    $iterm connect $net
+    estimate_parasitics -placement
+}
 
-    # Buffer beside the clock pin, on the channel side of the macro.
+# Places a cell on the channel side of the SRAM clock pin, just below it.
+proc place_beside {inst sram clock_pin} {
     set box [$clock_pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set side [expr {$pin_x > ([[$sram getBBox] xMin] + [[$sram getBBox] xMax]) / 2 ? 1 : -1}]
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    $buffer setLocation [expr {$pin_x + $side * 2 * $dbu - ($side < 0 ? [$buffer_master getWidth] : 0)}] \
-        [expr {$pin_y - [$buffer_master getHeight]}]
-    $buffer setPlacementStatus PLACED
-    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
-    [$buffer findITerm Y] connect $sram_net
-    $clock_pin connect $sram_net
-    incr index
+    set sram_box [$sram getBBox]
+    set side [expr {$pin_x > ([$sram_box xMin] + [$sram_box xMax]) / 2 ? 1 : -1}]
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDefUnits]
+    $inst setLocation [expr {$pin_x + $side * 3 * $dbu - ($side < 0 ? [$master getWidth] : 0)}] \
+        [expr {$pin_y - [$master getHeight]}]
+    $inst setPlacementStatus PLACED
+}
 
-    # Latest feed first, then up to five earlier ones until the SRAM is far enough ahead.
-    set ahead -1.0
-    set tries 0
-    foreach item [lsort -real -decreasing -index 1 $nets] {
-        if {$ahead >= $sram_ahead || $tries == 6} {
-            break
+# Flops that launch the shortest path into each data input of the SRAM.
+proc interface_flops {sram} {
+    set name [$sram getName]
+    set inputs {}
+    foreach pin [get_pins -of_objects [sta::find_instance $name]] {
+        if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "$name/clk"} {
+            lappend inputs $pin
         }
-        lassign $item net arrival
-        if {$arrival > $first_flop - $sram_ahead} {
+    }
+    set clock_pins {}
+    foreach end [find_timing_paths -path_delay min -to $inputs -group_path_count [llength $inputs] -endpoint_path_count 1] {
+        set start [get_property $end startpoint]
+        if {[catch {get_cells -of_objects $start} inst] || $inst eq ""
+                || ![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
             continue
         }
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $net
-        estimate_parasitics -placement
-        set ahead [expr {$first_flop - [sram_arrival $clock_pin]}]
-        incr tries
+        set flop [sta::sta_to_db_inst $inst]
+        dict set clock_pins [$flop getName] [[$flop findITerm CLK] getNet]
     }
-    # Where even the gate's output is too late, the SRAM stays on it, as early
-    # as its own gate allows, and hold repair covers the rest.
-    if {$ahead < $sram_ahead} {
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
+    return $clock_pins
+}
+
+proc first_flop_arrival {flops} {
+    set arrivals {}
+    dict for {name net} $flops {
+        lappend arrivals [early_arrival [[[ord::get_db_block] findInst $name] findITerm CLK]]
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+
+# Nets of the ungated tree on the way from a flop's clock net up to the root
+# buffer, nearest first. Nets behind a clock gate are left out: an SRAM gate
+# hung there would also follow that gate's enable, and the netlist would no
+# longer match the RTL. The net of the clock port itself is left out too, so
+# that no long wire hangs on the port.
+proc branch_nets {net} {
+    set nets {}
+    set steps 0
+    while {$net ne "NULL" && [incr steps] < 64} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
         }
-        $input connect $root
-        estimate_parasitics -placement
-        set ahead [expr {$first_flop - [sram_arrival $clock_pin]}]
+        lappend nets $net
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set nets {}
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $nets
+}
+
+set index 0
+foreach item $::sram_clocks {
+    lassign $item name net_name gate_name gate_net_name
+    set sram [$block findInst $name]
+    set clock_pin [$sram findITerm clk]
+
+    if {$gate_name ne ""} {
+        # Own gate: beside the pin, first on its original clock net, so that
+        # the SRAM is clocked and its interface flops can be found.
+        set gate [$block findInst $gate_name]
+        set gate_input [$gate findITerm CLK]
+        $clock_pin connect [$block findNet $net_name]
+        place_beside $gate $sram $clock_pin
+        move_input $gate_input [$block findNet $gate_net_name]
+        set flops [interface_flops $sram]
+        if {![dict size $flops]} {
+            error "SRAM clock: $name has no interface flops"
+        }
+
+        # Up the branch of the earliest interface flop, one net at a time.
+        set earliest ""
+        dict for {flop flop_net} $flops {
+            set arrival [early_arrival [[$block findInst $flop] findITerm CLK]]
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+                set branch [branch_nets $flop_net]
+            }
+        }
+        set ahead -1.0
+        foreach net $branch {
+            move_input $gate_input $net
+            set first_flop [first_flop_arrival $flops]
+            set ahead [expr {$first_flop - [early_arrival $clock_pin]}]
+            if {$ahead >= $sram_ahead} {
+                break
+            }
+        }
+        set feed [[$gate_input getNet] getName]
+        set flop_count [dict size $flops]
+    } else {
+        # Shared gate: a buffer beside the pin, fed from the gate's subtree.
+        set root [$block findNet $net_name]
+        set nets {}
+        set flops {}
+        set front [list $root]
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lappend nets [list $net [early_arrival $iterm]]
+                        continue
+                    }
+                    set load [$iterm getInst]
+                    set master [[$load getMaster] getName]
+                    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                        lappend next [[$load findITerm Y] getNet]
+                    } elseif {[regexp {^(DFF|SDF)} $master]} {
+                        lappend flops [early_arrival $iterm]
+                    }
+                }
+            }
+            set front $next
+        }
+        if {![llength $flops]} {
+            error "SRAM clock: the gate of $name clocks no flop"
+        }
+        set first_flop [tcl::mathfunc::min {*}$flops]
+        set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+        place_beside $buffer $sram $clock_pin
+        set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+        [$buffer findITerm Y] connect $sram_net
+        $clock_pin connect $sram_net
+        set input [$buffer findITerm A]
+        set ahead -1.0
+        set tries 0
+        foreach candidate [lsort -real -decreasing -index 1 $nets] {
+            if {$ahead >= $sram_ahead || $tries == 6} {
+                break
+            }
+            lassign $candidate net arrival
+            if {$arrival > $first_flop - $sram_ahead} {
+                continue
+            }
+            move_input $input $net
+            set ahead [expr {$first_flop - [early_arrival $clock_pin]}]
+            incr tries
+        }
+        # Where even the gate's output is too late, the SRAM stays on it and
+        # hold repair covers the rest.
+        if {$ahead < $sram_ahead} {
+            move_input $input $root
+            set ahead [expr {$first_flop - [early_arrival $clock_pin]}]
+        }
+        set feed [[$input getNet] getName]
+        set flop_count [llength $flops]
+        incr index
     }
     puts [format "SRAM clock: %s fed from %s, %.1f ps ahead of the first of %d flops%s" \
-        $name [[[$buffer findITerm A] getNet] getName] $ahead [llength $flops] \
+        $name $feed $ahead $flop_count \
         [expr {$ahead < $sram_ahead ? [format ", short of %.0f ps" $sram_ahead] : ""}]]
 }
 
-# The SRAM clock buffers join the supply nets by the grid's own rules.
+# The moved gates and new buffers join the supply nets by the grid's own rules.
 global_connect
 
 # TIMING BEHIND THE TREE
@@ -114,4 +216,16 @@ set ::clock_tree_built 1
 read_sdc $::env(REEF_FUNC_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+# HOLD IN SHIFT MODE
+# With test_mode high the reset pins drive the reset pins of their
+# synchronizers, and the shift constraints time that removal, which the
+# functional ones leave out. Hold is repaired once more under the shift
+# constraints, without the functional exceptions on the reset pins, and the
+# functional constraints are then read back for the rest of the flow.
+read_sdc $::env(REEF_SHIFT_SDC)
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+read_sdc $::env(REEF_FUNC_SDC)
 detailed_placement

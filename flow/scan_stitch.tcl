@@ -103,6 +103,13 @@ lappend chains [stitch_order $ring_flops]
 # low in functional mode, as the RTL ties it, and shows no flop that has no
 # reset.
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+proc stitch_inside_core {block x y} {
+    set core [$block getCoreArea]
+    return [list [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]]
+}
 set enable_port_net [stitch_port_net $block scan_en]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set flops [lindex $chains $chain]
@@ -126,12 +133,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm Y] connect $gated
 
+    # A buffer at the port drives it, so that no gate meets the port directly.
     set out [$block findBTerm "scan_out\[$chain\]"]
+    set port_box [$out getBBox]
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[stitch_inside_core $block [$port_box xMin] [$port_box yMin]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $port_net
+
     set old [$out getNet]
     if {$old ne "NULL"} {
         $out disconnect
     }
-    $out connect $gated
+    $out connect $port_net
     stitch_drop_unread $old
     puts "Scan chain $chain: [llength $flops] flops"
 }

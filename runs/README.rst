@@ -5,7 +5,9 @@ One row for each run that decided something. Slacks are at SS with 5% OCV
 (10% on the SRAMs) and 30 ps of setup uncertainty, on wires estimated from
 placement, with ideal clocks up to placement and the built tree after it.
 Hold is the worst hold slack at the stage named. Overflow counts the
-overflowing edges of a global route after detailed placement. The SRAM views
+overflowing edges of a global route after detailed placement, and for the
+route runs the edges left over the reserved capacity after the flow's own
+global route and repair. The SRAM views
 are typical only, so slacks on SRAM pins are estimates. Areas are the core
 and the placed cells without taps, from the LEF sizes. The record of each run
 is in the file named in the last column.
@@ -133,3 +135,63 @@ is in the file named in the last column.
      - not run
      - core 65,857, cells 17,203
      - ``ci_flow.rst``
+   * - route1
+     - ``7f8418b``
+     - clock tree; global route stopped at pin access
+     - -9.3 (tree)
+     - not kept
+     - not run
+     - 12 (4 with the new reserve)
+     - not run
+     - core 65,857
+     - ``route.rst``
+   * - route2
+     - 18:45 (working tree)
+     - detailed route
+     - 0 (global route)
+     - 0
+     - not run
+     - 6
+     - 7 (macro spacing)
+     - not kept
+     - ``route.rst``
+   * - route3
+     - 18:52 (working tree)
+     - GDS, fill after routing
+     - +12.3
+     - 0
+     - +9.8
+     - 4
+     - 0
+     - not kept
+     - ``route.rst``
+   * - route4
+     - as route3
+     - GDS, rows filled before routing
+     - +12.3
+     - 0
+     - +9.8
+     - 4
+     - 0
+     - not kept
+     - ``route.rst``
+   * - route5
+     - 19:04 (working tree on ``2f92c59``)
+     - GDS, views, whole sign-off
+     - -24.9 (flow), -18.4 (sign-off)
+     - -0.03 (flow)
+     - +7.0 at FF, -38.4 removal in shift mode (sign-off)
+     - 4
+     - 0
+     - core 66,416, cells and macros 37,181
+     - ``route.rst``, ``signoff_first.rst``
+   * - route6
+     - ``5dd511d``
+     - GDS, clock report, floorplan check and scan shift; no sign-off
+     - +7.6 (flow)
+     - 0 (flow)
+     - +5.4 after the ECO (flow), removal +17.9 at FF in shift mode
+     - 1
+     - 0
+     - core 65,702
+     - ``route.rst``

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import re
 import shlex
 import sys
@@ -12,6 +13,7 @@ TOP_SIGNAL_LAYER = 7
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.005
 CHANNEL_TOLERANCE = 2.0
+PIN_TRACK_PITCH = 0.144
 
 
 class Misses:
@@ -302,10 +304,13 @@ def check_macros(design, settings, masters, sites, misses):
                      "macros: %s lies outside the core" % name)
         misses.check(core[3] - box[3] < row_height + 1e-6,
                      "macros: %s is %.2f um below the north edge of the core" % (name, core[3] - box[3]))
-        for value, origin, step in ((box[0], core[0], site_width), (box[1], core[1], row_height)):
-            offset = (value - origin) / step
-            misses.check(abs(offset - round(offset)) < 1e-3,
-                         "macros: %s is off the placement grid (%.3f, %.3f)" % (name, box[0], box[1]))
+        # The macro stands on the site grid across, and on a row up to the
+        # part of a track that puts its M4 pins on the routing tracks.
+        across = (box[0] - core[0]) / site_width
+        up = (box[1] - core[1]) / row_height
+        misses.check(abs(across - round(across)) < 1e-3 and
+                     -1e-3 < (box[1] - core[1]) - math.floor(up + 1e-6) * row_height < PIN_TRACK_PITCH,
+                     "macros: %s is off the placement grid (%.3f, %.3f)" % (name, box[0], box[1]))
     if len(boxes) != len(ordered):
         return "macros not all placed"
 
@@ -333,7 +338,7 @@ def check_macros(design, settings, masters, sites, misses):
                      (first, second, width, nominal, CHANNEL_TOLERANCE))
         channels.append(width)
         if index + 2 < len(ordered):
-            gap = boxes[ordered[index + 2]][0] - boxes[second][2]
+            gap = boxes[ordered[index + 2]][0] - boxes[second][2] - float(settings["REEF_MACRO_GAP"])
             misses.check(-1e-6 <= gap < site_width,
                          "macros: %s and %s do not stand back to back (gap %.3f um)" %
                          (second, ordered[index + 2], gap))
@@ -470,7 +475,23 @@ def check_scan(design, masters, misses):
         roots[inst] = root
         return root
 
-    scan_outputs = {pin_nets.get(("PIN", "scan_out[%d]" % chain)) for chain in range(8)}
+    # A scan output port may sit behind a port buffer. The nets ahead of such
+    # buffers count as the port's own net.
+    buffer_drivers = {net: inst for (inst, pin), net in pin_nets.items() if pin == "Y"}
+
+    def port_nets(net):
+        nets = set()
+        while net is not None and net not in nets:
+            nets.add(net)
+            driver = buffer_drivers.get(net)
+            if driver is None or not re.match(r"^BUF", components[driver]["master"]):
+                break
+            net = pin_nets.get((driver, "A"))
+        return nets
+
+    scan_outputs = set()
+    for chain in range(8):
+        scan_outputs |= port_nets(pin_nets.get(("PIN", "scan_out[%d]" % chain)))
 
     def feeds_flops_only(inst):
         front = [pin_nets.get((inst, "QN"))]
@@ -535,15 +556,16 @@ def check_scan(design, masters, misses):
         net = pin_nets.get(("PIN", "scan_in[%d]" % chain))
         flops = []
         end = pin_nets.get(("PIN", "scan_out[%d]" % chain))
+        ends = port_nets(end)
         visited = set()
-        while net is not None and net != end:
+        while net is not None and net not in ends:
             nexts = [inst for inst, pin in readers.get(net, []) if pin == "SI"]
             if not nexts and flops:
                 # The last link may leave through the gate that holds the
                 # output low in functional mode.
                 gates = [inst for inst, pin in readers.get(net, [])
                          if inst != "PIN" and components[inst]["master"].startswith("AND2")
-                         and pin_nets.get((inst, "Y")) == end]
+                         and pin_nets.get((inst, "Y")) in ends]
                 if len(gates) == 1:
                     net = end
                 break
@@ -553,7 +575,7 @@ def check_scan(design, masters, misses):
             visited.add(flop)
             flops.append(flop)
             net = pin_nets.get((flop, "QN"))
-        if not misses.check(flops and net == end and net is not None,
+        if not misses.check(flops and net in ends and net is not None,
                             "scan: chain %d does not run from scan_in[%d] to scan_out[%d]" % (chain, chain, chain)):
             continue
         clock = "ring_clk" if chain == 7 else "clk"
@@ -579,7 +601,7 @@ def main():
     settings = read_settings(args.config)
     for key in ("REEF_UTILIZATION", "REEF_ASPECT", "REEF_CORE_MARGIN", "REEF_NARROW_CHANNEL",
                 "REEF_WIDE_CHANNEL", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "REEF_ROW_MIN_WIDTH",
-                "MAX_ROUTING_LAYER", "REEF_SCAN_CHAINS"):
+                "MAX_ROUTING_LAYER", "REEF_SCAN_CHAINS", "REEF_MACRO_GAP"):
         if key not in settings:
             print("check_floorplan: %s is not set in %s" % (key, args.config))
             return 1

@@ -1,10 +1,14 @@
 include = "signoff/reef_hdrm.limits.toml"
 design = "design.json"
+patience = 2
+
+[vars]
+build = "build/reef_hdrm"
 
 [files]
-synth = "build/reef_hdrm/synth/reef_hdrm.v"
-def = "build/reef_hdrm/final/reef_hdrm.def"
-gds = "build/reef_hdrm/final/reef_hdrm.gds"
+synth = "$build/synth/reef_hdrm.v"
+def = "$build/final/reef_hdrm.def"
+gds = "$build/final/reef_hdrm.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +17,31 @@ sdc = ["flow/reef_hdrm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/reef_hdrm_shift.sdc"]
+
+# SUPPLY FEEDS
+# Bumps on a 43.2 um grid for each net, where an M9 strap crosses an M8 strap
+# of the same net. VDD and VSS bumps alternate by 21.6 um both ways.
+[power]
+sources.VDD = [
+    ["M9", 10.76, 30.36], ["M9", 53.96, 30.36], ["M9", 97.16, 30.36], ["M9", 140.36, 30.36],
+    ["M9", 183.56, 30.36], ["M9", 226.76, 30.36], ["M9", 269.96, 30.36], ["M9", 313.16, 30.36],
+    ["M9", 10.76, 73.56], ["M9", 53.96, 73.56], ["M9", 97.16, 73.56], ["M9", 140.36, 73.56],
+    ["M9", 183.56, 73.56], ["M9", 226.76, 73.56], ["M9", 269.96, 73.56], ["M9", 313.16, 73.56],
+    ["M9", 10.76, 116.76], ["M9", 53.96, 116.76], ["M9", 97.16, 116.76], ["M9", 140.36, 116.76],
+    ["M9", 183.56, 116.76], ["M9", 226.76, 116.76], ["M9", 269.96, 116.76], ["M9", 313.16, 116.76],
+    ["M9", 10.76, 159.96], ["M9", 53.96, 159.96], ["M9", 97.16, 159.96], ["M9", 140.36, 159.96],
+    ["M9", 183.56, 159.96], ["M9", 226.76, 159.96], ["M9", 269.96, 159.96], ["M9", 313.16, 159.96],
+]
+sources.VSS = [
+    ["M9", 29.76, 49.36], ["M9", 72.96, 49.36], ["M9", 116.16, 49.36], ["M9", 159.36, 49.36],
+    ["M9", 202.56, 49.36], ["M9", 245.76, 49.36], ["M9", 288.96, 49.36], ["M9", 332.16, 49.36],
+    ["M9", 29.76, 92.56], ["M9", 72.96, 92.56], ["M9", 116.16, 92.56], ["M9", 159.36, 92.56],
+    ["M9", 202.56, 92.56], ["M9", 245.76, 92.56], ["M9", 288.96, 92.56], ["M9", 332.16, 92.56],
+    ["M9", 29.76, 135.76], ["M9", 72.96, 135.76], ["M9", 116.16, 135.76], ["M9", 159.36, 135.76],
+    ["M9", 202.56, 135.76], ["M9", 245.76, 135.76], ["M9", 288.96, 135.76], ["M9", 332.16, 135.76],
+    ["M9", 29.76, 178.96], ["M9", 72.96, 178.96], ["M9", 116.16, 178.96], ["M9", 159.36, 178.96],
+    ["M9", 202.56, 178.96], ["M9", 245.76, 178.96], ["M9", 288.96, 178.96], ["M9", 332.16, 178.96],
+]
 
 [[macro]]
 name = "fakeram_256x128"
