@@ -46,8 +46,64 @@ $(DETAIL_PLACED): $(GLOBAL_PLACED)
 	$(LAYOUT_MAKE) $(DETAIL_PLACED)
 
 $(CLOCK_TREE): $(DETAIL_PLACED) flow/pre_cts.tcl flow/post_cts.tcl
-	rm -f $(LAYOUT_RESULTS)/4_*
+	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
 	$(LAYOUT_MAKE) $(CLOCK_TREE)
+
+# ROUTING AND FINISH
+# A changed hook restarts the flow from its own stage.
+$(GLOBAL_ROUTED): $(CLOCK_TREE) flow/global_route.tcl
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) $(GLOBAL_ROUTED)
+	grep -E -A12 "Final congestion report" $(LAYOUT_LOGS)/5_1_grt.log | tail -13
+
+$(DETAIL_ROUTED): $(GLOBAL_ROUTED) flow/detail_route.tcl flow/eco.tcl
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) $(DETAIL_ROUTED)
+
+$(FINAL_DB): $(DETAIL_ROUTED)
+	rm -f $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_MAKE) finish
+
+# HAND-OFF VIEWS
+# The DEF, netlist and SDC are written from the final database and the GDS is
+# the flow's merge of that database's DEF. Each corner's timing view is written
+# in a session of its own, so that neither takes the other's delays.
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) &: $(FINAL_DB) flow/write_final.tcl
+	mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_SPEF)
+	REEF_DB=$(FINAL_DB) REEF_DEF=$(FINAL_DEF) REEF_NETLIST=$(FINAL_NETLIST) REEF_SDC=$(FINAL_SDC) \
+	REEF_FUNC_SDC=flow/reef_hdrm_func.sdc REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	    $(LAYOUT_TOOL) -exit flow/write_final.tcl > $(FINAL_DIR)/write_final.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/write_final.log; exit 1; }
+
+$(FINAL_DIR)/$(TOP)_view.sdc: flow/reef_hdrm_func.sdc
+	mkdir -p $(FINAL_DIR)
+	grep -v "^set_driving_cell" $< > $@
+
+$(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_LEF) &: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_DIR)/$(TOP)_view.sdc flow/write_views.tcl
+	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF) REEF_SDC=$(FINAL_DIR)/$(TOP)_view.sdc \
+	REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" REEF_LIBERTY=$(FINAL_DIR)/$(TOP)_ss.lib REEF_LEF=$(FINAL_LEF) \
+	    $(LAYOUT_TOOL) -exit flow/write_views.tcl > $(FINAL_DIR)/views_ss.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/views_ss.log; exit 1; }
+
+$(FINAL_DIR)/$(TOP)_ff.lib: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_DIR)/$(TOP)_view.sdc flow/write_views.tcl
+	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF) REEF_SDC=$(FINAL_DIR)/$(TOP)_view.sdc \
+	REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_LIBERTY=$@ \
+	    $(LAYOUT_TOOL) -exit flow/write_views.tcl > $(FINAL_DIR)/views_ff.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/views_ff.log; exit 1; }
+
+# CLOCK REPORT
+# Skew, insertion delay and SRAM clock offsets on the extracted parasitics,
+# at FF, where the offset is judged, and at SS for the record.
+CLOCK_REPORT = PLATFORM_DIR=$(PLATFORM_DIR) REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF) \
+    REEF_SDC=flow/reef_hdrm_func.sdc $(LAYOUT_TOOL) -exit scripts/clock_report.tcl
+
+clock-report: $(FINAL_DB) $(FINAL_SPEF)
+	REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" REEF_CORNER=SS $(CLOCK_REPORT) > $(FINAL_DIR)/clock_ss.log 2>&1; \
+	    grep -E "^(corner|clock) " $(FINAL_DIR)/clock_ss.log
+	REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_CORNER=FF $(CLOCK_REPORT) > $(FINAL_DIR)/clock_ff.log 2>&1; \
+	    status=$$?; grep -E "^(corner|clock|sram|PASS|FAIL) " $(FINAL_DIR)/clock_ff.log; exit $$status
 
 $(FLOORPLAN_DEF): $(GLOBAL_PLACED) flow/write_placed.tcl
 	mkdir -p $(PLACE_DIR)
