@@ -63,7 +63,10 @@ so.
      - A channel where a 256x256 faces another macro needed up to 1,044
        vertical tracks in 12 um.
      - Channels of about 20 um there, exits over the macros on M5 and M7.
-     - Global route of the first floorplan (``runs/``).
+     - Global route of the first floorplan and of route1 to route6
+       (``runs/first_floorplan.rst``, ``runs/route.rst``): route6 left one
+       edge a track over the reserve, under the ``u_lvl1`` and ``u_lvl2``
+       pair, and detailed routing cleared it.
    * - DR-08
      - medium
      - A ring reset during a pending commit could change the ring register
