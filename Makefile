@@ -56,6 +56,8 @@ FINAL_SDC := $(FINAL_DIR)/$(TOP).sdc
 FINAL_LEF := $(FINAL_DIR)/$(TOP).lef
 FINAL_LIBS := $(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_DIR)/$(TOP)_ff.lib
 SIGNOFF_JOBS ?= 4
+# --record for the run that stands as the reference, --release for the bars of a release.
+SIGNOFF_FLAGS ?=
 PLACED_DEF := $(PLACE_DIR)/$(TOP).def
 FLOORPLAN_DEF := $(PLACE_DIR)/$(TOP)_floorplan.def
 PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
@@ -66,6 +68,40 @@ ROUTE_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/global_route.tcl flow/d
     flow/write_final.tcl flow/picture.tcl
 FLOW_SOURCES := flow/config.mk flow/reef_hdrm.pins flow/reef_hdrm_func.sdc \
     $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
+
+# STAGE INPUTS BY CONTENT
+# A stage of the flow depends on a digest of the committed files that it
+# reads. The digest is rewritten only when one of those files changes in
+# content, so a checkout or a touched file that is unchanged redoes nothing.
+# Results of earlier stages are made here and follow by date.
+DIGESTS := $(FLOW_BUILD)/digests
+define write_digest
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(DIGESTS)/synth: $(RTL_FILES) flow/reef_hdrm_func.sdc tools/synth.tcl FORCE
+	$(write_digest)
+$(DIGESTS)/place: $(FLOW_SOURCES) FORCE
+	$(write_digest)
+$(DIGESTS)/write_placed: flow/write_placed.tcl FORCE
+	$(write_digest)
+$(DIGESTS)/clock_tree: flow/pre_cts.tcl flow/post_cts.tcl FORCE
+	$(write_digest)
+$(DIGESTS)/global_route: flow/global_route.tcl FORCE
+	$(write_digest)
+$(DIGESTS)/detail_route: flow/detail_route.tcl flow/eco.tcl FORCE
+	$(write_digest)
+$(DIGESTS)/write_final: flow/write_final.tcl FORCE
+	$(write_digest)
+$(DIGESTS)/write_views: flow/write_views.tcl FORCE
+	$(write_digest)
+$(DIGESTS)/view_sdc: flow/reef_hdrm_func.sdc FORCE
+	$(write_digest)
 
 include tools/tools.mk
 include tools/checks.mk
@@ -136,7 +172,7 @@ OWN_CHECK = $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD) SCAN_NETLIST=$
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP).toml -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/$(TOP).toml -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) scan-shift || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) reset-xprop || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) clock-report || touch $(SIGNOFF_FAILED)
