@@ -8,7 +8,7 @@ EQUIVALENCE_WALL ?= 900
 # SYNTHESIS
 # The sources are copied first, so that synthesis and the reference of the
 # equivalence check read the same text while the tree changes under them.
-$(SYNTH_NETLIST): $(RTL_FILES) flow/reef_hdrm_func.sdc tools/synth.tcl
+$(SYNTH_NETLIST): $(DIGESTS)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -29,14 +29,14 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DONT_USE_CELLS="$(FLOW_DONT_USE)" \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-$(GLOBAL_PLACED): $(SYNTH_NETLIST) $(FLOW_SOURCES)
+$(GLOBAL_PLACED): $(SYNTH_NETLIST) $(DIGESTS)/place
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp flow/reef_hdrm_func.sdc $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) $(GLOBAL_PLACED)
 
-$(PLACED_DEF) $(PLACED_NETLIST) &: $(GLOBAL_PLACED) flow/write_placed.tcl
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(GLOBAL_PLACED) $(DIGESTS)/write_placed
 	mkdir -p $(PLACE_DIR)
 	REEF_DB=$(GLOBAL_PLACED) REEF_DEF=$(PLACED_DEF) REEF_NETLIST=$(PLACED_NETLIST) \
 	    $(LAYOUT_TOOL) -exit flow/write_placed.tcl > $(PLACE_DIR)/write_placed.log 2>&1 \
@@ -45,18 +45,18 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(GLOBAL_PLACED) flow/write_placed.tcl
 $(DETAIL_PLACED): $(GLOBAL_PLACED)
 	$(LAYOUT_MAKE) $(DETAIL_PLACED)
 
-$(CLOCK_TREE): $(DETAIL_PLACED) flow/pre_cts.tcl flow/post_cts.tcl
+$(CLOCK_TREE): $(DETAIL_PLACED) $(DIGESTS)/clock_tree
 	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
 	$(LAYOUT_MAKE) $(CLOCK_TREE)
 
 # ROUTING AND FINISH
 # A changed hook restarts the flow from its own stage.
-$(GLOBAL_ROUTED): $(CLOCK_TREE) flow/global_route.tcl
+$(GLOBAL_ROUTED): $(CLOCK_TREE) $(DIGESTS)/global_route
 	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
 	$(LAYOUT_MAKE) $(GLOBAL_ROUTED)
 	grep -E -A12 "Final congestion report" $(LAYOUT_LOGS)/5_1_grt.log | tail -13
 
-$(DETAIL_ROUTED): $(GLOBAL_ROUTED) flow/detail_route.tcl flow/eco.tcl
+$(DETAIL_ROUTED): $(GLOBAL_ROUTED) $(DIGESTS)/detail_route
 	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
 	$(LAYOUT_MAKE) $(DETAIL_ROUTED)
 
@@ -68,7 +68,7 @@ $(FINAL_DB): $(DETAIL_ROUTED)
 # The DEF, netlist and SDC are written from the final database and the GDS is
 # the flow's merge of that database's DEF. Each corner's timing view is written
 # in a session of its own, so that neither takes the other's delays.
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) &: $(FINAL_DB) flow/write_final.tcl
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) &: $(FINAL_DB) $(DIGESTS)/write_final
 	mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_SPEF)
@@ -77,17 +77,17 @@ $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) &: $(FINAL
 	    $(LAYOUT_TOOL) -exit flow/write_final.tcl > $(FINAL_DIR)/write_final.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/write_final.log; exit 1; }
 
-$(FINAL_DIR)/$(TOP)_view.sdc: flow/reef_hdrm_func.sdc
+$(FINAL_DIR)/$(TOP)_view.sdc: $(DIGESTS)/view_sdc
 	mkdir -p $(FINAL_DIR)
-	grep -v "^set_driving_cell" $< > $@
+	grep -v "^set_driving_cell" flow/reef_hdrm_func.sdc > $@
 
-$(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_LEF) &: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_DIR)/$(TOP)_view.sdc flow/write_views.tcl
+$(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_LEF) &: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_DIR)/$(TOP)_view.sdc $(DIGESTS)/write_views
 	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF) REEF_SDC=$(FINAL_DIR)/$(TOP)_view.sdc \
 	REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" REEF_LIBERTY=$(FINAL_DIR)/$(TOP)_ss.lib REEF_LEF=$(FINAL_LEF) \
 	    $(LAYOUT_TOOL) -exit flow/write_views.tcl > $(FINAL_DIR)/views_ss.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/views_ss.log; exit 1; }
 
-$(FINAL_DIR)/$(TOP)_ff.lib: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_DIR)/$(TOP)_view.sdc flow/write_views.tcl
+$(FINAL_DIR)/$(TOP)_ff.lib: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_DIR)/$(TOP)_view.sdc $(DIGESTS)/write_views
 	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF) REEF_SDC=$(FINAL_DIR)/$(TOP)_view.sdc \
 	REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_LIBERTY=$@ \
 	    $(LAYOUT_TOOL) -exit flow/write_views.tcl > $(FINAL_DIR)/views_ff.log 2>&1 \
@@ -105,7 +105,7 @@ clock-report: $(FINAL_DB) $(FINAL_SPEF)
 	REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_CORNER=FF $(CLOCK_REPORT) > $(FINAL_DIR)/clock_ff.log 2>&1; \
 	    status=$$?; grep -E "^(corner|clock|sram|PASS|FAIL) " $(FINAL_DIR)/clock_ff.log; exit $$status
 
-$(FLOORPLAN_DEF): $(GLOBAL_PLACED) flow/write_placed.tcl
+$(FLOORPLAN_DEF): $(GLOBAL_PLACED) $(DIGESTS)/write_placed
 	mkdir -p $(PLACE_DIR)
 	REEF_DB=$(LAYOUT_RESULTS)/2_floorplan.odb REEF_DEF=$@ \
 	    $(LAYOUT_TOOL) -exit flow/write_placed.tcl > $(PLACE_DIR)/write_floorplan.log 2>&1 \
