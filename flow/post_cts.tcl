@@ -19,8 +19,21 @@ proc pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc early_arrival {iterm} {
-    return [get_property [pin_of $iterm] arrival_min_rise]
+# Offsets are measured as the clock report measures them: late rising
+# arrivals at the fast corner, with the constraints' derates, on the SRAM's
+# clock pin and on its interface flops alike.
+proc clock_arrival {iterm} {
+    set pin [pin_of $iterm]
+    if {[sta::find_corner fast] eq "NULL"} {
+        return [get_property $pin arrival_max_rise]
+    }
+    sta::redirect_string_begin
+    report_arrival -scene fast -digits 3 [get_full_name $pin]
+    set text [sta::redirect_string_end]
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "SRAM clock: no rising arrival at [get_full_name $pin]: $text"
+    }
+    return $late
 }
 
 proc move_input {iterm net} {
@@ -70,7 +83,7 @@ proc interface_flops {sram} {
 proc first_flop_arrival {flops} {
     set arrivals {}
     dict for {name net} $flops {
-        lappend arrivals [early_arrival [[[ord::get_db_block] findInst $name] findITerm CLK]]
+        lappend arrivals [clock_arrival [[[ord::get_db_block] findInst $name] findITerm CLK]]
     }
     return [tcl::mathfunc::min {*}$arrivals]
 }
@@ -103,6 +116,88 @@ proc branch_nets {net} {
     return $nets
 }
 
+# REPEATERS
+# A wire longer than 150 um from a tree net to a gate is cut by buffers at
+# most 115 um apart along an L (across first, then up or down to the gate):
+# the estimate understates the edge at the end of such a wire (route6 left
+# 405 ps at two gates on the root net, against a 320 ps limit). With
+# from_port set, the first buffer sits beside the root buffer on the clock
+# port's net, a trunk of its own that skips the root buffer and the load of
+# the root net. The nets are clock nets, routed on the clock layers. Returns
+# the buffers.
+proc repeat_feed {gate_input net name from_port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set start [expr {$from_port ? [[lindex [$net getITerms] 0] getInst] : [[$net getFirstOutput] getInst]}]
+    set x0 [[$start getBBox] xMin]
+    set y0 [[$start getBBox] yMin]
+    set gate [$gate_input getInst]
+    set x1 [[$gate getBBox] xMin]
+    set y1 [[$gate getBBox] yMin]
+    set across [expr {abs($x1 - $x0)}]
+    set length [expr {$across + abs($y1 - $y0)}]
+    set spans [expr {max(1, int(ceil(double($length) / (115 * $dbu))))}]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    if {[$gate_input getNet] ne "NULL"} {
+        $gate_input disconnect
+    }
+    set buffers {}
+    for {set i [expr {$from_port ? 0 : 1}]} {$i < $spans} {incr i} {
+        set step [expr {double($length) * $i / $spans}]
+        if {$step <= $across} {
+            set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $step}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($step - $across)}]
+        }
+        set buffer [odb::dbInst_create $block $master "sram_clock_${name}_buffer_$i"]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "sram_clock_${name}_$i"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        lappend buffers $buffer
+    }
+    $gate_input connect $net
+    estimate_parasitics -placement
+    return $buffers
+}
+
+proc feed_length {net gate} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    return [expr {[manhattan [$driver getInst] $gate] / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc manhattan {from to} {
+    set a [$from getBBox]
+    set b [$to getBBox]
+    return [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+}
+
+proc remove_trunk {buffers} {
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+# GATE SIZE
+# An SRAM clock pin loads its gate with 25 fF: the gates are sized up once,
+# which takes about 15 ps off each SRAM clock at the fast corner.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+foreach item $::sram_clocks {
+    set gate_name [lindex $item 2]
+    if {$gate_name ne ""} {
+        [$block findInst $gate_name] swapMaster $gate_master
+    }
+}
+
 set index 0
 foreach item $::sram_clocks {
     lassign $item name net_name gate_name gate_net_name
@@ -125,23 +220,52 @@ foreach item $::sram_clocks {
         # Up the branch of the earliest interface flop, one net at a time.
         set earliest ""
         dict for {flop flop_net} $flops {
-            set arrival [early_arrival [[$block findInst $flop] findITerm CLK]]
+            set arrival [clock_arrival [[$block findInst $flop] findITerm CLK]]
             if {$earliest eq "" || $arrival < $earliest} {
                 set earliest $arrival
                 set branch [branch_nets $flop_net]
             }
         }
         set ahead -1.0
+        set repeaters {}
         foreach net $branch {
+            if {[llength $repeaters]} {
+                $gate_input disconnect
+                remove_trunk $repeaters
+                set repeaters {}
+            }
             move_input $gate_input $net
-            set first_flop [first_flop_arrival $flops]
-            set ahead [expr {$first_flop - [early_arrival $clock_pin]}]
+            if {[feed_length $net $gate] > 150} {
+                set repeaters [repeat_feed $gate_input $net "u${index}_repeater" 0]
+            }
+            set ahead [expr {[first_flop_arrival $flops] - [clock_arrival $clock_pin]}]
             if {$ahead >= $sram_ahead} {
                 break
             }
         }
+        if {[llength $repeaters]} {
+            puts [format "SRAM clock: %s fed from %s through %d repeaters" $gate_name [$net getName] [llength $repeaters]]
+        }
+        # Still short at the top of the ungated tree: a trunk of its own from
+        # the clock port, kept where it gives the larger offset.
+        if {$ahead < $sram_ahead} {
+            set top_net [$gate_input getNet]
+            set port_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]] getNet]
+            set trunk [repeat_feed $gate_input $port_net "u${index}_trunk" 1]
+            set trunk_ahead [expr {[first_flop_arrival $flops] - [clock_arrival $clock_pin]}]
+            puts [format "SRAM clock: %s on a trunk of %d buffers from %s: %.1f ps ahead, against %.1f ps" \
+                $gate_name [llength $trunk] [$port_net getName] $trunk_ahead $ahead]
+            if {$trunk_ahead > $ahead} {
+                set ahead $trunk_ahead
+            } else {
+                $gate_input disconnect
+                remove_trunk $trunk
+                move_input $gate_input $top_net
+            }
+        }
         set feed [[$gate_input getNet] getName]
         set flop_count [dict size $flops]
+        incr index
     } else {
         # Shared gate: a buffer beside the pin, fed from the gate's subtree.
         set root [$block findNet $net_name]
@@ -153,7 +277,7 @@ foreach item $::sram_clocks {
             foreach net $front {
                 foreach iterm [$net getITerms] {
                     if {[$iterm isOutputSignal]} {
-                        lappend nets [list $net [early_arrival $iterm]]
+                        lappend nets [list $net [clock_arrival $iterm]]
                         continue
                     }
                     set load [$iterm getInst]
@@ -161,7 +285,7 @@ foreach item $::sram_clocks {
                     if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                         lappend next [[$load findITerm Y] getNet]
                     } elseif {[regexp {^(DFF|SDF)} $master]} {
-                        lappend flops [early_arrival $iterm]
+                        lappend flops [clock_arrival $iterm]
                     }
                 }
             }
@@ -188,14 +312,14 @@ foreach item $::sram_clocks {
                 continue
             }
             move_input $input $net
-            set ahead [expr {$first_flop - [early_arrival $clock_pin]}]
+            set ahead [expr {$first_flop - [clock_arrival $clock_pin]}]
             incr tries
         }
         # Where even the gate's output is too late, the SRAM stays on it and
         # hold repair covers the rest.
         if {$ahead < $sram_ahead} {
             move_input $input $root
-            set ahead [expr {$first_flop - [early_arrival $clock_pin]}]
+            set ahead [expr {$first_flop - [clock_arrival $clock_pin]}]
         }
         set feed [[$input getNet] getName]
         set flop_count [llength $flops]
