@@ -13,7 +13,7 @@ from pass 0 of a stripe to the end of its drain. A slot holds at most one
 read or one write. The phase is taken from the stage-1 column plus one, so
 no macro input depends on the slot bus of the same cycle.
 
-We call the four columns ``4g`` to ``4g + 3`` group g. A group holds two
+The four columns ``4g`` to ``4g + 3`` form group g. A group holds two
 level-1 columns (2g and 2g + 1) and one level-2 column (g), so one word
 can serve all three levels. Stages count run cycles after the slot: stage
 0 is the slot bus, and a value at stage s of slot (p, x) is held during
@@ -224,7 +224,7 @@ flops. The weight record runs with ``N_W = G - 3`` when G is even and
 ``N_W = G - 4`` when G is odd (then written one group later), which is 1 at
 W = 16 and 20.
 
-Level-1 and level-2 traffic comes only in odd passes (DR-05). We keep it to
+Level-1 and level-2 traffic comes only in odd passes (DR-05). It is kept to
 the four slots of ``u_lvl1`` and ``u_lvl2`` there:
 
 - G2 is reduced from the two G1 taps and the live G1 row, with no

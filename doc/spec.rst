@@ -141,8 +141,8 @@ Pipeline
 Passes
 ~~~~~~
 
-With ``LANES`` = 4 the block takes one quad a cycle. We call the time in
-which input row r arrives pass r. A pass is exactly W cycles, rows run back
+With ``LANES`` = 4 the block takes one quad a cycle. The time in
+which input row r arrives is pass r. A pass is exactly W cycles, rows run back
 to back, and every quantity has a fixed pass:
 
 .. list-table::

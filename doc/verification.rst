@@ -233,7 +233,7 @@ The same file list runs in the four-state simulator (``tools/README.rst``).
 Results
 -------
 
-We ran every run on the RTL with all engines present, built by Verilator
+Every run ran on the RTL with all engines present, built by Verilator
 with the RTL, the SRAM models of ``tb/models`` and the kit's clock-gate
 model. All twelve runs pass. The four-state simulator printed the same lines
 for every run. Cycles count ``clk`` cycles, and seconds are the run alone,
@@ -336,8 +336,7 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
-and a mutant is caught when one of the twelve runs fails or hangs. We ran the
-default draw before and after the tests of this section were added. The RTL
+and a mutant is caught when one of the twelve runs fails or hangs. The default draw ran before and after the tests of this section were added. The RTL
 changed between the two runs (timing work in the pyramid engines and the
 SRAM wrappers), so the draw differs in a few places.
 
@@ -392,12 +391,15 @@ SRAM wrappers), so the draw differs in a few places.
      - survived
      - equivalent
 
-No input can reveal the four equivalent mutants:
+The four survivors are taken as equivalent mutants on the arguments below.
+They are reasoning, not proofs: no formal check of a mutated netlist was
+run, so each stays a listed weakness until one is.
 
 - Tap-2 normalizer. The rounding adds 2048 to the product and keeps bits 12
   and up. Forcing bit 9 adds 512 only where bit 9 is 0, and a new carry into
   bit 12 would need the low twelve bits in 1536 to 2047, where bit 9 is
-  always 1. We checked all 4,096 values of the low bits.
+  always 1. An enumeration of all 4,096 values of the low bits found no
+  carry; the enumeration is not kept as a test.
 - Stage 3 pass counter. Every stripe start clears the counter on the edge
   that brings the stripe's first slot into stage 3, so only the idle time
   between a compute reset and the next stripe sees the wrong value. There it
@@ -405,11 +407,17 @@ No input can reveal the four equivalent mutants:
   reset value 0x1FFF, and the level-1 tap select, and no output is produced.
 - ``d1_row``. It is read only in the cycle with stage-20 column 3, the cycle
   after its normal load. The extra loads are overwritten before any read.
-- ``line_count``. The inverted bit toggles at the three edges without an
-  increment, so in slot phase 3, the only phase that uses the count, it
-  holds the true count plus 8. The write and read addresses of both delay
-  lines come from that same count, so the lines only move by four words in
-  each bank.
+- ``line_count``. The mutation inverts bit 3 of the register's next value
+  at every edge out of reset. The count moves only at phase 3 and is read
+  only in phase 3 (the default branch of the slot case). From one phase 3
+  to the next the bit is inverted four times, once with the increment, so
+  in phase 3 the mutated count is the true count plus a constant, 0 or 8
+  after reset. The write address ``{1, line_count[7:1]}`` and the read
+  addresses formed from ``line_count + 1 - line_groups`` and ``- weight_groups``
+  all move by the same 4 words within the upper half, the bank choice
+  ``line_count[0]`` is unchanged, and each word is read back after the same
+  number of groups. Words read before they are first written are stale in
+  both designs, and the stripe edge logic masks them.
 
 ``r1_odd[16]`` was equivalent on the earlier RTL. The inverted output also
 fed the register's own hold path, so the bit toggled at every edge without a

@@ -27,7 +27,7 @@ cells.
 Only ``LANES`` = 4 is implemented. The parameter reaches the pyramid, but the
 front end issues one slot a cycle and the pyramid's slot tables assume a
 quad a cycle, so ``LANES`` = 2 does not elaborate into a working design and
-has no count. We keep ``LANES`` = 4: it is the setting that meets the
+has no count. ``LANES`` stays 4: it is the setting that meets the
 throughput target of 0.94 quads a cycle. Its 108,000 cells exceed the
 100,000-cell planned size of the limits by 8%, and are about twice the early estimate
 of 50,000 cells. Most of it is the pyramid (about 89,000 cells alone, of

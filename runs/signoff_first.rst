@@ -175,7 +175,7 @@ Causes and what changed
   run that is to stand as the reference writes ``runs/signoff.csv``.
 
 route6 (``route.rst``) carries all of these changes on commit ``5dd511d``. Its
-removal in shift mode, its port buffers and its own checks pass by our own
+removal in shift mode, its port buffers and its own checks pass by the project's own
 timing and tests, and its SRAM offsets still fall short at ``u_lvl2`` and
 ``u_col``.
 
