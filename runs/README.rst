@@ -187,11 +187,52 @@ is in the file named in the last column.
      - ``route.rst``, ``signoff_first.rst``
    * - route6
      - ``5dd511d``
-     - GDS, clock report, floorplan check and scan shift; no sign-off
-     - +7.6 (flow)
+     - GDS, clock report, floorplan check and scan shift; sign-off checks
+       slack, electrical, ir, crossings, equiv and rtl alone
+     - +7.6 (flow), +15.1 (sign-off)
      - 0 (flow)
-     - +5.4 after the ECO (flow), removal +17.9 at FF in shift mode
+     - +5.4 after the ECO (flow), +6.9 (sign-off)
      - 1
      - 0
      - core 65,702
-     - ``route.rst``
+     - ``route.rst``, ``sram_clock.rst``
+   * - route7, route9, route10
+     - ``5dd511d``
+     - clock tree trials of the SRAM feeds, rejected at the clock tree
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - as route6
+     - ``sram_clock.rst``
+   * - route8
+     - ``5dd511d``
+     - GDS; sign-off slack, electrical and ir alone
+     - +8.8 (flow), met (sign-off)
+     - 0 (flow)
+     - met (sign-off)
+     - not counted
+     - not run
+     - as route6
+     - ``sram_clock.rst``
+   * - route11, route12
+     - ``5dd511d``
+     - GDS, clock report; sign-off slack, electrical and ir alone (route12)
+     - +10.3 (flow), met (sign-off)
+     - 0 (flow)
+     - +9.7 after the ECO (flow), met (sign-off)
+     - not counted
+     - not run
+     - as route6
+     - ``sram_clock.rst``
+   * - route13
+     - ``5dd511d``
+     - GDS; M8 and M9 straps every 10.8 um; sign-off ir alone
+     - +9.9 (flow)
+     - 0 (flow)
+     - not read
+     - not counted
+     - not run
+     - as route6
+     - ``sram_clock.rst``
