@@ -347,9 +347,64 @@ repair_timing_helper
 # functional ones leave out. Hold is repaired once more under the shift
 # constraints, without the functional exceptions on the reset pins, and the
 # functional constraints are then read back for the rest of the flow.
+# Each reset pin first gets a buffer of its own beside the pin, the port
+# buffer that sign-off asks for. The buffers on the reset paths are then kept
+# from later repairs, which time the functional constraints only: route14's
+# routing repair removed the hold buffers on ring_rst_n, which left the pin
+# with no buffer and removal in shift mode 59 ps short at SS.
+proc buffer_reset_port {port_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${port_name}_port_buffer"]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMin], [$core yMin])}]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "${port_name}_buffered"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+}
+
+proc keep_reset_buffers {port_name} {
+    set block [ord::get_db_block]
+    set front [list [[$block findBTerm $port_name] getNet]]
+    set kept 0
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB|DLY)} [[$inst getMaster] getName]]} {
+                    $inst setDoNotTouch 1
+                    incr kept
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    puts "Reset port $port_name: $kept buffers kept from later repairs"
+}
+
+foreach port {rst_n ring_rst_n} {
+    buffer_reset_port $port
+}
+global_connect
 read_sdc $::env(REEF_SHIFT_SDC)
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach port {rst_n ring_rst_n} {
+    keep_reset_buffers $port
+}
 read_sdc $::env(REEF_FUNC_SDC)
 detailed_placement
