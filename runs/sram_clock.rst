@@ -142,3 +142,106 @@ share left. Route14 halves the M7 pitch; M7 is the top signal layer, and
 the flow's setup slack stayed at +9.9 ps with TNS 0 and no router
 violation. A trial with M5 straps every 5.4 um as well was stopped once
 route14 had met the limit.
+
+Clock figures of route14
+------------------------
+
+From ``make clock-report`` on the extracted design of route14 (the layout
+that the whole sign-off run judged, built again from the commit; its DEF is
+byte for byte route14's). Skew and insertion count every register and the
+ten SRAM clock pins, which are early on purpose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion min / mean / max (ps)
+     - skew (ps)
+   * - ``clk``
+     - FF
+     - 115.1 / 264.3 / 282.2
+     - 167.1
+   * - ``clk``
+     - SS
+     - 203.9 / 475.5 / 495.1
+     - 291.3
+   * - ``ring_clk``
+     - FF
+     - 102.8 / 104.8 / 107.1
+     - 4.4
+   * - ``ring_clk``
+     - SS
+     - 195.0 / 200.2 / 203.4
+     - 8.3
+
+Over the registers alone the tree builder reported a latency of 403.2 to
+423.5 ps and 20.3 ps of skew on ``clk``, and 3.2 ps on ``ring_clk``.
+
+SRAM clock offsets at FF (earliest late arrival at an interface flop less
+the late arrival at the SRAM clock pin; the plan asks for 40 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - feed
+     - offset (ps)
+   * - ``u_col``
+     - ``clknet_1_0__f_clk`` through 2 repeaters
+     - 71.8
+   * - ``u_lvl1``
+     - ungated tree net
+     - 63.4
+   * - ``u_lvl2``
+     - ``clknet_1_0__f_clk`` through 2 repeaters
+     - 86.1
+   * - ``u_row_l0``
+     - ungated tree net
+     - 54.0
+   * - ``u_row_l1``
+     - ungated tree net
+     - 71.2
+   * - ``u_row_r0``
+     - ``clknet_leaf_0_clk`` through 1 repeater
+     - 78.2
+   * - ``u_row_r1``
+     - ``clknet_leaf_0_clk`` through 1 repeater
+     - 81.3
+   * - ``u_row_s0``
+     - ungated tree net
+     - 137.9
+   * - ``u_row_s1``
+     - ungated tree net
+     - 138.0
+   * - ``u_wgt``
+     - ungated tree net
+     - 73.2
+
+``u_row_s0`` and ``u_row_s1`` sit next to the root, and the nearest
+ungated net already clocks them 138 ps ahead. That is within the SRAM's
+earliest clock-to-output of 196 ps, so their read data still meets hold,
+and the sign-off slack check times it.
+
+Whole sign-off runs
+-------------------
+
+The first whole run on route14's layout, built again from commit
+``efb6317`` by ``make signoff SIGNOFF_FLAGS=--record``, was stopped after
+34 minutes, once two checks had failed on one cause:
+
+::
+
+    PASS  lock, size, design, structure, grid, equiv, placement, crossings, lvs, coverage, parasitics, corners
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
+    FAIL  slack        42 of 45 items passed
+            fail removal/shift/SS: -0.059355 ns (at least 0), ring_rst_n to u_ring_reset_sync.second_stage$_DFF_PN0_/RESETN
+
+The clock step's hold repair under the shift constraints had put a buffer
+chain on ``ring_rst_n`` (present in route14's clock tree and global route
+databases), and the repair on extracted wires after detailed routing, which
+times the functional constraints alone, removed it. In route12 one such
+buffer had survived, which is why route6 to route12 passed there. The clock
+step now gives each reset pin a buffer of its own and keeps every buffer on
+the reset paths from later repairs (route15).
