@@ -170,7 +170,7 @@ SIGNOFF_FAILED = $(FINAL_DIR)/signoff.failed
 OWN_CHECK = $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD) SCAN_NETLIST=$(abspath $(FINAL_NETLIST)) \
     XPROP_NETLIST=$(abspath $(FINAL_NETLIST))
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) scan-shift || touch $(SIGNOFF_FAILED)
