@@ -75,8 +75,11 @@ Power
 -----
 
 The static drop limit of 3% per rail is shared with the top level, since the
-drops add. The macro's own figure and the feed points it was measured with
-are recorded in ``runs/``. The SRAMs are counted at 2.5 mW (256x128) and
+drops add. The macro's own figure was measured with feeds at 16 um pads on
+its M9 straps, 43.2 um apart for each net, VDD and VSS alternating 21.6 um
+apart both ways (``scripts/power_sources.py`` lists them); a top level that
+joins the mesh more sparsely must measure the drop again. The figures are
+recorded in ``runs/``. The SRAMs are counted at 2.5 mW (256x128) and
 4 mW (256x256).
 
 Hand-off views

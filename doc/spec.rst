@@ -332,9 +332,11 @@ resets, ring and scan pins are on the west edge, ``clk`` at its middle.
 
 Signals use M1 to M7. M8 and M9 carry the power mesh, whose straps are the
 block's supply pins. Straps over the macros join their M4 supply pins and
-leave room for signal exits on M5 and M7. The static drop stays within 3% of
-the supply on each rail with the SRAMs at 2.5 mW (256x128) and 4 mW
-(256x256).
+leave room for signal exits on M5 and M7. M5, M7, M8 and M9 straps stand
+10.8 um apart for each net. The static drop stays within 3% of the supply on
+each rail with the SRAMs at 2.5 mW (256x128) and 4 mW (256x256), fed from
+16 um pads on the M9 straps, 43.2 um apart for each net, where an M9 strap
+crosses an M8 strap of the same net (``scripts/power_sources.py``).
 
 Clocking
 --------
@@ -345,7 +347,11 @@ gate. The SRAM clock pins are taken off the tree builder's macro tree and
 hung on the register tree at a point that puts them at least 40 ps ahead of
 their interface flops at FF. That covers the macros' 50 ps hold (about 25 ps
 left at FF) without hold buffers and costs setup only on the SRAM inputs,
-which come from registers in the channels. ``ring_clk`` feeds a small tree
+which come from registers in the channels. Each SRAM's own clock gate sits
+beside its clock pin, sized to drive the pin's 25 fF, and any wire from the
+tree to such a gate that is longer than 150 um is cut by repeaters, so that
+its edge stays sharp. An offset is taken as the earliest late arrival at an
+interface flop less the late arrival at the SRAM clock pin, at FF. ``ring_clk`` feeds a small tree
 at the west edge. The clock gates have their test enable on ``scan_en``.
 
 Scan uses eight chains stitched by location, seven on ``clk`` and one on
