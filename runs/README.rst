@@ -236,3 +236,24 @@ is in the file named in the last column.
      - not run
      - as route6
      - ``sram_clock.rst``
+   * - route14
+     - ``5dd511d``
+     - GDS; M7 straps every 10.8 um as well; sign-off ir alone, then a
+       whole run (stopped at 34 minutes on two failures at ``ring_rst_n``)
+     - +9.9 (flow)
+     - 0 (flow)
+     - +8.1 after the ECO (flow), removal -59.4 in shift mode (sign-off)
+     - not counted
+     - not run
+     - as route6
+     - ``sram_clock.rst``
+   * - route15
+     - ``5dd511d``
+     - GDS, views, clock report; whole sign-off with ``--record``
+     - +9.2 (flow), +18.6 (sign-off)
+     - 0 (flow)
+     - +10.1 after the ECO (flow), +2.7 at FF (sign-off)
+     - not counted
+     - 0
+     - die 68,035, core 65,702
+     - ``sram_clock.rst``, ``signoff_release.rst``

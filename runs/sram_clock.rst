@@ -143,12 +143,12 @@ the flow's setup slack stayed at +9.9 ps with TNS 0 and no router
 violation. A trial with M5 straps every 5.4 um as well was stopped once
 route14 had met the limit.
 
-Clock figures of route14
+Clock figures of route15
 ------------------------
 
-From ``make clock-report`` on the extracted design of route14 (the layout
-that the whole sign-off run judged, built again from the commit; its DEF is
-byte for byte route14's). Skew and insertion count every register and the
+From ``make clock-report`` on the extracted design of route15, the layout
+of the whole sign-off run (built again from commit ``90bebf2``; its DEF is
+byte for byte route15's). Skew and insertion count every register and the
 ten SRAM clock pins, which are early on purpose:
 
 .. list-table::
@@ -160,20 +160,20 @@ ten SRAM clock pins, which are early on purpose:
      - skew (ps)
    * - ``clk``
      - FF
-     - 115.1 / 264.3 / 282.2
-     - 167.1
+     - 114.4 / 264.0 / 282.2
+     - 167.8
    * - ``clk``
      - SS
-     - 203.9 / 475.5 / 495.1
-     - 291.3
+     - 202.8 / 475.0 / 494.9
+     - 292.1
    * - ``ring_clk``
      - FF
-     - 102.8 / 104.8 / 107.1
+     - 102.5 / 104.5 / 106.9
      - 4.4
    * - ``ring_clk``
      - SS
-     - 195.0 / 200.2 / 203.4
-     - 8.3
+     - 194.5 / 199.6 / 202.9
+     - 8.4
 
 Over the registers alone the tree builder reported a latency of 403.2 to
 423.5 ps and 20.3 ps of skew on ``clk``, and 3.2 ps on ``ring_clk``.
@@ -189,39 +189,39 @@ the late arrival at the SRAM clock pin; the plan asks for 40 ps):
      - offset (ps)
    * - ``u_col``
      - ``clknet_1_0__f_clk`` through 2 repeaters
-     - 71.8
+     - 70.9
    * - ``u_lvl1``
      - ungated tree net
-     - 63.4
+     - 62.5
    * - ``u_lvl2``
      - ``clknet_1_0__f_clk`` through 2 repeaters
-     - 86.1
+     - 86.6
    * - ``u_row_l0``
      - ungated tree net
-     - 54.0
+     - 53.9
    * - ``u_row_l1``
      - ungated tree net
-     - 71.2
+     - 71.1
    * - ``u_row_r0``
      - ``clknet_leaf_0_clk`` through 1 repeater
-     - 78.2
+     - 77.6
    * - ``u_row_r1``
      - ``clknet_leaf_0_clk`` through 1 repeater
-     - 81.3
+     - 80.2
    * - ``u_row_s0``
      - ungated tree net
-     - 137.9
+     - 137.8
    * - ``u_row_s1``
      - ungated tree net
-     - 138.0
+     - 137.9
    * - ``u_wgt``
      - ungated tree net
-     - 73.2
+     - 72.8
 
 ``u_row_s0`` and ``u_row_s1`` sit next to the root, and the nearest
-ungated net already clocks them 138 ps ahead. That is within the SRAM's
-earliest clock-to-output of 196 ps, so their read data still meets hold,
-and the sign-off slack check times it.
+ungated net already clocks them 138 ps ahead. That is below the SRAM's
+earliest clock-to-output of 196 ps; the hold of their read data into the
+flops is timed by the sign-off slack check.
 
 Whole sign-off runs
 -------------------
