@@ -64,9 +64,11 @@ fakeram_256x128 = 2.5
 fakeram7_256x256 = 4.0
 
 # THROUGHPUT AND STALL BOUND
+# 0.94 quads a cycle at four lanes, in proportion at the two lanes set after
+# trial synthesis.
 [[goal]]
 figure = "bench_throughput"
-min = 0.94
+min = 0.47
 
 [[goal]]
 figure = "bench_max_stall_cycles"
