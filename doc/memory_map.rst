@@ -7,7 +7,20 @@ The pyramid keeps every row it needs in nine single-port macros: six
 weight engine and is described with it.
 
 Every macro follows a slot table of period 4, indexed by the column phase
-``psi = x mod 4`` of the slot on the slot bus. W is a multiple of 4, so the
+``psi = x mod 4`` of the slot on the slot bus. A slot is two run cycles, one
+for each lane (``doc/spec.rst``, Lanes). ``u_row_s0``, ``u_row_r0``,
+``u_row_l0`` and ``u_lvl1`` hold channels 0 and 1 and are accessed in the
+lane-0 cycle of a slot, their partners ``u_row_s1``, ``u_row_r1``,
+``u_row_l1`` and ``u_lvl2`` hold channels 2 and 3 and are accessed in the
+lane-1 cycle. Words that hold both lanes or a quad value (``u_col``, the G2
+words, the weight record and ``u_wgt``) are written and read once a slot, in
+the lane-1 cycle, unless a table says otherwise. A macro's clock gate is
+enabled only in the cycles in which its table accesses it, because the
+simulation model of the macros leaves ``rd_out`` unknown after any clocked
+edge without a read. A read word is therefore taken by lane 0 in the next
+lane-0 cycle and by lane 1 in the next lane-1 cycle, unless the macro is
+clocked in between, in which case the later lane's half is captured in a
+register first. W is a multiple of 4, so the
 phase holds across rows and passes, and each table below runs unchanged
 from pass 0 of a stripe to the end of its drain. A slot holds at most one
 read or one write. The phase is taken from the stage-1 column plus one, so
@@ -15,15 +28,18 @@ no macro input depends on the slot bus of the same cycle.
 
 The four columns ``4g`` to ``4g + 3`` form group g. A group holds two
 level-1 columns (2g and 2g + 1) and one level-2 column (g), so one word
-can serve all three levels. Stages count run cycles after the slot: stage
+can serve all three levels. Stages count slots after the slot: stage
 0 is the slot bus, and a value at stage s of slot (p, x) is held during
-the s-th run cycle after it. ``PYRAMID_LAG`` is 36.
+the s-th slot after it, in its lane cycle for a lane value. ``PYRAMID_LAG`` is
+36 slots.
 
 Row SRAMs
 ---------
 
 Each bracket b (s, r, l) has two row SRAMs. ``u_row_b0`` holds channels 0
-and 1 and ``u_row_b1`` channels 2 and 3.
+and 1 (lane 0) and ``u_row_b1`` channels 2 and 3 (lane 1). Every access of a
+row SRAM takes place in its lane's cycle, except the weight record in
+``u_row_l1``.
 
 .. list-table:: Word layout
    :header-rows: 1
@@ -40,8 +56,8 @@ and 1 and ``u_row_b1`` channels 2 and 3.
      - riding field, written and read with the raw word
    * - 128 to 255
      - 127:0
-     - B0 line A (``u_row_s*``, ``u_row_r*``) or weight record
-       (``u_row_l*``)
+     - B0 line A of the macro's lane (``u_row_s*``, ``u_row_r*``) or weight
+       record (``u_row_l1``; ``u_row_l0`` leaves these words unused)
 
 .. list-table:: Slot table
    :header-rows: 1
@@ -59,7 +75,8 @@ and 1 and ``u_row_b1`` channels 2 and 3.
      - read row p - 2 (tap 2) of the next group
      - ``{p[0], g + 1}``
    * - 3
-     - line A or weight record
+     - line A, or the weight record (``u_row_l1`` only: write in the lane-0
+       cycle, read in the lane-1 cycle)
      - 128 and up
 
 Taps are fetched one group ahead. At the last group of a pass the fetch
@@ -71,36 +88,49 @@ samples, so the copy of the last row stands in the store like a live row.
 
 Riding fields. Bits 127:96 of a raw word are written with the row and come
 back once as tap 1 and once as tap 2. Data put into the field of the word
-being written therefore returns W - 5 cycles later (tap 1) or 2W - 4 cycles
-later (tap 2), whatever its own column.
+being written therefore returns W - 5 slots later (tap 1) or 2W - 4 slots
+later (tap 2), whatever its own column. Each lane rides in its own three
+macros, so a field is written and read in the same lane cycle as the raw
+samples beside it.
 
-.. list-table:: Riding fields
+.. list-table:: Riding fields of lane h
    :header-rows: 1
 
-   * - macros and bits
+   * - macro and bits
      - stream
-   * - ``u_row_s0`` to ``u_row_r1`` 127:96, ``u_row_l0`` 111:96
-     - R1 of two level-1 columns, four channels, 18 bits (144 bits)
-   * - ``u_row_l0`` 127:112
-     - B0 bit 16 of the sixteen samples of a group, hop 1
-   * - ``u_row_l1`` 111:96 and 127:112
+   * - ``u_row_sh`` 127:96, ``u_row_rh`` 127:96, ``u_row_lh`` 103:96
+     - R1 of two level-1 columns, the lane's two channels, 18 bits (72 bits,
+       bits 31:0, 63:32 and 71:64 in that order)
+   * - ``u_row_lh`` 111:104
+     - B0 bit 16 of the lane's eight samples of a group, hop 1
+   * - ``u_row_lh`` 119:112 and 127:120
      - the same, hops 2 and 3
 
 A hop takes the field from the tap-2 read and writes it back with the next
-row of the same word, exactly 2W cycles after the previous write, so the
-third hop ends 6W after the first.
+row of the same word, exactly 2W slots after the previous write, so the
+third hop ends 6W slots after the first.
 
 Line A (slot 3 of ``u_row_s*`` and ``u_row_r*``). A group counter t counts
-slot 3. At even t the group is written into ``u_row_s0`` and ``u_row_r0``
-at word ``128 + t[7:1]`` and the group of ``t - N_A`` is read from
-``u_row_s1`` and ``u_row_r1``, and the other way round at odd t. N_A is
-odd, so a macro never sees two accesses in one slot. It carries bits 15:0
-of the sixteen B0 samples of a group, 128 bits a pair.
+slot 3. Line A carries bits 15:0 of the B0 samples of a group, 128 bits a
+lane, and each lane uses the two of these macros that it owns. At even t
+lane 0 writes its half into ``u_row_s0`` at word ``128 + t[7:1]`` and reads
+the half of group ``t - N_A`` from ``u_row_r0``, and lane 1 writes into
+``u_row_r1`` and reads from ``u_row_s1``. At odd t the lanes write into
+``u_row_r0`` and ``u_row_s1`` and read from ``u_row_s0`` and ``u_row_r1``.
+N_A is odd, so a macro never sees two accesses in one slot, and each half is
+read back from the macro it was written into.
 
-Weight record (slot 3 of ``u_row_l*``). It runs on the same counter as
+Weight record (slot 3 of ``u_row_l1``). It runs on the same counter as
 line A, with a delay of N_W groups, so that a record formed at one slot 3 is
-back at the slot 3 that comes W - 8 cycles later. Fields that must last a
-level-1 pass are written again after W cycles.
+back at the slot 3 that comes W - 8 slots later. Fields that must last a
+level-1 pass are written again after W slots. The record is a quad value. It
+is written at word ``128 + t[6:0]`` in the lane-0 cycle of slot 3 and the
+record of group ``t - N_W`` is read in the lane-1 cycle, both in
+``u_row_l1``. The next clocked edge of ``u_row_l1`` is its lane-1 access of
+slot 0, after the quad register that takes the record, so the word needs no
+capture. With four lanes the record alternated between ``u_row_l0`` and
+``u_row_l1``. A read from ``u_row_l0`` would be lost to its lane-0 write of
+slot 0 before the quad edge.
 
 .. list-table:: Weight record
    :header-rows: 1
@@ -163,7 +193,14 @@ two rows in place. G2 takes the slots that G1 leaves.
      - G2 copy read from macro k mod 2, stage 1
      - (free)
 
-G2[k] is written into ``u_lvl1`` for even k and ``u_lvl2`` for odd k. Pass
+G1 accesses take place in the lane cycle of the macro (``u_lvl1`` lane 0,
+``u_lvl2`` lane 1). A G2 word holds all twelve planes, so both lanes, and
+every G2 access takes place in the lane-1 cycle of its slot. The lane-0 half
+of a G2 write is held for one cycle. The lane-0 half of a G2 read is taken
+in the next lane-0 cycle. ``u_lvl1`` is clocked again in that cycle (its
+lane-0 G1 access of the next slot), so the lane-1 half of every G2 read is
+captured at that edge and taken from the capture register in the lane-1
+cycle. G2[k] is written into ``u_lvl1`` for even k and ``u_lvl2`` for odd k. Pass
 4k + 5 needs it twice: early for L1[2k] and late for B2[k], after D2. The
 even pass before it therefore copies G2[k] into the other macro, in slots
 that G1 does not use in that pass. Pass 4k + 7 reads the stored G2[k]
@@ -172,6 +209,12 @@ beside the new G2[k + 1], which is written over the copy.
 u_col
 -----
 
+Words of ``u_col`` hold both lanes. Every access takes place in the lane-1
+cycle of its slot, with the lane-0 half of a write held for one cycle (line
+B 128 bits, collapse record 100 bits). A read word is taken by lane 0 in the
+next cycle and by lane 1 in the cycle after, before the macro's next clocked
+edge, so ``u_col`` needs no capture.
+
 .. list-table:: Word layout
    :header-rows: 1
 
@@ -179,15 +222,17 @@ u_col
      - bits
      - content
    * - 0 to 191
-     - 255:0
-     - B0 line B, bits 15:0 of the sixteen B0 samples of a group
+     - 128h + 127 : 128h
+     - B0 line B of lane h, bits 15:0 of the lane's eight B0 samples of a
+       group
    * - 192 to 255
-     - 63:0
-     - collapse record: R2 of level-2 column g, four channels, 16 bits
+     - 100h + 31 : 100h
+     - collapse record of lane h: R2 of level-2 column g, the lane's two
+       channels, 16 bits
    * - 192 to 255
-     - 199:64
-     - collapse record: B1 of level-1 columns 2g and 2g + 1, four
-       channels, 17 bits
+     - 100h + 99 : 100h + 32
+     - collapse record of lane h: B1 of level-1 columns 2g and 2g + 1, the
+       lane's two channels, 17 bits
 
 .. list-table:: Slot table
    :header-rows: 1
@@ -211,7 +256,7 @@ Delay lines
 -----------
 
 B0 is formed at stage 19 and added at stage 34 of the pass six later, so
-it waits 6W + 15 cycles. Within a pass its writer runs 15 quads ahead of
+it waits 6W + 15 slots. Within a pass its writer runs 15 quads ahead of
 its reader (DR-11). The two lines hold exactly that, with the group counts
 set at the start of a stripe from G = W / 4::
 
@@ -219,7 +264,7 @@ set at the start of a stripe from G = W / 4::
     N_A       = min(255, 6G - 1)        (odd)
 
 At W = 256 that gives N_A = 255 and N_B = 131, so line B keeps 61 of its
-192 words spare. Bit 16 takes the three riding hops (6W) and 15 cycles of
+192 words spare. Bit 16 takes the three riding hops (6W) and 15 slots of
 flops. The weight record runs with ``N_W = G - 3`` when G is even and
 ``N_W = G - 4`` when G is odd (then written one group later), which is 1 at
 W = 16 and 20.
@@ -237,26 +282,37 @@ the four slots of ``u_lvl1`` and ``u_lvl2`` there:
 Capacity and traffic
 --------------------
 
-At W = 256 and ``LANES`` = 4:
+At W = 256 with two lanes a group takes eight run cycles. The table counts
+the cycles in which each macro is accessed:
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - words in use
-     - slots used of 4
+     - cycles used of 8
    * - ``u_row_s*``, ``u_row_r*``
      - 128 raw, 128 line A
-     - 4 in every pass
-   * - ``u_row_l*``
-     - 128 raw, 128 weight record (circular)
-     - 4 in every pass
+     - 4 in every pass, all in the macro's lane
+   * - ``u_row_l0``
+     - 128 raw
+     - 3 in every pass
+   * - ``u_row_l1``
+     - 128 raw, at most 64 weight records (circular over 128)
+     - 5 in every pass (slot 3 twice)
    * - ``u_lvl1``, ``u_lvl2``
      - 128 G1, 64 G2
      - 4 in odd passes, 3 in passes 4k + 4, 1 in passes 4k + 2
    * - ``u_col``
      - 131 line B (of 192), 64 record
      - 4 in every pass
+   * - ``u_wgt``
+     - 128
+     - 4 in every pass
+
+Every macro has at least three idle cycles in eight. The traffic in words a
+cycle is half that of four lanes, since the word layouts did not change
+except for the lane order inside the shared words.
 
 Flops
 -----
@@ -285,20 +341,44 @@ no macro for them:
      - L0 waits for the G1 column to its right
    * - L0
      - 10 x 204
-     - d arrives 16 cycles after its slot
+     - d arrives 16 slots after its slot
    * - G1 tap 2
      - 4 x 192
      - L1 waits for the G2 column to its right
    * - B1
      - 612
-     - B1 is ready 15 cycles before R2
+     - B1 is ready 15 slots before R2
+
+A lane register is two registers of half the width, so the buffers above
+keep their bit counts with two lanes. Two lanes add these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - bits
+     - reason
+   * - lane-0 luma sums and clip bits
+     - 3 x 17 + 2
+     - the quad luma is formed in the lane-1 cycle
+   * - G2 write hold and read captures
+     - 96 + 2 x 96
+     - G2 words hold both lanes, ``u_lvl1`` is clocked again in lane 0
+   * - ``u_col`` write hold
+     - 128 + 100
+     - line B and record words hold both lanes
+   * - output join
+     - 32
+     - lane 0 of an output quad waits for lane 1
 
 u_wgt and the weight engine
 ---------------------------
 
 The weight engine (``hdrm_ghost``, ``hdrm_weight_row``, ``hdrm_weight_area``)
 takes slot (p, x) at stage 0 and holds d of row p - 2, column x at stage 16.
-Stages count as above. The row filter state is the only loop, and it closes
+Stages count as above. The engine is built of quad registers, so ``u_wgt``
+is clocked once a slot, in the lane-1 cycle, and its read word stays on
+``rd_out`` until the quad edge of the next slot. The row filter state is the only loop, and it closes
 in one cycle at stage 8.
 
 .. list-table:: Pipeline
@@ -370,7 +450,7 @@ Words 0 to W/2 - 1 are used, at most 128 of 256. Pass p reads each word
 once and writes it back once with every field moved on by one row: w of row
 p, w of row p - 1 (read), m of row p - 1, m of row p - 2 (read).
 
-.. list-table:: Slot table (access at the end of the cycle in which the slot is on the slot bus)
+.. list-table:: Slot table (access at the end of the lane-1 cycle in which the slot is on the slot bus)
    :header-rows: 1
 
    * - psi
@@ -385,8 +465,8 @@ p, w of row p - 1 (read), m of row p - 1, m of row p - 2 (read).
 
 The read word lands in a register at the end of stage 8 and serves both
 columns of the pair at stage 9. A write follows the read of the same word
-seven cycles later, and the next read of that word comes W cycles after the
-first, so W >= 16 leaves nine cycles of margin. Reads and writes follow the
+seven slots later, and the next read of that word comes W slots after the
+first, so W >= 16 leaves nine slots of margin. Reads and writes follow the
 column parity, which an even W keeps across rows and passes, so the table
 holds at every width. The macro is enabled only for pairs whose slot is not
 idle. Every slot of the table is used in every pass, 128 bits a cycle.

@@ -141,9 +141,10 @@ Pipeline
 Passes
 ~~~~~~
 
-With ``LANES`` = 4 the block takes one quad a cycle. The time in
-which input row r arrives is pass r. A pass is exactly W cycles, rows run back
-to back, and every quantity has a fixed pass:
+The block takes one quad every two cycles (``LANES`` = 2, see Lanes below).
+A slot is the two run cycles in which one quad position moves through the
+engines. The time in which input row r arrives is pass r. A pass is exactly W
+slots, rows run back to back, and every quantity has a fixed pass:
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +172,98 @@ to back, and every quantity has a fixed pass:
    * - R0[r], output row r
      - r + 8
 
+Lanes
+~~~~~
+
+Trial synthesis with four lanes gave about 104,000 cells (``runs/lanes.rst``),
+so the block is built with two color lanes. Every unit that works per channel
+takes two channels a cycle, and the two cycles of a slot are its lane cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - cycle of the slot
+     - channels
+     - row SRAMs and G1 store
+   * - 0
+     - first
+     - 0 and 1
+     - ``u_row_s0``, ``u_row_r0``, ``u_row_l0``, ``u_lvl1``
+   * - 1
+     - second
+     - 2 and 3
+     - ``u_row_s1``, ``u_row_r1``, ``u_row_l1``, ``u_lvl2``
+
+The lane register ``lane`` toggles at every run edge and is cleared by the
+compute reset, so a slot starts in lane 0 after a reset and a stall may fall
+in either cycle of a slot. Every filter works on each plane alone, so the two
+lanes never meet except in the quad lumas and clip bits, in the weights that
+every channel shares, and in SRAM words that hold both lanes.
+
+Two kinds of register carry the slot:
+
+- A quad register holds a value of the slot for both lane cycles. It
+  advances at the end of the lane-1 cycle, behind a clock gate enabled by
+  ``run`` and ``lane``. The slot bus position, every stage counter and slot
+  table, the weight engine, the weights D of all levels and the stripe shape
+  are quad registers.
+- A lane register stands for a four-lane register of the same stage. It is
+  two registers of half the width in series, both advancing at every run
+  edge, and it presents lane h of its slot in lane h's cycle. The first of the
+  two holds the value that the logic in front of it formed in this cycle, the
+  second the value that the logic behind it uses. A lane register with a load
+  condition recirculates its second register when the condition is false.
+  The arithmetic between two lane registers is that of two channels and
+  serves both lanes in turn.
+
+Stage numbers and latencies count slots, as with four lanes: d is held 16
+slots after its slot, ``PYRAMID_LAG`` is 36 slots, and the drain is 64 slots.
+A lane value at stage s of slot n is seen in run cycle 2(n + s) + h, and a
+quad value in both cycles 2(n + s) and 2(n + s) + 1, so the two kinds line up
+at every stage without a hold or a lookahead.
+
+The quad luma needs all four channels. The normalization stage keeps the
+sums of lane 0 for one cycle, and the ghost stage forms Y_S, Y_R, Y_L and the
+two clip bits in the lane-1 cycle, from those sums and the lane-1 samples.
+From there the weight engine runs one quad a slot. Its row filter state is
+a quad register, so the loop still closes in one cycle (about 570 ps at SS),
+now once every two cycles. It is timed as a single-cycle path, with no
+multicycle exception. ``d_S`` and ``d_L`` reach the blend of both lanes as
+quad values.
+
+The front end loads the head quad, moves the cursor and shapes the stripe
+once a slot. ``in_data`` still carries one quad a transfer, so ``in_ready``
+is high about every other cycle when the buffer is full, and the eight-entry
+buffer covers the stall as before. The collapse delivers lane 0 and lane 1 of
+an output quad in consecutive cycles, and ``hdrm_output`` joins them, so
+``out_valid`` offers one whole quad at most every other cycle. Sustained
+throughput is therefore one quad a slot, 0.5 quads a cycle, at every width,
+against the specification's 0.47, since rows run back to back without idle
+slots.
+
+``LANES`` = 2 is the only setting that elaborates. Any other value stops
+elaboration with an error, because the slot tables below assume two cycles a
+slot.
+
+Stall and lanes
+~~~~~~~~~~~~~~~
+
+The stall register ``run`` gates the lane register, every lane register,
+every quad clock gate (enable ``run`` and ``lane``) and every macro clock gate
+in the next cycle. A stall that starts in the lane-0 cycle holds the slot
+half done: the lane registers keep lane 0 formed and lane 1 pending, the quad
+registers have not moved, and the resume edge completes lane 0 as if no
+stall had come. A stall in the lane-1 cycle holds the quad edge itself. The
+macros are clocked only in the cycles in which their slot table accesses
+them, so a word on ``rd_out`` stays through any stall until the lane that
+needs it has taken it.
+
+A compute reset in the middle of a slot clears ``lane`` with the rest of the
+pipeline, so the first slot after it starts in lane 0, and the input buffer
+is empty, so no half quad is taken or sent. A ring reset in the middle of a
+slot does not touch the lanes.
+
 After the stripe's last row (H' - 1) the block runs eight flush passes, H' to
 H' + 7, without input. In a flush pass the level-0 input row is a copy of
 the last row, and levels 1 and 2 replicate their own last rows, as the
@@ -181,10 +274,11 @@ Slot bus
 ~~~~~~~~
 
 The front end (``hdrm_input`` with ``hdrm_normalize``) feeds every engine
-with one slot a cycle while ``run`` is high. Every datapath register sits
-behind a clock gate enabled by ``run`` (or by the reset), so the datapath
-advances exactly one slot at each rising edge with ``run`` high and holds
-otherwise.
+with one slot every two run cycles. The position fields are quad values, the
+sample fields lane values. Every datapath register sits
+behind a clock gate enabled by ``run`` (quad registers by ``run`` and
+``lane``, and every gate also by the reset), so the datapath advances exactly
+one lane cycle at each rising edge with ``run`` high and holds otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -213,15 +307,17 @@ otherwise.
      - 1
      - this pass carries the stripe's last row H' - 1 (live or pad)
    * - ``slot_raw``
-     - 144
-     - raw quad of a live slot, laid out as ``in_data``
+     - 72
+     - lane value: raw samples of the lane's two channels of a live slot,
+       bracket b and channel ``2h + k`` at bits ``12(2b + k)``
    * - ``slot_norm``
-     - 192
-     - normalized quad of a live slot: 16 bits a sample, sample
-       ``4b + c`` at bits ``16(4b + c)``, reference after repair
+     - 96
+     - lane value: normalized samples of the lane, 16 bits each, bracket b
+       and channel ``2h + k`` at bits ``16(2b + k)``, reference after repair
    * - ``slot_clip``
      - 2
-     - bit 0 reference clipped, bit 1 long clipped
+     - lane value: bit 0 a reference sample of the lane clipped, bit 1 a long
+       sample of the lane clipped
    * - ``slot_sof``
      - 1
      - the stripe started with ``in_sof`` (held for the stripe)
@@ -235,10 +331,10 @@ Engine contract
 ~~~~~~~~~~~~~~~
 
 - ``hdrm_weight_area`` (with ``hdrm_ghost`` and ``hdrm_weight_row``) delivers
-  ``d_S`` and ``d_L`` of row p - 2, column x, exactly 16 run cycles after
-  slot (p, x), for 2 <= p <= H' + 1.
-- The pyramid engines deliver ``out`` of row p - 8, column x, exactly
-  ``PYRAMID_LAG`` run cycles after slot (p, x), for 8 <= p <= H' + 7, with
+  ``d_S`` and ``d_L`` of row p - 2, column x, as quad values exactly 16 slots
+  after slot (p, x), for 2 <= p <= H' + 1.
+- The pyramid engines deliver ``out`` of row p - 8, column x, one lane a
+  cycle, exactly ``PYRAMID_LAG`` slots after slot (p, x), for 8 <= p <= H' + 7, with
   ``PYRAMID_LAG`` below 64 (it is 36). ``hdrm_output`` attaches the markers.
 - Slots follow each other without gaps inside a stripe and its flush, so
   every slot table keeps its phase from pass 0 to the last flush pass.
