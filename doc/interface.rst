@@ -183,16 +183,17 @@ stripe, and recorded in ``status``:
 - ``in_eos`` on a quad without ``in_eol`` ends the row and the stripe there.
 - ``in_sof`` on any quad but the first of a stripe is ignored.
 
-Padding costs one cycle a padded quad, during which ``in_ready`` is low.
-Dropped quads are accepted and discarded at one a cycle. The output always
+Padding costs one slot (two cycles) a padded quad, during which the input
+buffer is not read. Dropped quads are accepted and discarded at one a cycle. The output always
 carries the shaped stripe, W' quads by H' rows.
 
 Stripe sequence
 ---------------
 
 The block takes the rows of a stripe back to back. After the last row it
-runs eight flush passes of W cycles with ``in_ready`` low, then 64 drain
-cycles, and then takes the first quad of the next stripe. Output row r
+runs eight flush passes of W slots (2W cycles) with ``in_ready`` low, then
+64 drain slots (128 cycles), and then takes the first quad of the next
+stripe. Output row r
 leaves eight passes after input row r arrived.
 
 Register ring

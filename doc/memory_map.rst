@@ -22,8 +22,8 @@ lane-0 cycle and by lane 1 in the next lane-1 cycle, unless the macro is
 clocked in between, in which case the later lane's half is captured in a
 register first. W is a multiple of 4, so the
 phase holds across rows and passes, and each table below runs unchanged
-from pass 0 of a stripe to the end of its drain. A slot holds at most one
-read or one write. The phase is taken from the stage-1 column plus one, so
+from pass 0 of a stripe to the end of its drain. A lane cycle holds at most
+one read or one write of a macro. The phase is taken from the stage-1 column plus one, so
 no macro input depends on the slot bus of the same cycle.
 
 The four columns ``4g`` to ``4g + 3`` form group g. A group holds two
@@ -38,8 +38,8 @@ Row SRAMs
 
 Each bracket b (s, r, l) has two row SRAMs. ``u_row_b0`` holds channels 0
 and 1 (lane 0) and ``u_row_b1`` channels 2 and 3 (lane 1). Every access of a
-row SRAM takes place in its lane's cycle, except the weight record in
-``u_row_l1``.
+row SRAM takes place in its lane's cycle, except the write of the weight
+record in ``u_row_l0``.
 
 .. list-table:: Word layout
    :header-rows: 1
@@ -57,7 +57,7 @@ row SRAM takes place in its lane's cycle, except the weight record in
    * - 128 to 255
      - 127:0
      - B0 line A of the macro's lane (``u_row_s*``, ``u_row_r*``) or weight
-       record (``u_row_l1``; ``u_row_l0`` leaves these words unused)
+       record (``u_row_l0``; ``u_row_l1`` leaves these words unused)
 
 .. list-table:: Slot table
    :header-rows: 1
@@ -75,8 +75,8 @@ row SRAM takes place in its lane's cycle, except the weight record in
      - read row p - 2 (tap 2) of the next group
      - ``{p[0], g + 1}``
    * - 3
-     - line A, or the weight record (``u_row_l1`` only: write in the lane-0
-       cycle, read in the lane-1 cycle)
+     - line A, or the weight record (``u_row_l0`` only: read in the lane-0
+       cycle, write in the lane-1 cycle)
      - 128 and up
 
 Taps are fetched one group ahead. At the last group of a pass the fetch
@@ -120,17 +120,20 @@ the half of group ``t - N_A`` from ``u_row_r0``, and lane 1 writes into
 N_A is odd, so a macro never sees two accesses in one slot, and each half is
 read back from the macro it was written into.
 
-Weight record (slot 3 of ``u_row_l1``). It runs on the same counter as
+Weight record (slot 3 of ``u_row_l0``). It runs on the same counter as
 line A, with a delay of N_W groups, so that a record formed at one slot 3 is
 back at the slot 3 that comes W - 8 slots later. Fields that must last a
-level-1 pass are written again after W slots. The record is a quad value. It
-is written at word ``128 + t[6:0]`` in the lane-0 cycle of slot 3 and the
-record of group ``t - N_W`` is read in the lane-1 cycle, both in
-``u_row_l1``. The next clocked edge of ``u_row_l1`` is its lane-1 access of
-slot 0, after the quad register that takes the record, so the word needs no
-capture. With four lanes the record alternated between ``u_row_l0`` and
-``u_row_l1``. A read from ``u_row_l0`` would be lost to its lane-0 write of
-slot 0 before the quad edge.
+level-1 pass are written again after W slots. The record is a quad value. The
+record of group ``t - N_W`` is read in the lane-0 cycle of slot 3 and the
+record of group t is written at word ``128 + t[6:0]`` in the lane-1 cycle.
+That write clocks the macro again at the quad edge of slot 3, so the read
+word is captured there in a 128-bit register, and the record register takes
+it from the capture at the quad edge of slot 0 as with four lanes. The
+lane-0 tap-2 hold takes its word at the lane-0 edge of slot 3, the same edge
+at which the record read is issued, so it still sees the tap-2 word. With
+four lanes the record alternated between ``u_row_l0`` and ``u_row_l1``. In
+``u_row_l1`` any access in slot 3 before the lane-1 edge would destroy the
+lane-1 tap-2 word, which that hold takes at the lane-1 edge of slot 3.
 
 .. list-table:: Weight record
    :header-rows: 1
@@ -295,14 +298,14 @@ the cycles in which each macro is accessed:
      - 128 raw, 128 line A
      - 4 in every pass, all in the macro's lane
    * - ``u_row_l0``
-     - 128 raw
-     - 3 in every pass
-   * - ``u_row_l1``
      - 128 raw, at most 64 weight records (circular over 128)
      - 5 in every pass (slot 3 twice)
+   * - ``u_row_l1``
+     - 128 raw
+     - 3 in every pass
    * - ``u_lvl1``, ``u_lvl2``
      - 128 G1, 64 G2
-     - 4 in odd passes, 3 in passes 4k + 4, 1 in passes 4k + 2
+     - 4 in odd passes, 2 in passes 4k + 4, 1 in passes 4k + 2
    * - ``u_col``
      - 131 line B (of 192), 64 record
      - 4 in every pass
@@ -329,7 +332,7 @@ no macro for them:
      - reason
    * - tap holds of the row SRAMs
      - 2 x 6 x 128
-     - a word lasts one cycle and serves four slots
+     - a word lasts until the macro's next clocked edge and serves four slots
    * - raw gather
      - 3 x 144
      - a group is written after its fourth quad
@@ -367,6 +370,10 @@ keep their bit counts with two lanes. Two lanes add these:
    * - ``u_col`` write hold
      - 128 + 100
      - line B and record words hold both lanes
+   * - weight record capture
+     - 128
+     - the record write clocks ``u_row_l0`` before the record register takes
+       the read word
    * - output join
      - 32
      - lane 0 of an output quad waits for lane 1
@@ -469,7 +476,7 @@ seven slots later, and the next read of that word comes W slots after the
 first, so W >= 16 leaves nine slots of margin. Reads and writes follow the
 column parity, which an even W keeps across rows and passes, so the table
 holds at every width. The macro is enabled only for pairs whose slot is not
-idle. Every slot of the table is used in every pass, 128 bits a cycle.
+idle. Every slot of the table is used in every pass, 128 bits a slot.
 
 .. list-table:: Flops around u_wgt
    :header-rows: 1
@@ -479,7 +486,7 @@ idle. Every slot of the table is used in every pass, 128 bits a cycle.
      - reason
    * - read hold
      - 128
-     - a read word lasts one cycle and serves two columns
+     - a read word lasts one slot and serves two columns
    * - field delay, stages 10 to 12
      - 3 x 48
      - the m fields are needed three stages after the w fields

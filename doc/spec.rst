@@ -242,6 +242,18 @@ throughput is therefore one quad a slot, 0.5 quads a cycle, at every width,
 against the specification's 0.47, since rows run back to back without idle
 slots.
 
+The sustained figure counts a stripe's output quads over the cycles from its
+first to its last output transfer. Over a whole stripe, from its first input
+transfer to its last output, the eight flush passes and the pyramid lag count
+as well::
+
+    whole = W H' / (2 (W (H' + 8) + 36))      quads a cycle
+
+That is 0.399 for W = 256 and H' = 32, and 0.485 for H' = 256. It reaches
+0.47 only from H' = 128 at W = 256, because the flush passes take eight rows'
+time whatever the stripe's height. With four lanes the same stripes gave
+twice these figures (0.7965 measured at H' = 32).
+
 ``LANES`` = 2 is the only setting that elaborates. Any other value stops
 elaboration with an error, because the slot tables below assume two cycles a
 slot.
@@ -267,7 +279,7 @@ slot does not touch the lanes.
 After the stripe's last row (H' - 1) the block runs eight flush passes, H' to
 H' + 7, without input. In a flush pass the level-0 input row is a copy of
 the last row, and levels 1 and 2 replicate their own last rows, as the
-clamped indices of the algorithm say. Then 64 drain cycles empty the
+clamped indices of the algorithm say. Then 64 drain slots (128 cycles) empty the
 pipelines, and the next stripe starts with an empty pipeline.
 
 Slot bus
@@ -352,9 +364,11 @@ before ``in_ready`` falls. ``in_ready`` falls within 3 cycles of
 gate is enabled while the synchronized compute reset is asserted, so a reset
 with ``out_ready`` low still clears the pipeline.
 
-The SRAMs are clocked through the same gates, so a frozen cycle never
-clocks a macro and the word on ``rd_out`` stays until the pipeline takes it
-at the resume edge. A stall may therefore start at any slot phase.
+Each SRAM's own clock gate is enabled by ``run`` together with the lane
+cycles in which its slot table accesses it (or by the reset), so a frozen
+cycle never clocks a macro and the word on ``rd_out`` stays until the
+pipeline takes it at the resume edge. A stall may therefore start at any slot
+phase and in either lane cycle.
 
 Clocks and resets
 -----------------
