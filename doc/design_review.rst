@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reading only the requirements
 and the plan, in passes that each hunted one kind of failure: ordinary
 operation, limits and mode changes, and the budgets. A second reading of the
-plan and the requirements later added the cases R2-1 to R2-4. Each row names
-the test or run that covers the case. A row whose test has not run yet says
-so.
+plan and the requirements later added the cases R2-1 to R2-4. The change to
+two lanes was reviewed in the same way, by working stalls, resets, the
+narrowest width, stripe edges and the SRAM traffic through the changed plan,
+which added the cases L-1 to L-6. Each row names the test or run that covers
+the case. A row whose test has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +122,65 @@ so.
        differently, so overlapping stripes disagree however wide the overlap.
      - Stripe DMA rule: start columns on multiples of 4 quads.
      - Model test ``stripe_grid``.
+   * - L-0
+     - high
+     - With four lanes the design came to 104,014 cells after synthesis and
+       121,650 placed cells (``runs/lanes.rst``, whole sign-off run on commit
+       ``90bebf2``), about 2.4 times the planned 50,000 placed cells.
+     - Two lanes, the setting nearest the planned size that the requirements
+       allow after trial synthesis, with the throughput goal halved to 0.47.
+       Three lanes would need a gearbox at every per-quad step.
+     - Cell counts at two lanes in ``runs/lanes.rst``. Not run yet.
+   * - L-1
+     - high
+     - With the weight record in ``u_row_l1``, its write in the lane-0 cycle
+       of slot 3 clocked the macro after the lane-1 tap-2 read of slot 2,
+       so the lane-1 tap-2 hold took an unknown word at the lane-1 edge of
+       slot 3 (long bracket, channels 2 and 3, and the lane-1 riding
+       fields).
+     - The record moves to ``u_row_l0``, read in the lane-0 cycle of slot 3
+       at the edge at which the lane-0 tap-2 hold takes its word, written
+       in the lane-1 cycle, and the read word is captured at that edge.
+     - Bench runs with the SRAM models, which make ``rd_out`` unknown after
+       any clocked edge without a read. Not run yet.
+   * - L-2
+     - medium
+     - The drain and the flush passes were given in cycles in places. A
+       64-cycle drain is 32 slots, under the 36-slot pyramid lag, so the
+       last four quads of a stripe would still be in the pyramid when the
+       next stripe starts and the stripe would end without ``out_eos``.
+     - The drain is 64 slots and a flush pass W slots, in every document.
+     - Bench run ``frames`` (stripes back to back with ``out_eos`` checked).
+       Not run yet.
+   * - L-3
+     - medium
+     - With the macros clocked through the run gates, a lane-0 macro was
+       clocked in the lane-1 cycle after its read and lost the word before
+       lane 0 took it.
+     - A macro's clock gate is enabled by ``run`` with the lane cycles of
+       its slot table (or by the reset).
+     - Bench runs ``stall_bursts`` and ``stall_toggle`` (stalls in both
+       cycles of a slot). Not run yet.
+   * - L-4
+     - medium
+     - Counted over a whole stripe, from its first input to its last output,
+       two lanes give 0.399 quads a cycle at W = 256 and H' = 32, because the
+       eight flush passes count.
+     - The specification states the sustained figure's window (first to
+       last output transfer) and the whole-stripe formula. The whole-stripe
+       figure is given for a 256-row stripe.
+     - Bench runs ``workload`` and the tall-stripe run. Not run yet.
+   * - L-5
+     - medium
+     - The outline was still sized from the four-lane netlist. One macro row
+       needs a core at least 308.4 um wide, which at 1.8:1 and 53% needs at
+       least 9,481 um2 of cells, so a smaller two-lane netlist may not hold
+       the row as planned.
+     - The outline is derived again from the two-lane synthesis.
+     - Floorplan of the two-lane design (``runs/``). Not run yet.
+   * - L-6
+     - low
+     - Traffic counts and wording still of four lanes (``u_lvl1`` in passes
+       4k + 4, one access a slot, words lasting a cycle).
+     - Corrected in ``doc/memory_map.rst``.
+     - None needed.
