@@ -26,7 +26,7 @@ is in the file named in the last column.
      - area (um2)
      - record
    * - real1
-     - 16:37
+     - uncommitted, on ``0c227a3``
      - global placement
      - -86
      - -22.6
@@ -36,7 +36,7 @@ is in the file named in the last column.
      - core 64,931, cells 16,726
      - ``first_floorplan.rst``
    * - real2
-     - 16:37
+     - uncommitted, on ``0c227a3``
      - global placement, then detailed placement
      - -407, -93 detailed
      - -17.2, -11.8 detailed
@@ -46,7 +46,7 @@ is in the file named in the last column.
      - core 64,951, cells 16,749
      - ``first_floorplan.rst``
    * - real3
-     - 16:37
+     - uncommitted, on ``0c227a3``
      - global placement, keep-out 3.24 um (rejected)
      - -611
      - -24.9
@@ -56,7 +56,7 @@ is in the file named in the last column.
      - core 64,951, cells 16,746
      - ``first_floorplan.rst``
    * - real2, tree 1
-     - 16:37
+     - uncommitted, on ``0c227a3``
      - clock tree, SRAMs on their gate outputs
      - -514
      - -446
@@ -66,7 +66,7 @@ is in the file named in the last column.
      - 23,929 hold buffers added
      - ``clock_tree_trial.rst``
    * - real2, tree 2
-     - 16:37
+     - uncommitted, on ``0c227a3``
      - clock tree, SRAMs behind a buffer at the pin
      - -30 (clk group)
      - not run
@@ -76,7 +76,7 @@ is in the file named in the last column.
      - 7,447 hold buffers added
      - ``clock_tree_trial.rst``
    * - ci1
-     - 17:12
+     - uncommitted, on ``0c227a3``
      - global placement, all CI checks; equivalence failed
      - not kept
      - not kept
@@ -86,7 +86,7 @@ is in the file named in the last column.
      - core 64,787, cells 16,649
      - ``ci_flow.rst``
    * - ci2
-     - 17:27
+     - uncommitted, on ``1101b09``
      - global placement, all CI checks passed
      - -75
      - -1.54
@@ -96,7 +96,7 @@ is in the file named in the last column.
      - core 65,156, cells 16,834
      - ``ci_flow.rst``
    * - halo2
-     - 17:27
+     - uncommitted, on ``1101b09``
      - global placement, keep-out beside macros 2.16 um (kept)
      - -53
      - -0.89
@@ -106,7 +106,7 @@ is in the file named in the last column.
      - core 65,156, cells 16,827
      - ``ci_flow.rst``
    * - pins3
-     - 17:27
+     - uncommitted, on ``1101b09``
      - global placement, ``clk`` at the middle of the west edge
      - -149
      - -12.6
@@ -116,7 +116,7 @@ is in the file named in the last column.
      - core 65,156, cells 16,863
      - ``ci_flow.rst``
    * - ci3
-     - 17:43 (committed)
+     - ``47be195``
      - global placement, all CI checks passed
      - -95
      - -3.18
@@ -126,7 +126,7 @@ is in the file named in the last column.
      - core 65,857, cells 17,202
      - ``ci_flow.rst``
    * - ci4
-     - 17:43 (committed)
+     - ``47be195``
      - global placement, scan outputs gated, all CI checks passed
      - -53
      - -0.78
@@ -146,7 +146,7 @@ is in the file named in the last column.
      - core 65,857
      - ``route.rst``
    * - route2
-     - 18:45 (working tree)
+     - uncommitted, on ``7f8418b``
      - detailed route
      - 0 (global route)
      - 0
@@ -156,7 +156,7 @@ is in the file named in the last column.
      - not kept
      - ``route.rst``
    * - route3
-     - 18:52 (working tree)
+     - uncommitted, on ``2f92c59``
      - GDS, fill after routing
      - +12.3
      - 0
@@ -176,7 +176,7 @@ is in the file named in the last column.
      - not kept
      - ``route.rst``
    * - route5
-     - 19:04 (working tree on ``2f92c59``)
+     - uncommitted, on ``2f92c59``
      - GDS, views, whole sign-off
      - -24.9 (flow), -18.4 (sign-off)
      - -0.03 (flow)

@@ -6,7 +6,8 @@ placement, writes the placed DEF and netlist, and then checks them: the
 constraints of both modes and the supplies (``check-placed``), the
 floorplan and scan targets (``check-floorplan``), the early sign-off on the
 placed DEF, and the equivalence of the placed netlist with the RTL. Runs ci1,
-ci2 and ci3 did this on the RTL of 17:12, 17:27 and 17:43 with four threads.
+ci2 and ci3 did this with four threads, on uncommitted RTL on ``0c227a3`` and on
+``1101b09``, and on commit ``47be195``.
 
 ci1
 ---
@@ -15,8 +16,8 @@ Every check passed but the equivalence, which found a difference after six
 minutes at the write enable of ``u_lvl1``, with 965 registers of the two
 designs left without a partner (the lines are in ``tools/log_excerpts.rst``).
 The RTL was being rewritten during the run: the top and front end were
-committed at 17:15, between the synthesis at 17:12 and the reference of the
-check at 17:18, so the two may not have read the same text. Synthesis now copies
+committed (``6fcf044``) between the synthesis and the reference of the
+check, so the two may not have read the same text. Synthesis now copies
 the sources into its build folder, and the reference reads that copy. The
 difference of ci1 was not chased further, so its cause is likely but not
 proven.
@@ -64,7 +65,7 @@ TNS over the register paths, with hold at +32 ps. The worst endpoints are
 ci3
 ---
 
-ci3 ran the committed RTL of 17:43 with the keep-out and pin plan below, from
+ci3 ran the RTL of commit ``47be195`` with the keep-out and pin plan below, from
 a clean build folder, in 8 min 12 s with the timing report and the picture:
 
 .. list-table::

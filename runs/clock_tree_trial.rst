@@ -49,7 +49,7 @@ Trials
      - 7,447
      - -30 (clk group)
      - -18
-   * - 2 again, RTL of 17:27 (pins3)
+   * - 2 again, uncommitted RTL on ``1101b09`` (pins3)
      - -47 to +12
      - 6,174
      - -1.5 (enable of the ``u_output`` gate)

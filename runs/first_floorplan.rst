@@ -1,7 +1,7 @@
 First floorplan of the full RTL
 ===============================
 
-Runs real1 to real3 take the RTL as it stood at 16:37 (106,069 cells after
+Runs real1 to real3 take the uncommitted RTL on commit ``0c227a3`` (106,069 cells after
 synthesis, 19,683 registers) through global placement, and real2 on through
 detailed placement and a global route. All timing figures are at SS with 5%
 OCV, 10% on the SRAMs and 30 ps of setup uncertainty, with ideal clocks and

@@ -19,11 +19,11 @@ The RTL moved while these runs were made, so each run names what it read:
      - 108,164
      - clock tree, then global route (failed at pin access)
    * - route2
-     - working tree of 18:45, SRAM wrappers with their own clock gates
+     - uncommitted RTL on ``7f8418b``, SRAM wrappers with their own clock gates
      - 108,458
      - detailed route, 7 violations
    * - route3
-     - working tree of 18:52
+     - uncommitted RTL on ``2f92c59``
      - 115,097
      - GDS
    * - route4
@@ -31,7 +31,7 @@ The RTL moved while these runs were made, so each run names what it read:
      - 115,097
      - GDS
    * - route5
-     - working tree of 19:04 on commit ``2f92c59``
+     - uncommitted RTL on ``2f92c59``, later than route3's
      - 107,199
      - GDS, hand-off views, whole sign-off (``signoff_first.rst``)
    * - route6

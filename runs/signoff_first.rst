@@ -2,7 +2,7 @@ First whole sign-off run
 ========================
 
 The first whole run of the sign-off command judged the layout of route5
-(``route.rst``): the RTL of the working tree at 19:04 on commit ``2f92c59``,
+(``route.rst``): the uncommitted RTL on commit ``2f92c59`` of route5,
 107,199 cells after synthesis, routed with no router violation, with the GDS
 merged by the flow. It ran as::
 
@@ -140,7 +140,7 @@ Causes and what changed
   estimated wires, seven of them short of the 65 ps aimed at, and hung nine
   of the ten gates on the net of the root buffer, with long wires to the
   macro row. The offsets are therefore still open.
-- **RTL moved (rtl).** The other 216 registers follow from the RTL of 19:10.
+- **RTL moved (rtl).** The other 216 registers follow from the RTL changes of 19:10, later committed in ``579e6c8``.
   The next whole run has to start from one commit and keep the tree still.
 - **Reset crossing (crossings).** In functional mode ``rst_n`` is found at
   595 points that are no flip-flops, the enables of clock gates among them.
@@ -159,7 +159,7 @@ Causes and what changed
   about 245 ps ahead of the mean register arrival, from which the 470 ps
   input budget counts, so the port has 129 ps for a path of 153 ps. This
   needs the enable from a register, or that gate lower in the tree; it was
-  met in route3 with the RTL of 18:52.
+  met in route3 with its uncommitted RTL on ``2f92c59``.
 - **Removal in shift mode (slack).** With ``test_mode`` high ``ring_rst_n``
   drives the reset pins of the ring synchronizer, and the shift constraints
   time its removal. The flow repairs hold with the functional constraints,
