@@ -51,10 +51,18 @@ FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
-FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
+FINAL_SPEF_SS := $(FINAL_DIR)/$(TOP)_ss.spef
+FINAL_SPEF_FF := $(FINAL_DIR)/$(TOP)_ff.spef
+FINAL_SPEF := $(FINAL_SPEF_SS)
 FINAL_SDC := $(FINAL_DIR)/$(TOP).sdc
+FINAL_VIEW_SDC := $(FINAL_DIR)/$(TOP)_view.sdc
 FINAL_LEF := $(FINAL_DIR)/$(TOP).lef
 FINAL_LIBS := $(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_DIR)/$(TOP)_ff.lib
+# Max RC goes with SS and min RC with FF. The platform's rules hold a single
+# model, so both corners extract model 0 and their SPEF files are alike.
+FINAL_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+FINAL_RC_MODEL_MAX := 0
+FINAL_RC_MODEL_MIN := 0
 SIGNOFF_JOBS ?= 4
 # --record for the run that stands as the reference, --release for the bars of a release.
 SIGNOFF_FLAGS ?=
@@ -132,11 +140,14 @@ $(PLACE_DIR)/placement.png: $(PLACED_DEF) flow/picture.tcl
 	    REEF_IMAGE=$@ openroad -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 
-# The routed picture is drawn coarser, so that it stays small enough to keep.
-$(FINAL_DIR)/layout.png: $(FINAL_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen REEF_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" REEF_DEF=$(FINAL_DEF) \
-	    REEF_IMAGE=$@ REEF_RESOLUTION=0.6 openroad -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
-	    || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+# The routed picture is a plan of the final DEF: macros, registers coloured
+# by unit, other cells in grey, M9 straps as lines and signal pins in red.
+# Signal wires are left out, because at this scale they hide the rest.
+PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+
+$(FINAL_DIR)/layout.png: $(FINAL_DEF) scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen $(PICTURE_PYTHON) scripts/layout_picture.py --def $(FINAL_DEF) \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) --out $@
 
 # CHECKS
 check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
