@@ -65,31 +65,42 @@ $(FINAL_DB): $(DETAIL_ROUTED)
 	$(LAYOUT_MAKE) finish
 
 # HAND-OFF VIEWS
-# The DEF, netlist and SDC are written from the final database and the GDS is
-# the flow's merge of that database's DEF. Each corner's timing view is written
-# in a session of its own, so that neither takes the other's delays.
-$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) &: $(FINAL_DB) $(DIGESTS)/write_final
+# Every view comes from the final database. The GDS is the flow's merge of
+# that database's DEF. Each corner is extracted and timed in a session of its
+# own, so that neither takes the other's delays: the SS session also writes
+# the DEF, the netlist and the hand-off SDC, and the views read that SDC less
+# its driving cells.
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF_SS) $(FINAL_SDC) &: $(FINAL_DB) $(DIGESTS)/write_final
 	mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
-	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_SPEF)
 	REEF_DB=$(FINAL_DB) REEF_DEF=$(FINAL_DEF) REEF_NETLIST=$(FINAL_NETLIST) REEF_SDC=$(FINAL_SDC) \
-	REEF_FUNC_SDC=flow/reef_hdrm_func.sdc REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	REEF_FUNC_SDC=flow/reef_hdrm_func.sdc REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" REEF_SPEF=$(FINAL_SPEF_SS) \
+	REEF_RC_RULES=$(FINAL_RC_RULES) REEF_RC_MODEL=$(FINAL_RC_MODEL_MAX) REEF_RC_CORNER=max \
 	    $(LAYOUT_TOOL) -exit flow/write_final.tcl > $(FINAL_DIR)/write_final.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/write_final.log; exit 1; }
+	grep "^parasitics:" $(FINAL_DIR)/write_final.log
 
-$(FINAL_DIR)/$(TOP)_view.sdc: $(DIGESTS)/view_sdc
+$(FINAL_SPEF_FF): $(FINAL_DB) $(DIGESTS)/write_final
 	mkdir -p $(FINAL_DIR)
-	grep -v "^set_driving_cell" flow/reef_hdrm_func.sdc > $@
+	REEF_DB=$(FINAL_DB) REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_SPEF=$@ \
+	REEF_RC_RULES=$(FINAL_RC_RULES) REEF_RC_MODEL=$(FINAL_RC_MODEL_MIN) REEF_RC_CORNER=min \
+	    $(LAYOUT_TOOL) -exit flow/write_final.tcl > $(FINAL_DIR)/extract_ff.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/extract_ff.log; exit 1; }
+	grep "^parasitics:" $(FINAL_DIR)/extract_ff.log
 
-$(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_LEF) &: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_DIR)/$(TOP)_view.sdc $(DIGESTS)/write_views
-	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF) REEF_SDC=$(FINAL_DIR)/$(TOP)_view.sdc \
-	REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" REEF_LIBERTY=$(FINAL_DIR)/$(TOP)_ss.lib REEF_LEF=$(FINAL_LEF) \
+$(FINAL_VIEW_SDC): $(FINAL_SDC)
+	grep -v "^set_driving_cell" $< > $@
+
+$(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_LEF) &: $(FINAL_DB) $(FINAL_SPEF_SS) $(FINAL_VIEW_SDC) $(DIGESTS)/write_views
+	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF_SS) REEF_SDC=$(FINAL_VIEW_SDC) \
+	REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" REEF_LIBERTY=$(FINAL_DIR)/$(TOP)_ss.lib REEF_LIBRARY=$(TOP)_ss \
+	REEF_LEF=$(FINAL_LEF) \
 	    $(LAYOUT_TOOL) -exit flow/write_views.tcl > $(FINAL_DIR)/views_ss.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/views_ss.log; exit 1; }
 
-$(FINAL_DIR)/$(TOP)_ff.lib: $(FINAL_DB) $(FINAL_SPEF) $(FINAL_DIR)/$(TOP)_view.sdc $(DIGESTS)/write_views
-	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF) REEF_SDC=$(FINAL_DIR)/$(TOP)_view.sdc \
-	REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_LIBERTY=$@ \
+$(FINAL_DIR)/$(TOP)_ff.lib: $(FINAL_DB) $(FINAL_SPEF_FF) $(FINAL_VIEW_SDC) $(DIGESTS)/write_views
+	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF_FF) REEF_SDC=$(FINAL_VIEW_SDC) \
+	REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_LIBERTY=$@ REEF_LIBRARY=$(TOP)_ff \
 	    $(LAYOUT_TOOL) -exit flow/write_views.tcl > $(FINAL_DIR)/views_ff.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/views_ff.log; exit 1; }
 
