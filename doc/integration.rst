@@ -1,91 +1,367 @@
 Reef-HDRM integration notes
 ===========================
 
-Reef-HDRM sits at the end of the ISP row, between the alignment warp engine
-(bracket bus) and the tone mapper (merged bus), with both neighbors facing
-its south edge across one channel. These notes collect what the chip team
-needs to place, connect, constrain and program the macro. Port and register
-details are in ``doc/interface.rst``.
+Reef-HDRM (``reef_hdrm``) is one flat ASAP7 hard macro with ten SRAMs. It
+sits at the end of the ISP row, between the alignment warp engine (bracket
+bus) and the tone mapper (merged bus), and both neighbors face its south
+edge. These notes give what the chip team needs to place, connect,
+constrain, clock, feed and program it. Ports and registers are described in
+``doc/interface.rst``.
 
-Placement and pins
-------------------
-
-- The macro is a rectangle of 350.30 x 194.67 um (1.8:1). The ten SRAMs form
-  a row along its north edge, so the north side has no signal pins.
-- Both pixel buses are on the south edge in the neighbors' order (bracket,
-  channel, bit, LSB westmost): ``in_data`` in the west part and ``out_data``
-  in the east part, with the control pins of both buses at the middle and
-  ``in_ready`` next to ``out_ready``. The pin file is
-  ``flow/reef_hdrm.pins``.
-- ``clk`` enters at the middle of the west edge. Resets, ring, test and scan
-  pins sit together at the south end of the west edge.
-- Signal pins and routing use M1 to M7. M8 and M9 hold the power mesh, whose
-  straps are the macro's ``VDD`` and ``VSS`` pins. The top level must connect
-  to them on M9 and route no signals over the macro above M7.
-
-Clocks and resets
------------------
-
-- ``clk`` at 943 ps and ``ring_clk`` at 10 ns are asynchronous. The macro
-  has its own reset synchronizer in each domain, so ``rst_n`` and
-  ``ring_rst_n`` may come straight from the chip's reset tree. Either may be
-  asserted alone at any time, with the effects listed in
-  ``doc/interface.rst``, Resets.
-- Port budgets count from the mean clock arrival at the macro's registers.
-  Inputs have 380 ps of the period outside the macro (``out_ready`` 470 ps),
-  outputs 425 ps, ring ports 4 ns. The macro's Liberty views give the arcs.
-
-Neighbors
----------
-
-- The tone mapper must not make ``out_ready`` depend on ``out_valid``. A sink
-  that waits for ``out_valid`` deadlocks the macro at the start of every
-  stripe, because the first output needs eight input rows and the macro
-  stops taking input while ``out_ready`` is low. The owner of the tone mapper
-  confirms this rule; the chip testbench should carry the same assertion as
-  ours (``sink_never_waits`` in ``tb/reef_hdrm_tb.sv``).
-- ``in_ready`` falls at most three cycles after ``out_ready`` falls, so the
-  warp engine needs no more than three quads of slack to stop.
-- The stripe DMA starts every stripe at a column of the frame that is a
-  multiple of 4 quads and overlaps neighboring stripes by the amount that
-  ``doc/spec.rst``, Stripes and overlap, gives for the row-filter gain in
-  use, rounded up to a multiple of 4. Only the kept region of each stripe is
-  used. At ``filter_k`` = 7 no overlap hides the restart inside a 256-quad
-  stripe.
-- Between stripes the macro takes no input for eight passes of the stripe's
-  width plus 64 cycles while it flushes its pipeline.
-
-Programming
------------
-
-The settings travel on the register ring and take effect at the start of the
-next stripe that carries ``in_sof``. A frame's setup is:
-
-1. Write every register of the set (addresses 0x00 to 0x1E), at least once
-   after power-up.
-2. Send a commit. ``status`` bit 0 reads 1 until the compute side has copied
-   the set; writes are refused while it is 1.
-3. Start the frame with ``in_sof`` on its first quad. The flush of the
-   previous stripe still uses the old set.
-
-Check ``status`` bits 4 to 6 after each frame: they report stripes that were
-shaped because their width, row length or height broke the rules.
-
-Power
------
-
-The static drop limit of 3% per rail is shared with the top level, since the
-drops add. The macro's own figure was measured with feeds at 16 um pads on
-its M9 straps, 43.2 um apart for each net, VDD and VSS alternating 21.6 um
-apart both ways (``scripts/power_sources.py`` lists them); a top level that
-joins the mesh more sparsely must measure the drop again. The figures are
-recorded in ``runs/``. The SRAMs are counted at 2.5 mW (256x128) and
-4 mW (256x256).
+The RTL is moving from four lanes to two, and the two-lane layout does not
+exist yet. Every physical figure below comes from the four-lane layout that
+was signed off, layout route15 built from commit ``90bebf2``
+(``runs/signoff_release.rst``), and is marked "route15" where it is given.
+We refresh those figures from the two-lane layout once it is signed off.
 
 Hand-off views
 --------------
 
-``make`` builds the views from the committed files: GDS, LEF, SS and FF
-Liberty (each corner written in a session of its own, from constraints
-without ``set_driving_cell``), the netlist with SPEF, the SDC by mode and the
-pin file. ``README.md`` says which of them have been built and signed off.
+``make views`` writes every view from the final database of the layout
+(``6_final.odb``) into ``build/reef_hdrm/final/``, and ``make signoff``
+builds them before it judges the layout. ``make final`` writes the GDS, the
+DEF that sign-off reads, the netlist, the SS parasitics and the SDC. Each
+corner is extracted and timed in a session of its own, so the fast view
+carries no slow delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - target
+     - file
+     - corner and mode
+     - not to be assumed
+   * - layout
+     - ``final``
+     - ``reef_hdrm.gds``
+     - the flow's merge of the final DEF
+     - Metal density fill. The rows are filled with filler and decap cells,
+       but the ASAP7 platform has no fill rules, so no metal fill is drawn.
+       The ten SRAMs are empty cells, because the kit's fakeram has no
+       layout.
+   * - abstract
+     - ``views``
+     - ``reef_hdrm.lef``
+     - none
+     - That the layers above M7 are free for signals. M1 to M7 are blocked
+       over the whole macro, while M8 and M9 carry only the supply straps,
+       as ``VDD`` and ``VSS`` pins, and are left open between them so that
+       the parent's grid can land.
+   * - timing, slow
+     - ``views``
+     - ``reef_hdrm_ss.lib`` (library ``reef_hdrm_ss``)
+     - SS, 0.63 V, 100 C, max RC, functional mode
+     - See below.
+   * - timing, fast
+     - ``views``
+     - ``reef_hdrm_ff.lib`` (library ``reef_hdrm_ff``)
+     - FF, 0.77 V, 0 C, min RC, functional mode
+     - See below.
+   * - netlist
+     - ``final``
+     - ``reef_hdrm.v``
+     - routed netlist, taps, filler and decap cells left out
+     - Supply pins or connections. Scan order from the RTL, since the chains
+       are stitched by location in layout.
+   * - parasitics, slow
+     - ``final``
+     - ``reef_hdrm_ss.spef``
+     - max RC
+     - That the two files bound the RC spread. The platform's extraction
+       rules hold one model, so max and min RC are the same rules and the
+       two files carry the same R and C.
+   * - parasitics, fast
+     - ``views``
+     - ``reef_hdrm_ff.spef``
+     - min RC
+     - As for the slow file.
+   * - constraints
+     - ``final``
+     - ``reef_hdrm.sdc``
+     - functional mode, port budgets resolved on the extracted SS clock tree
+     - Shift mode, which is not handed off. The budgets name a register
+       inside the macro as their reference, so the file serves flat timing
+       with the macro's netlist.
+   * - pin plan
+     - none (committed)
+     - ``flow/reef_hdrm.pins``
+     - none
+     - Positions. The file gives order and pitch, and the LEF gives the
+       placed pins.
+
+Both Liberty views are written from the hand-off SDC less its
+``set_driving_cell`` lines, each timed on its own corner's SPEF. A parent
+must not assume the following of them:
+
+- Shift mode. ``scan_en`` and ``test_mode`` are held at 0 and have no arcs,
+  and ``scan_out`` has none either.
+- Exact SRAM timing. Every arc through an SRAM rests on the kit's typical
+  SRAM view under a 10% derate, at both corners.
+- Reset hold. ``rst_n`` and ``ring_rst_n`` have a setup (recovery) arc only,
+  since their removal is left to the synchronizers.
+- The crossing bounds. The model leaves out exceptions with ``-to``, which
+  drops the clock-to-clock ``set_max_delay`` bounds. They lie wholly inside
+  the macro and were met at sign-off.
+- A typical corner. Power and clock slew were judged at TT, but no TT view
+  is written.
+
+Pins
+----
+
+Signal pins are on M5 along the south edge and on M4 along the west edge.
+The north edge, under the SRAM row, has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and group
+     - pitch (um)
+     - pins, in order
+     - span (route15)
+   * - south, west part
+     - 0.864
+     - ``in_data[0]`` to ``in_data[143]``, west to east
+     - x = 4.14 to 127.69 um
+   * - south, middle
+     - 0.96
+     - ``in_valid in_sof in_eol in_eos in_ready out_ready out_valid out_sof
+       out_eol out_eos``
+     - x = 170.65 to 179.29 um
+   * - south, east part
+     - 0.864
+     - ``out_data[0]`` to ``out_data[63]``
+     - x = 291.37 to 345.80 um
+   * - west, south end
+     - 0.96
+     - south to north: ``scan_in[n] scan_out[n]`` for n = 0 to 6, ``scan_en
+       test_mode rst_n ring_rst_n ring_clk ring_in_valid ring_in_data[0:7]
+       ring_out_valid ring_out_data[0:7] scan_in[7] scan_out[7]``
+     - y = 4.14 to 40.62 um
+   * - west, middle
+     -
+     - ``clk``
+     - y = 97.21 um
+
+The bus bits follow the neighbors' order (bracket, channel, bit, LSB
+westmost). The die is 349.974 x 194.400 um (route15).
+
+Clocks and port budgets
+-----------------------
+
+``clk`` (943 ps) and ``ring_clk`` (10 ns) are asynchronous, and the parent
+must time them as such. The macro contains every crossing between them, each
+on a two-flop synchronizer or held static behind one.
+
+Budgets count from the mean clock arrival at the macro's registers, which
+the hand-off SDC names as a ``-reference_pin``. Each figure is the part of
+the period that lies outside the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input, max / min (ps)
+     - output, max / min (ps)
+   * - ``in_valid in_data in_sof in_eol in_eos``
+     - ``clk``
+     - 380 / 0
+     -
+   * - ``out_ready``
+     - ``clk``
+     - 470 / 0
+     -
+   * - ``in_ready out_valid out_data out_sof out_eol out_eos``
+     - ``clk``
+     -
+     - 425 / 0
+   * - ``ring_in_valid ring_in_data``, ``ring_out_valid ring_out_data``
+     - ``ring_clk``
+     - 4000 / 0
+     - 4000 / 0
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``clk``
+     - 380 / 0
+     - 425 / 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 4000 / 0
+     - 4000 / 0
+   * - ``rst_n``
+     - ``clk``
+     - 380 / 0, wire bounded to 2000
+     -
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4000 / 0, wire bounded to 5000
+     -
+
+Every port was signed off with a 4 fF load and every input driven by a
+``BUFx4``. Hold at ``scan_in[6]`` was the thinnest margin of the macro,
++2.7 ps at FF (route15), so a parent should not eat into the zero minimum
+there.
+
+Resets
+------
+
+Each domain has its own reset synchronizer, so ``rst_n`` and ``ring_rst_n``
+can come straight from the chip's reset tree, and either may be asserted
+alone at any time. All other flops reset synchronously, so each clock must
+run while its reset is low.
+
+- A compute reset holds ``in_ready`` and ``out_valid`` low from the first
+  rising edge of ``clk`` with ``rst_n`` low until the third rising edge after
+  ``rst_n`` rises. The pipeline is cleared whatever ``out_ready`` does. The
+  shadow set keeps its value, and a pending commit stays pending.
+- A ring reset stops forwarding and decoding until the third rising edge of
+  ``ring_clk`` after ``ring_rst_n`` rises. The node then waits for one cycle
+  with ``ring_in_valid`` low, so a packet cut by the reset is dropped. The
+  ring-side set keeps its value, and a pending commit is withdrawn.
+
+Neither register set is reset. After power-up, software must program the
+ring before the first frame.
+
+Programming
+-----------
+
+Settings travel on the register ring (node id 0xA) and take effect at a
+frame boundary. A frame's setup is:
+
+1. Write every register from 0x00 to 0x1E, all of them at least once after
+   power-up.
+2. Send a commit. ``status`` bit 0 reads 1 until the compute side has copied
+   the set, and writes are refused meanwhile.
+3. Start the frame with ``in_sof`` on its first quad. The copy happens at
+   the start of pass 0 of that stripe, after the previous stripe's flush,
+   which still uses the old set.
+
+``status`` bits 4 to 6 report stripes that were shaped because their width,
+row length or height broke the rules below, and should be read after each
+frame.
+
+Neighbors
+---------
+
+The tone mapper must not make ``out_ready`` depend on ``out_valid``. A sink
+that waits for ``out_valid`` deadlocks the macro at the start of every
+stripe, because the first output needs eight input rows and the macro stops
+taking input while ``out_ready`` is low. The chip testbench should carry the
+same assertion as ours (``sink_never_waits`` in ``tb/reef_hdrm_tb.sv``), and
+the owner of the tone mapper is to confirm the rule (R2-2 in
+``doc/design_review.rst``).
+
+With two lanes the macro takes one quad every two cycles, so ``in_ready`` is
+high about every other cycle in steady state and ``out_valid`` offers a quad
+at most every other cycle. ``in_ready`` falls within 3 cycles of
+``out_ready`` falling. After the last row of a stripe the macro takes no
+input for eight flush passes of W slots and a drain of 64 slots, at two
+cycles a slot.
+
+Stripes
+-------
+
+A stripe is W quads wide, W a multiple of 4 from 16 to 256. The stripe DMA
+must start every stripe at a frame column that is a multiple of 4 quads,
+and must overlap neighboring stripes by ``O_k`` quads at each inner edge for
+the row-filter gain ``filter_k`` in use (``doc/overlap_table.rst``). Only
+the kept region, the stripe less the overlap at each inner edge, matches a
+merge of the whole frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``filter_k``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``O_k`` (quads)
+     - 8
+     - 12
+     - 16
+     - 36
+     - 60
+     - 84
+     - 120
+     - none
+
+At ``filter_k`` = 7 no overlap hides the filter's restart inside a 256-quad
+stripe, so that gain is for frames merged as one stripe.
+
+Power
+-----
+
+The macro's static drop of 2.47% on VDD and 2.34% on VSS (17.3 and 16.4 mV
+of 0.7 V, route15) holds only for the feeds it was measured with. The parent
+must feed both rails in that pattern:
+
+- Feeds on the macro's vertical M9 straps, one every 43.2 um along x and y
+  for each net, with VDD and VSS feeds offset by 21.6 um both ways. That is
+  8 columns by 4 rows for each net, starting at (10.76, 30.36) um for VDD and
+  (29.76, 49.36) um for VSS in macro coordinates.
+- Each feed a 16 um pad centred on its M9 strap where that strap crosses an
+  M8 strap of the same net, joining the strap along 14.4 um.
+
+``scripts/power_sources.py`` writes these points, and they are the
+``[power]`` sources of ``signoff/reef_hdrm.toml``. The drop was computed with
+ideal supplies at the feeds. The macro drew 112.2 mW on the workload at TT
+(0.7 V) in the whole sign-off run on commit ``90bebf2``, that is 160 mA on
+each rail, or about 5 mA a feed (route15). The SRAMs were counted at 2.5 mW
+(256x128) and 4 mW (256x256), because their views have no power, so the
+current is an estimate.
+
+The 3% limit per rail is shared with the top level, since the drops add.
+With the macro's figures, the parent's grid must hold the feeds within
+3.7 mV (0.53%) of VDD and 4.6 mV (0.66%) of VSS at that current. A parent
+that feeds more sparsely, on another layer or at other points must measure
+the macro's drop again.
+
+SRAM clocks
+-----------
+
+Inside the macro each SRAM clock pin is hung on the register tree so that
+it sees the clock ahead of its interface flops, which covers the SRAMs'
+50 ps hold without hold buffers. Each SRAM has its own clock gate beside its
+pin, and feed wires longer than 150 um are cut by repeaters. The offsets at
+FF range from 53.9 ps (``u_row_l0``) to 137.9 ps (``u_row_s1``), against a
+40 ps minimum (route15, ``runs/sram_clock.rst``). The parent must not
+balance or buffer these pins, which lie wholly inside the macro.
+
+The parent's tree sees the following at the clock pins of the macro, from
+``make clock-report`` on the extracted design (route15). Registers and the
+ten SRAM pins are counted together, so the minimum and the skew of ``clk``
+are those of the early SRAM pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion min / mean / max (ps)
+     - skew (ps)
+   * - ``clk``
+     - FF
+     - 114.4 / 264.0 / 282.2
+     - 167.8
+   * - ``clk``
+     - SS
+     - 202.8 / 475.0 / 494.9
+     - 292.1
+   * - ``ring_clk``
+     - FF
+     - 102.5 / 104.5 / 106.9
+     - 4.4
+   * - ``ring_clk``
+     - SS
+     - 194.5 / 199.6 / 202.9
+     - 8.4
+
+Over the registers alone the tree builder reported 403.2 to 423.5 ps of
+latency and 20.3 ps of skew on ``clk`` (route15). The parent should balance
+``clk`` at the macro against the mean register arrival, which is also the
+reference of the port budgets.
