@@ -1,11 +1,12 @@
-// Ghost scores of the short and long brackets against the reference, one quad a cycle.
+// Ghost scores of the short and long brackets against the reference, one quad a slot.
 module hdrm_ghost (
     input              clk,
     input              run,
     input              reset,
     input              scan_en,
+    input              lane,
     input              slot_row_start,   // column 0 of a pass
-    input      [191:0] slot_norm,
+    input      [95:0]  slot_norm,
     input      [1:0]   slot_clip,
     input      [15:0]  cfg_offset_s,
     input      [15:0]  cfg_offset_l,
@@ -26,7 +27,7 @@ module hdrm_ghost (
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (run),
+        .enable      (run && lane),
         .force_on    (reset),
         .test_enable (scan_en),
         .gclk        (gclk)
@@ -41,13 +42,44 @@ module hdrm_ghost (
     end
 
     // STAGE 1 QUAD LUMA
+    // Lane 0 leaves its channel sums and clip bits in a register of its own,
+    // and the lumas are formed in the lane-1 cycle.
+    wire [16:0] pair_sum_s;
+    wire [16:0] pair_sum_r;
+    wire [16:0] pair_sum_l;
+    wire        gclk_lane0;
+
+    assign pair_sum_s = {1'b0, slot_norm[15:0]} + {1'b0, slot_norm[31:16]};
+    assign pair_sum_r = {1'b0, slot_norm[47:32]} + {1'b0, slot_norm[63:48]};
+    assign pair_sum_l = {1'b0, slot_norm[79:64]} + {1'b0, slot_norm[95:80]};
+
+    hdrm_clock_gate u_clock_gate_lane0 (
+        .clk         (clk),
+        .enable      (run && !lane),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (gclk_lane0)
+    );
+
+    reg [16:0] lane0_sum_s;
+    reg [16:0] lane0_sum_r;
+    reg [16:0] lane0_sum_l;
+    reg [1:0]  lane0_clip;
+
+    always @(posedge gclk_lane0) begin
+        lane0_sum_s <= pair_sum_s;
+        lane0_sum_r <= pair_sum_r;
+        lane0_sum_l <= pair_sum_l;
+        lane0_clip  <= slot_clip;
+    end
+
     wire [17:0] luma_sum_s;
     wire [17:0] luma_sum_r;
     wire [17:0] luma_sum_l;
 
-    assign luma_sum_s = {2'd0, slot_norm[15:0]} + {2'd0, slot_norm[31:16]} + {2'd0, slot_norm[47:32]} + {2'd0, slot_norm[63:48]} + 18'd2;
-    assign luma_sum_r = {2'd0, slot_norm[79:64]} + {2'd0, slot_norm[95:80]} + {2'd0, slot_norm[111:96]} + {2'd0, slot_norm[127:112]} + 18'd2;
-    assign luma_sum_l = {2'd0, slot_norm[143:128]} + {2'd0, slot_norm[159:144]} + {2'd0, slot_norm[175:160]} + {2'd0, slot_norm[191:176]} + 18'd2;
+    assign luma_sum_s = {1'b0, lane0_sum_s} + {1'b0, pair_sum_s} + 18'd2;
+    assign luma_sum_r = {1'b0, lane0_sum_r} + {1'b0, pair_sum_r} + 18'd2;
+    assign luma_sum_l = {1'b0, lane0_sum_l} + {1'b0, pair_sum_l} + 18'd2;
 
     reg [15:0] luma_s;
     reg [15:0] luma_r;
@@ -62,7 +94,7 @@ module hdrm_ghost (
         luma_l       <= luma_sum_l[17:2];
         luma_slope_s <= luma_sum_r[17:2];
         luma_slope_l <= luma_sum_r[17:2];
-        clip_p1      <= slot_clip;
+        clip_p1      <= lane0_clip | slot_clip;
     end
 
     // STAGE 2 SLOPE PRODUCTS, DEVIATIONS, RAMP BASES

@@ -4,6 +4,7 @@ module hdrm_input (
     input              run,
     input              reset,
     input              scan_en,
+    output reg         lane,
     input              in_valid,
     input              in_ready,
     input      [143:0] in_data,
@@ -22,8 +23,8 @@ module hdrm_input (
     output reg [7:0]   slot_col,
     output reg [8:0]   slot_width,
     output reg         slot_last_row,
-    output reg [143:0] slot_raw,
-    output     [191:0] slot_norm,
+    output reg [71:0]  slot_raw,
+    output     [95:0]  slot_norm,
     output     [1:0]   slot_clip,
     output reg         slot_sof,
     output     [7:0]   stripe_last_col,
@@ -45,6 +46,7 @@ module hdrm_input (
     localparam EOS = 146;
 
     wire gclk;
+    wire gclk_quad;
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
@@ -53,6 +55,23 @@ module hdrm_input (
         .test_enable (scan_en),
         .gclk        (gclk)
     );
+
+    hdrm_clock_gate u_clock_gate_quad (
+        .clk         (clk),
+        .enable      (run && lane),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (gclk_quad)
+    );
+
+    // LANE
+    always @(posedge gclk) begin
+        if (reset) begin
+            lane <= 1'b0;
+        end else begin
+            lane <= !lane;
+        end
+    end
 
     // INPUT BUFFER
     // Eight entries written straight from the pins, then the head register that
@@ -118,7 +137,7 @@ module hdrm_input (
     end
 
     // CURSOR
-    // The cursor is the slot that the next run edge puts on the slot bus. A stripe
+    // The cursor is the slot that the next quad edge puts on the slot bus. A stripe
     // is waiting for its first quad while the cursor stands at live slot (0, 0).
     // The columns left in the row are counted down rather than compared, so that
     // the run path stays short.
@@ -355,7 +374,7 @@ module hdrm_input (
 
     assign next_fresh = next_kind == KIND_LIVE && !next_pad;
 
-    always @(posedge gclk) begin
+    always @(posedge gclk_quad) begin
         if (reset) begin
             cursor_kind        <= KIND_LIVE;
             cursor_pass        <= 13'd0;
@@ -393,7 +412,7 @@ module hdrm_input (
     end
 
     // SLOT REGISTER
-    always @(posedge gclk) begin
+    always @(posedge gclk_quad) begin
         if (reset) begin
             slot_kind     <= KIND_IDLE;
             slot_pass     <= 13'd0;
@@ -409,12 +428,29 @@ module hdrm_input (
             slot_last_row <= emit_last_row;
             slot_sof      <= emit_sof;
         end
-        slot_raw <= head_quad[143:0];
+    end
+
+    // RAW SAMPLES
+    // The head quad goes out one lane a cycle, channels 0 and 1 first.
+    wire [71:0] head_lane;
+    reg  [71:0] raw_first;
+
+    genvar bracket;
+    generate
+        for (bracket = 0; bracket < 3; bracket = bracket + 1) begin : g_bracket
+            assign head_lane[24*bracket +: 24] = lane ? head_quad[48*bracket + 24 +: 24] : head_quad[48*bracket +: 24];
+        end
+    endgenerate
+
+    always @(posedge gclk) begin
+        raw_first <= head_lane;
+        slot_raw  <= raw_first;
     end
 
     hdrm_normalize u_normalize (
         .clk     (gclk),
-        .raw     (head_quad[143:0]),
+        .lane    (lane),
+        .raw     (head_lane),
         .black   (cfg_black),
         .ratio_s (cfg_ratio_s),
         .ratio_l (cfg_ratio_l),
@@ -427,15 +463,19 @@ module hdrm_input (
     // CURSOR AFTER THIS EDGE
     // A live cursor that moves on within its row keeps its width, so the next
     // slot is the last of the row exactly when one column is left now.
+    wire slot_end;
     wire consume;
+    wire after_lane;
     wire after_fresh;
     wire after_wait;
     wire after_at_last;
 
-    assign consume       = run && cursor_fresh;
-    assign after_fresh   = run ? next_fresh : cursor_fresh;
-    assign after_wait    = run ? next_wait : cursor_wait;
-    assign after_at_last = run ? cursor_before_last : cursor_at_last;
+    assign slot_end      = run && lane;
+    assign consume       = slot_end && cursor_fresh;
+    assign after_lane    = run ? !lane : lane;
+    assign after_fresh   = slot_end ? next_fresh : cursor_fresh;
+    assign after_wait    = slot_end ? next_wait : cursor_wait;
+    assign after_at_last = slot_end ? cursor_before_last : cursor_at_last;
 
     // HEAD AND TAIL DROP
     // A row that reaches its width without in_eol holds its last slot until the
@@ -505,7 +545,9 @@ module hdrm_input (
 
     assign first_row_hold = cursor_first_row && !early_known && buffer_count < 4'd5;
 
-    assign input_ok   = !after_fresh || (after_head_fresh && !after_blocked && !first_row_hold);
+    // A slot that has begun its lane-0 cycle always completes, so the quad
+    // is checked only where a slot starts.
+    assign input_ok   = after_lane || !after_fresh || (after_head_fresh && !after_blocked && !first_row_hold);
     assign input_room = buffer_count + {3'd0, accept} <= 4'd6 && input_open && !early_closed;
 
     // STRIPE SHAPE AND STATUS
@@ -513,8 +555,8 @@ module hdrm_input (
     assign stripe_last_pass = cursor_last_pass;
     assign stripe_sof       = cursor_sof;
     assign copy_request     = load_head && after_wait && buffer_out[SOF];
-    assign width_error      = run && found_width_error;
-    assign length_error     = run && found_length_error;
-    assign height_error     = run && found_height_error;
+    assign width_error      = slot_end && found_width_error;
+    assign length_error     = slot_end && found_length_error;
+    assign height_error     = slot_end && found_height_error;
 
 endmodule

@@ -1,4 +1,4 @@
-// Level-0 reduce to G1, Laplacian L0 and blend to B0.
+// Level-0 reduce to G1, Laplacian L0 and blend to B0, one lane a cycle.
 module hdrm_level0 #(
     parameter STAGES = 34
 ) (
@@ -6,26 +6,28 @@ module hdrm_level0 #(
     input              run,
     input              reset,
     input              scan_en,
+    input              lane,
     input      [13*STAGES+12:0] stage_pass,
     input      [8*STAGES+7:0] stage_col,
     input      [2*STAGES+1:0] stage_kind,
     input      [8:0]   width,
     input      [12:0]  last_pass,
-    input      [191:0] norm,
-    input      [191:0] tap1_norm,
-    input      [191:0] tap2_norm,
-    input      [191:0] g1_stored,
+    input      [95:0]  norm,
+    input      [95:0]  tap1_norm,
+    input      [95:0]  tap2_norm,
+    input      [95:0]  g1_stored,
     input      [7:0]   d_s,
     input      [7:0]   d_l,
-    output reg [191:0] g1_live,
-    output reg [67:0]  b0
+    output reg [95:0]  g1_live,
+    output reg [33:0]  b0
 );
 
     integer n;
-    integer c;
+    integer k;
     integer s;
 
     wire gclk;
+    wire quad_clk;
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
@@ -33,6 +35,14 @@ module hdrm_level0 #(
         .force_on    (reset),
         .test_enable (scan_en),
         .gclk        (gclk)
+    );
+
+    hdrm_clock_gate u_quad_gate (
+        .clk         (clk),
+        .enable      (run && lane),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (quad_clk)
     );
 
     // TIMEBASE
@@ -48,8 +58,8 @@ module hdrm_level0 #(
     reg         row_one2;       // pass 1 at stage 2
     reg         col_one3;       // column 1 at stage 3
     reg         g1_clamp;       // past the last G1 row at stage 4
-    reg  [11:0] pick_p7;        // col7[0], one copy a plane
-    reg  [11:0] far_p7;         // col7 is the last column
+    reg  [5:0]  pick_p7;        // col7[0], one copy a plane
+    reg  [5:0]  far_p7;         // col7 is the last column
 
     assign pass1 = stage_pass[13*1 +: 13];
     assign kind2 = stage_kind[2*2 +: 2];
@@ -60,38 +70,45 @@ module hdrm_level0 #(
     assign col4  = stage_col[8*4 +: 8];
     assign col6  = stage_col[8*6 +: 8];
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         row_one2  <= (pass1 == 13'd1);
         col_one3  <= (col2 == 8'd1);
         g1_clamp  <= ({1'b0, pass3} >= {1'b0, last_pass} + 14'd2);
-        pick_p7   <= {12{col6[0]}};
-        far_p7    <= {12{({1'b0, col6} == width - 9'd1)}};
+        pick_p7   <= {6{col6[0]}};
+        far_p7    <= {6{({1'b0, col6} == width - 9'd1)}};
     end
 
     // ROWS
     // Tap 2 stands for row -1 in pass 1, so it takes tap 1 (row 0) there.
-    reg  [191:0] norm_d1;
-    reg  [191:0] norm_d2;
-    wire [191:0] live;
-    wire [191:0] upper;
+    reg  [95:0] norm_d1_first;
+    reg  [95:0] norm_d1;
+    reg  [95:0] norm_d2_first;
+    reg  [95:0] norm_d2;
+    wire [95:0] live;
+    wire [95:0] upper;
 
     always @(posedge gclk) begin
-        norm_d1 <= norm;
-        norm_d2 <= norm_d1;
+        norm_d1_first <= norm;
+        norm_d1       <= norm_d1_first;
+        norm_d2_first <= norm_d1;
+        norm_d2       <= norm_d2_first;
     end
 
     assign live  = (kind2 == 2'd1) ? norm_d2 : tap1_norm;
     assign upper = row_one2 ? tap1_norm : tap2_norm;
 
     // VERTICAL REDUCE
-    wire [17:0] vertical [0:11];
-    reg  [17:0] vertical_q [0:11];
-    reg  [17:0] vertical_p1 [0:11];
-    reg  [17:0] vertical_p2 [0:11];
+    wire [17:0] vertical [0:5];
+    reg  [17:0] vertical_q_first [0:5];
+    reg  [17:0] vertical_q [0:5];
+    reg  [17:0] vertical_p1_first [0:5];
+    reg  [17:0] vertical_p1 [0:5];
+    reg  [17:0] vertical_p2_first [0:5];
+    reg  [17:0] vertical_p2 [0:5];
 
     genvar p;
     generate
-        for (p = 0; p < 12; p = p + 1) begin : g_vertical
+        for (p = 0; p < 6; p = p + 1) begin : g_vertical
             hdrm_reduce #(.WIDTH(16)) u_reduce (
                 .outer_a (upper[16*p +: 16]),
                 .centre  (tap1_norm[16*p +: 16]),
@@ -102,20 +119,24 @@ module hdrm_level0 #(
     endgenerate
 
     always @(posedge gclk) begin
-        for (n = 0; n < 12; n = n + 1) begin
-            vertical_q[n]  <= vertical[n];
-            vertical_p1[n] <= vertical_q[n];
-            vertical_p2[n] <= vertical_p1[n];
+        for (n = 0; n < 6; n = n + 1) begin
+            vertical_q_first[n]  <= vertical[n];
+            vertical_p1_first[n] <= vertical_q[n];
+            vertical_p2_first[n] <= vertical_p1[n];
+            vertical_q[n]        <= vertical_q_first[n];
+            vertical_p1[n]       <= vertical_p1_first[n];
+            vertical_p2[n]       <= vertical_p2_first[n];
         end
     end
 
     // HORIZONTAL REDUCE
     // G1 column j is formed when column 2j + 1 reaches stage 3.
-    wire [19:0] horizontal [0:11];
-    wire [19:0] horizontal_round [0:11];
+    wire [19:0] horizontal [0:5];
+    wire [19:0] horizontal_round [0:5];
+    reg  [95:0] g1_live_first;
 
     generate
-        for (p = 0; p < 12; p = p + 1) begin : g_horizontal
+        for (p = 0; p < 6; p = p + 1) begin : g_horizontal
             hdrm_reduce #(.WIDTH(18)) u_reduce (
                 .outer_a (col_one3 ? vertical_p1[p] : vertical_p2[p]),
                 .centre  (vertical_p1[p]),
@@ -127,21 +148,22 @@ module hdrm_level0 #(
     endgenerate
 
     always @(posedge gclk) begin
-        if (col3[0]) begin
-            for (n = 0; n < 12; n = n + 1) begin
-                g1_live[16*n +: 16] <= horizontal_round[n][19:4];
-            end
+        for (n = 0; n < 6; n = n + 1) begin
+            g1_live_first[16*n +: 16] <= col3[0] ? horizontal_round[n][19:4] : g1_live[16*n +: 16];
         end
+        g1_live <= g1_live_first;
     end
 
     // VERTICAL EXPAND
     // Past the last G1 row the stored row stands in for the live one.
-    wire signed [17:0] vertical_expand [0:11];
-    reg  signed [17:0] expand_q [0:11];
-    reg  signed [17:0] expand_p [0:11];
+    wire signed [17:0] vertical_expand [0:5];
+    reg  signed [17:0] expand_q_first [0:5];
+    reg  signed [17:0] expand_q [0:5];
+    reg  signed [17:0] expand_p_first [0:5];
+    reg  signed [17:0] expand_p [0:5];
 
     generate
-        for (p = 0; p < 12; p = p + 1) begin : g_vertical_expand
+        for (p = 0; p < 6; p = p + 1) begin : g_vertical_expand
             hdrm_expand #(.WIDTH(17)) u_expand (
                 .near    ({1'b0, g1_stored[16*p +: 16]}),
                 .far     (g1_clamp ? {1'b0, g1_stored[16*p +: 16]} : {1'b0, g1_live[16*p +: 16]}),
@@ -152,25 +174,27 @@ module hdrm_level0 #(
     endgenerate
 
     always @(posedge gclk) begin
-        if (col4[0]) begin
-            for (n = 0; n < 12; n = n + 1) begin
-                expand_q[n] <= vertical_expand[n];
-                expand_p[n] <= expand_q[n];
-            end
+        for (n = 0; n < 6; n = n + 1) begin
+            expand_q_first[n] <= col4[0] ? vertical_expand[n] : expand_q[n];
+            expand_p_first[n] <= col4[0] ? expand_q[n] : expand_p[n];
+            expand_q[n]       <= expand_q_first[n];
+            expand_p[n]       <= expand_p_first[n];
         end
     end
 
     // HORIZONTAL EXPAND AND L0
     // L0 = G0 - rnd(near + far, 2) is formed as (4 G0 + 1 - near - far) >> 2,
     // which rounds the same way and needs one carry chain.
-    wire signed [17:0] expand_near [0:11];
-    wire signed [17:0] expand_far [0:11];
-    wire signed [19:0] l0_sum [0:11];
-    reg  [191:0]       g0_delay [3:7];
-    reg  signed [16:0] l0 [8:17][0:11];
+    wire signed [17:0] expand_near [0:5];
+    wire signed [17:0] expand_far [0:5];
+    wire signed [19:0] l0_sum [0:5];
+    reg  [95:0]        g0_delay_first [3:7];
+    reg  [95:0]        g0_delay [3:7];
+    reg  signed [16:0] l0_first [8:17][0:5];
+    reg  signed [16:0] l0 [8:17][0:5];
 
     generate
-        for (p = 0; p < 12; p = p + 1) begin : g_horizontal_expand
+        for (p = 0; p < 6; p = p + 1) begin : g_horizontal_expand
             assign expand_near[p] = pick_p7[p] ? expand_p[p] : expand_q[p];
             assign expand_far[p]  = far_p7[p] ? expand_p[p] : expand_q[p];
             assign l0_sum[p]      = $signed({2'b00, g0_delay[7][16*p +: 16], 2'b01}) - expand_near[p] - expand_far[p];
@@ -178,29 +202,38 @@ module hdrm_level0 #(
     endgenerate
 
     always @(posedge gclk) begin
-        g0_delay[3] <= tap2_norm;
+        g0_delay_first[3] <= tap2_norm;
         for (s = 4; s <= 7; s = s + 1) begin
-            g0_delay[s] <= g0_delay[s - 1];
+            g0_delay_first[s] <= g0_delay[s - 1];
         end
-        for (n = 0; n < 12; n = n + 1) begin
-            l0[8][n] <= l0_sum[n][18:2];
+        for (s = 3; s <= 7; s = s + 1) begin
+            g0_delay[s] <= g0_delay_first[s];
+        end
+        for (n = 0; n < 6; n = n + 1) begin
+            l0_first[8][n] <= l0_sum[n][18:2];
             for (s = 9; s <= 17; s = s + 1) begin
-                l0[s][n] <= l0[s - 1][n];
+                l0_first[s][n] <= l0[s - 1][n];
+            end
+            for (s = 8; s <= 17; s = s + 1) begin
+                l0[s][n] <= l0_first[s][n];
             end
         end
     end
 
     // BLEND
-    // d arrives 16 cycles after its slot, so L0 waits nine stages for it.
-    // Each channel has its own copy of the weights, which keeps the fan-out
-    // of a weight bit to one multiplier. The products take the weight in
-    // base-4 digits, with 3 L0 formed a stage ahead beside L0 itself.
-    reg         [7:0]  weight_s [0:3];
-    reg         [7:0]  weight_l [0:3];
-    reg         [8:0]  weight_r [0:3];
-    reg  signed [18:0] l0_triple [0:11];
-    reg  signed [25:0] product [0:11];
-    wire signed [27:0] blend_sum [0:3];
+    // d arrives 16 slots after its slot, so L0 waits nine stages for it.
+    // Each channel of a lane has its own copy of the weights, which keeps the
+    // fan-out of a weight bit to one multiplier. The products take the weight
+    // in base-4 digits, with 3 L0 formed a stage ahead beside L0 itself.
+    reg         [7:0]  weight_s [0:1];
+    reg         [7:0]  weight_l [0:1];
+    reg         [8:0]  weight_r [0:1];
+    reg  signed [18:0] l0_triple_first [0:5];
+    reg  signed [18:0] l0_triple [0:5];
+    reg  signed [25:0] product_first [0:5];
+    reg  signed [25:0] product [0:5];
+    reg         [33:0] b0_first;
+    wire signed [27:0] blend_sum [0:1];
 
     function signed [25:0] scale;
         input        [8:0]  weight;
@@ -222,31 +255,41 @@ module hdrm_level0 #(
         end
     endfunction
 
-    always @(posedge gclk) begin
-        for (n = 0; n < 12; n = n + 1) begin
-            l0_triple[n] <= $signed({l0[16][n], 1'b0}) + l0[16][n];
+    always @(posedge quad_clk) begin
+        for (k = 0; k < 2; k = k + 1) begin
+            weight_s[k] <= d_s;
+            weight_l[k] <= d_l;
+            weight_r[k] <= 9'd256 - {1'b0, d_s} - {1'b0, d_l};
         end
-        for (c = 0; c < 4; c = c + 1) begin
-            weight_s[c]    <= d_s;
-            weight_l[c]    <= d_l;
-            weight_r[c]    <= 9'd256 - {1'b0, d_s} - {1'b0, d_l};
-            product[c]     <= scale({1'b0, weight_s[c]}, l0[17][c], l0_triple[c]);
-            product[4 + c] <= scale(weight_r[c], l0[17][4 + c], l0_triple[4 + c]);
-            product[8 + c] <= scale({1'b0, weight_l[c]}, l0[17][8 + c], l0_triple[8 + c]);
+    end
+
+    always @(posedge gclk) begin
+        for (n = 0; n < 6; n = n + 1) begin
+            l0_triple_first[n] <= $signed({l0[16][n], 1'b0}) + l0[16][n];
+            l0_triple[n]       <= l0_triple_first[n];
+        end
+        for (k = 0; k < 2; k = k + 1) begin
+            product_first[k]     <= scale({1'b0, weight_s[k]}, l0[17][k], l0_triple[k]);
+            product_first[2 + k] <= scale(weight_r[k], l0[17][2 + k], l0_triple[2 + k]);
+            product_first[4 + k] <= scale({1'b0, weight_l[k]}, l0[17][4 + k], l0_triple[4 + k]);
+        end
+        for (n = 0; n < 6; n = n + 1) begin
+            product[n] <= product_first[n];
         end
     end
 
     genvar b;
     generate
-        for (b = 0; b < 4; b = b + 1) begin : g_blend
-            assign blend_sum[b] = product[b] + product[4 + b] + product[8 + b] + 28'sd128;
+        for (b = 0; b < 2; b = b + 1) begin : g_blend
+            assign blend_sum[b] = product[b] + product[2 + b] + product[4 + b] + 28'sd128;
         end
     endgenerate
 
     always @(posedge gclk) begin
-        for (c = 0; c < 4; c = c + 1) begin
-            b0[17*c +: 17] <= blend_sum[c][24:8];
+        for (k = 0; k < 2; k = k + 1) begin
+            b0_first[17*k +: 17] <= blend_sum[k][24:8];
         end
+        b0 <= b0_first;
     end
 
 endmodule

@@ -1,4 +1,4 @@
-// Level-1 store and engine: G1 rows, G2 reduce, D1, L1 and B1.
+// Level-1 store and engine: G1 rows, G2 reduce, D1, L1 and B1, one lane a cycle.
 module hdrm_level1 #(
     parameter STAGES = 34
 ) (
@@ -6,43 +6,42 @@ module hdrm_level1 #(
     input              run,
     input              reset,
     input              scan_en,
+    input              lane,
     input      [13*STAGES+12:0] stage_pass,
     input      [8*STAGES+7:0] stage_col,
     input      [8:0]   width,
     input      [12:0]  last_pass,
-    input      [191:0] g1_live,
-    output     [191:0] g1_stored,
+    input      [95:0]  g1_live,
+    output     [95:0]  g1_stored,
     input      [7:0]   d_s,
     input      [7:0]   d_l,
-    output reg         lvl2_ce,
-    output reg         lvl2_we,
-    output reg [7:0]   lvl2_addr,
-    output reg [255:0] lvl2_wdata,
+    output reg         g1_ce,
+    output reg         g1_we,
+    output reg [7:0]   g1_addr,
+    output reg [255:0] g1_wdata,
     input      [255:0] lvl2_rdata,
-    input              g2_claim,
     input              g2_ce,
     input              g2_we,
     input      [7:0]   g2_addr,
     input      [255:0] g2_wdata,
     output     [255:0] lvl1_rdata,
-    output reg [191:0] g2_live,
-    input      [191:0] g2_early,
+    output reg [191:0] g2_word,
+    input      [95:0]  g2_early,
     output reg [15:0]  d1_live,
     output     [23:0]  d2_sum_in,
     input      [23:0]  d2_sum_out,
     output     [127:0] weight_in,
     output     [7:0]   weight_groups,
     input      [127:0] weight_out,
-    output reg [67:0]  b1
+    output reg [33:0]  b1
 );
 
     integer n;
-    integer h;
     integer b;
     integer k;
-    integer c;
 
     wire gclk;
+    wire quad_clk;
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
@@ -50,6 +49,14 @@ module hdrm_level1 #(
         .force_on    (reset),
         .test_enable (scan_en),
         .gclk        (gclk)
+    );
+
+    hdrm_clock_gate u_quad_gate (
+        .clk         (clk),
+        .enable      (run && lane),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (quad_clk)
     );
 
     // TIMEBASE
@@ -92,7 +99,7 @@ module hdrm_level1 #(
 
     // The stage-1 column is copied here from stage 0 as the timebase forms
     // it, so that the macro controls start at registers of their own.
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (reset) begin
             col1 <= 8'd0;
         end else begin
@@ -104,99 +111,93 @@ module hdrm_level1 #(
     reg row_three4;     // pass 3 at stage 4
     reg group_zero5;    // level-2 column 0 at stage 5
     reg g2_clamp;       // past the last G2 row at stage 6
-    reg [11:0] pick_p11;        // col11[1], one copy a plane
-    reg [11:0] far_p11;         // col11 is the last column
-    reg [3:0]  weight_high12;   // col12[1], one copy a channel
+    reg [5:0] pick_p11;         // col11[1], one copy a plane
+    reg [5:0] far_p11;          // col11 is the last column
+    reg [1:0] weight_high12;    // col12[1], one copy a channel
     reg col_one17;
     reg row_two18;
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         row_three4  <= (pass3 == 13'd3);
         group_zero5 <= (col4[7:2] == 6'd0);
         g2_clamp    <= ({1'b0, pass5} >= {1'b0, last_pass} + 14'd4);
-        pick_p11    <= {12{col10[1]}};
-        far_p11     <= {12{({1'b0, col10} == width - 9'd1)}};
-        weight_high12 <= {4{col11[1]}};
+        pick_p11    <= {6{col10[1]}};
+        far_p11     <= {6{({1'b0, col10} == width - 9'd1)}};
+        weight_high12 <= {2{col11[1]}};
         col_one17   <= (col16 == 8'd1);
         row_two18   <= (pass17 == 13'd2);
     end
 
     // G1 STORE
-    // u_lvl1 keeps channels 0 and 1 of two G1 columns a word, u_lvl2 channels
-    // 2 and 3, both on the same slot table. Level 2 claims slot 1, and slots 0
-    // and 3 in passes 4k + 4.
-    reg  [191:0] g1_gather;
-    reg  [191:0] tap1_hold [0:1];
-    reg  [191:0] tap2_hold [0:1];
-    reg          g1_ce     [0:1];
-    reg          g1_we     [0:1];
-    reg  [7:0]   g1_addr   [0:1];
-    reg  [255:0] g1_wdata  [0:1];
+    // u_lvl1 keeps channels 0 and 1 of two G1 columns a word and is accessed
+    // in the lane-0 cycle, u_lvl2 channels 2 and 3 in the lane-1 cycle, both
+    // on the same slot table. G2 uses u_lvl1 in lane-1 cycles only, and
+    // claims u_lvl2 at slot 1 and, in passes 4k + 4, at slots 0 and 3.
+    reg  [95:0]  g1_gather_first;
+    reg  [95:0]  g1_gather;
+    reg  [191:0] tap1_hold_first;
+    reg  [191:0] tap1_hold;
+    reg  [191:0] tap2_hold_first;
+    reg  [191:0] tap2_hold;
+    wire [191:0] lane_rdata;
     reg          lvl1_ce;
     reg          lvl1_we;
     reg  [7:0]   lvl1_addr;
     reg  [255:0] lvl1_wdata;
 
     always @(posedge gclk) begin
-        if (col4[1:0] == 2'd1) begin
-            g1_gather <= g1_live;
-        end
+        g1_gather_first <= (col4[1:0] == 2'd1) ? g1_live : g1_gather;
+        g1_gather       <= g1_gather_first;
     end
 
     always @(*) begin
-        for (h = 0; h < 2; h = h + 1) begin
-            g1_ce[h]    = 1'b0;
-            g1_we[h]    = 1'b0;
-            g1_addr[h]  = 8'd0;
-            g1_wdata[h] = 256'd0;
-            for (b = 0; b < 3; b = b + 1) begin
-                for (k = 0; k < 2; k = k + 1) begin
-                    g1_wdata[h][32*b + 16*k +: 16]      = g1_gather[16*(4*b + 2*h + k) +: 16];
-                    g1_wdata[h][96 + 32*b + 16*k +: 16] = g1_live[16*(4*b + 2*h + k) +: 16];
-                end
+        g1_ce    = 1'b0;
+        g1_we    = 1'b0;
+        g1_addr  = 8'd0;
+        g1_wdata = 256'd0;
+        for (b = 0; b < 3; b = b + 1) begin
+            for (k = 0; k < 2; k = k + 1) begin
+                g1_wdata[32*b + 16*k +: 16]      = g1_gather[16*(2*b + k) +: 16];
+                g1_wdata[96 + 32*b + 16*k +: 16] = g1_live[16*(2*b + k) +: 16];
             end
-            case (phase)
-                2'd0: begin
-                    g1_ce[h]   = pass5[0];
-                    g1_we[h]   = 1'b1;
-                    g1_addr[h] = {1'b0, pass5[1], col5[7:2]};
-                end
-                2'd2: begin
-                    g1_ce[h]   = 1'b1;
-                    g1_addr[h] = {1'b0, ~pass1[1], col1[7:2]};
-                end
-                2'd3: begin
-                    g1_ce[h]   = pass1[0];
-                    g1_addr[h] = {1'b0, pass1[1], col1[7:2]};
-                end
-                default: begin
-                    g1_ce[h] = 1'b0;
-                end
-            endcase
         end
+        case (phase)
+            2'd0: begin
+                g1_ce   = pass5[0];
+                g1_we   = 1'b1;
+                g1_addr = {1'b0, pass5[1], col5[7:2]};
+            end
+            2'd2: begin
+                g1_ce   = 1'b1;
+                g1_addr = {1'b0, ~pass1[1], col1[7:2]};
+            end
+            2'd3: begin
+                g1_ce   = pass1[0];
+                g1_addr = {1'b0, pass1[1], col1[7:2]};
+            end
+            default: begin
+                g1_ce = 1'b0;
+            end
+        endcase
     end
 
     always @(*) begin
-        if (g2_claim) begin
+        if (lane) begin
             lvl1_ce    = g2_ce;
             lvl1_we    = g2_we;
             lvl1_addr  = g2_addr;
             lvl1_wdata = g2_wdata;
         end else begin
-            lvl1_ce    = g1_ce[0];
-            lvl1_we    = g1_we[0];
-            lvl1_addr  = g1_addr[0];
-            lvl1_wdata = g1_wdata[0];
+            lvl1_ce    = g1_ce;
+            lvl1_we    = g1_we;
+            lvl1_addr  = g1_addr;
+            lvl1_wdata = g1_wdata;
         end
-        lvl2_ce    = g1_ce[1];
-        lvl2_we    = g1_we[1];
-        lvl2_addr  = g1_addr[1];
-        lvl2_wdata = g1_wdata[1];
     end
 
     hdrm_sram_256x256 u_lvl1 (
         .clk         (clk),
-        .enable      (run),
+        .enable      (run && lvl1_ce),
         .force_on    (reset),
         .test_enable (scan_en),
         .ce          (lvl1_ce),
@@ -206,29 +207,25 @@ module hdrm_level1 #(
         .rdata       (lvl1_rdata)
     );
 
+    assign lane_rdata = lane ? lvl2_rdata[191:0] : lvl1_rdata[191:0];
+
     always @(posedge gclk) begin
-        if (phase == 2'd3) begin
-            tap1_hold[0] <= lvl1_rdata[191:0];
-            tap1_hold[1] <= lvl2_rdata[191:0];
-        end
-        if (phase == 2'd0) begin
-            tap2_hold[0] <= lvl1_rdata[191:0];
-            tap2_hold[1] <= lvl2_rdata[191:0];
-        end
+        tap1_hold_first <= (phase == 2'd3) ? lane_rdata : tap1_hold;
+        tap2_hold_first <= (phase == 2'd0) ? lane_rdata : tap2_hold;
+        tap1_hold       <= tap1_hold_first;
+        tap2_hold       <= tap2_hold_first;
     end
 
     // STORED COLUMNS
-    // Both holds cover the two stage-4 cycles of their group's G1 columns.
-    reg  [191:0] tap1_column;
-    reg  [191:0] tap2_column;
+    // Both holds cover the two stage-4 slots of their group's G1 columns.
+    reg  [95:0] tap1_column;
+    reg  [95:0] tap2_column;
 
     always @(*) begin
-        for (h = 0; h < 2; h = h + 1) begin
-            for (b = 0; b < 3; b = b + 1) begin
-                for (k = 0; k < 2; k = k + 1) begin
-                    tap1_column[16*(4*b + 2*h + k) +: 16] = tap1_hold[h][96*col4[1] + 32*b + 16*k +: 16];
-                    tap2_column[16*(4*b + 2*h + k) +: 16] = tap2_hold[h][96*col4[1] + 32*b + 16*k +: 16];
-                end
+        for (b = 0; b < 3; b = b + 1) begin
+            for (k = 0; k < 2; k = k + 1) begin
+                tap1_column[16*(2*b + k) +: 16] = tap1_hold[96*col4[1] + 32*b + 16*k +: 16];
+                tap2_column[16*(2*b + k) +: 16] = tap2_hold[96*col4[1] + 32*b + 16*k +: 16];
             end
         end
     end
@@ -237,19 +234,24 @@ module hdrm_level1 #(
 
     // G2 REDUCE
     // Tap 2 stands for G1 row -1 in pass 3, so it takes tap 1 there.
-    wire [191:0] upper;
-    wire [17:0]  vertical [0:11];
-    reg  [17:0]  vertical_q  [0:11];
-    reg  [17:0]  vertical_p1 [0:11];
-    reg  [17:0]  vertical_p2 [0:11];
-    wire [19:0]  horizontal [0:11];
-    wire [19:0]  horizontal_round [0:11];
+    wire [95:0]  upper;
+    wire [17:0]  vertical [0:5];
+    reg  [17:0]  vertical_q_first  [0:5];
+    reg  [17:0]  vertical_q        [0:5];
+    reg  [17:0]  vertical_p1_first [0:5];
+    reg  [17:0]  vertical_p1       [0:5];
+    reg  [17:0]  vertical_p2_first [0:5];
+    reg  [17:0]  vertical_p2       [0:5];
+    wire [19:0]  horizontal [0:5];
+    wire [19:0]  horizontal_round [0:5];
+    reg  [95:0]  g2_live_first;
+    reg  [95:0]  g2_live;
 
     assign upper = row_three4 ? tap1_column : tap2_column;
 
     genvar p;
     generate
-        for (p = 0; p < 12; p = p + 1) begin : g_reduce
+        for (p = 0; p < 6; p = p + 1) begin : g_reduce
             hdrm_reduce #(.WIDTH(16)) u_vertical (
                 .outer_a (upper[16*p +: 16]),
                 .centre  (tap1_column[16*p +: 16]),
@@ -267,44 +269,59 @@ module hdrm_level1 #(
     endgenerate
 
     always @(posedge gclk) begin
-        if (col4[0]) begin
-            for (n = 0; n < 12; n = n + 1) begin
-                vertical_q[n]  <= vertical[n];
-                vertical_p1[n] <= vertical_q[n];
-                vertical_p2[n] <= vertical_p1[n];
-            end
+        for (n = 0; n < 6; n = n + 1) begin
+            vertical_q_first[n]  <= col4[0] ? vertical[n] : vertical_q[n];
+            vertical_p1_first[n] <= col4[0] ? vertical_q[n] : vertical_p1[n];
+            vertical_p2_first[n] <= col4[0] ? vertical_p1[n] : vertical_p2[n];
+            g2_live_first[16*n +: 16] <= (col5[1:0] == 2'd3) ? horizontal_round[n][19:4] : g2_live[16*n +: 16];
+            vertical_q[n]  <= vertical_q_first[n];
+            vertical_p1[n] <= vertical_p1_first[n];
+            vertical_p2[n] <= vertical_p2_first[n];
         end
-        if (col5[1:0] == 2'd3) begin
-            for (n = 0; n < 12; n = n + 1) begin
-                g2_live[16*n +: 16] <= horizontal_round[n][19:4];
+        g2_live <= g2_live_first;
+    end
+
+    // G2 is written in the lane-1 cycle of psi 1 with both lanes. g2_live
+    // loads only at psi 0, so its first register still holds lane 0 then and
+    // serves as the hold of the lane-0 half.
+    always @(*) begin
+        for (b = 0; b < 3; b = b + 1) begin
+            for (k = 0; k < 2; k = k + 1) begin
+                g2_word[16*(4*b + k) +: 16]     = g2_live_first[16*(2*b + k) +: 16];
+                g2_word[16*(4*b + 2 + k) +: 16] = g2_live[16*(2*b + k) +: 16];
             end
         end
     end
 
     // L1
-    // Tap 2 waits seven cycles for the G2 column to its right, in a shift
+    // Tap 2 waits seven slots for the G2 column to its right, in a shift
     // register that moves once a level-1 column. As for L0, L1 is formed as
     // (4 G1 + 1 - near - far) >> 2.
-    reg  [191:0]       tap2_delay [0:3];
-    wire signed [17:0] vertical_expand [0:11];
-    reg  signed [17:0] expand_q [0:11];
-    reg  signed [17:0] expand_p [0:11];
-    wire signed [17:0] expand_near [0:11];
-    wire signed [17:0] expand_far [0:11];
-    wire signed [19:0] l1_sum [0:11];
-    reg  signed [16:0] l1 [0:11];
+    reg  [95:0]        tap2_delay_first [0:3];
+    reg  [95:0]        tap2_delay [0:3];
+    wire signed [17:0] vertical_expand [0:5];
+    reg  signed [17:0] expand_q_first [0:5];
+    reg  signed [17:0] expand_q [0:5];
+    reg  signed [17:0] expand_p_first [0:5];
+    reg  signed [17:0] expand_p [0:5];
+    wire signed [17:0] expand_near [0:5];
+    wire signed [17:0] expand_far [0:5];
+    wire signed [19:0] l1_sum [0:5];
+    reg  signed [16:0] l1_first [0:5];
+    reg  signed [16:0] l1 [0:5];
 
     always @(posedge gclk) begin
-        if (col4[0]) begin
-            tap2_delay[0] <= tap2_column;
-            tap2_delay[1] <= tap2_delay[0];
-            tap2_delay[2] <= tap2_delay[1];
-            tap2_delay[3] <= tap2_delay[2];
+        tap2_delay_first[0] <= col4[0] ? tap2_column : tap2_delay[0];
+        tap2_delay_first[1] <= col4[0] ? tap2_delay[0] : tap2_delay[1];
+        tap2_delay_first[2] <= col4[0] ? tap2_delay[1] : tap2_delay[2];
+        tap2_delay_first[3] <= col4[0] ? tap2_delay[2] : tap2_delay[3];
+        for (n = 0; n < 4; n = n + 1) begin
+            tap2_delay[n] <= tap2_delay_first[n];
         end
     end
 
     generate
-        for (p = 0; p < 12; p = p + 1) begin : g_expand
+        for (p = 0; p < 6; p = p + 1) begin : g_expand
             hdrm_expand #(.WIDTH(17)) u_vertical (
                 .near    ({1'b0, g2_early[16*p +: 16]}),
                 .far     (g2_clamp ? {1'b0, g2_early[16*p +: 16]} : {1'b0, g2_live[16*p +: 16]}),
@@ -318,16 +335,13 @@ module hdrm_level1 #(
     endgenerate
 
     always @(posedge gclk) begin
-        if (col6[1:0] == 2'd3) begin
-            for (n = 0; n < 12; n = n + 1) begin
-                expand_q[n] <= vertical_expand[n];
-                expand_p[n] <= expand_q[n];
-            end
-        end
-        if (col11[0]) begin
-            for (n = 0; n < 12; n = n + 1) begin
-                l1[n] <= l1_sum[n][18:2];
-            end
+        for (n = 0; n < 6; n = n + 1) begin
+            expand_q_first[n] <= (col6[1:0] == 2'd3) ? vertical_expand[n] : expand_q[n];
+            expand_p_first[n] <= (col6[1:0] == 2'd3) ? expand_q[n] : expand_p[n];
+            l1_first[n]       <= col11[0] ? l1_sum[n][18:2] : l1[n];
+            expand_q[n]       <= expand_q_first[n];
+            expand_p[n]       <= expand_p_first[n];
+            l1[n]             <= l1_first[n];
         end
     end
 
@@ -338,7 +352,7 @@ module hdrm_level1 #(
     wire [9:0]  weight_sum [0:1];
     reg  [9:0]  weight_row [0:1];
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         weight_q[0]  <= d_s;
         weight_q[1]  <= d_l;
         weight_p1[0] <= weight_q[0];
@@ -363,10 +377,10 @@ module hdrm_level1 #(
     endgenerate
 
     // WEIGHT RECORD
-    // The record runs through the row SRAMs as a delay line of W - 8 cycles
+    // The record runs through the row SRAMs as a delay line of W - 8 slots
     // from one assembly to the next. Bits 43:0 hold the column sums of a group,
     // 75:44 its D1 and 99:76 the D2 sums of the group before it. D1 and the D2
-    // sums are written again W cycles later in even passes, so they reach the
+    // sums are written again W slots later in even passes, so they reach the
     // next odd pass.
     reg  [127:0] record_q;
     reg  [127:0] record_q2;
@@ -386,7 +400,7 @@ module hdrm_level1 #(
     assign width_odd_groups = width[2];
     assign weight_groups    = width_odd_groups ? {1'b0, width[8:2]} - 8'd4 : {1'b0, width[8:2]} - 8'd3;
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (phase == 2'd0) begin
             record_q  <= weight_out;
             record_q2 <= record_q;
@@ -408,7 +422,7 @@ module hdrm_level1 #(
         end
     end
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (col18[0]) begin
             for (k = 0; k < 2; k = k + 1) begin
                 column_sum_q[k] <= column_sum[k];
@@ -436,7 +450,7 @@ module hdrm_level1 #(
         record_next[99:76] = pass24[0] ? d2_sum_out : record_q2[99:76];
     end
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (phase == 2'd3) begin
             record_late <= record_next;
         end
@@ -446,14 +460,18 @@ module hdrm_level1 #(
 
     // B1
     // The products take the weight in base-4 digits, with 3 L1 registered
-    // beside L1.
-    reg         [7:0]  weight1_s [0:3];
-    reg         [7:0]  weight1_l [0:3];
-    reg         [8:0]  weight1_r [0:3];
-    reg  signed [16:0] l1_q [0:11];
-    reg  signed [18:0] l1_triple [0:11];
-    reg  signed [25:0] product [0:11];
-    wire signed [27:0] blend_sum [0:3];
+    // beside L1. The weights are quad registers, one copy a channel of the lane.
+    reg         [7:0]  weight1_s [0:1];
+    reg         [7:0]  weight1_l [0:1];
+    reg         [8:0]  weight1_r [0:1];
+    reg  signed [16:0] l1_q_first [0:5];
+    reg  signed [16:0] l1_q [0:5];
+    reg  signed [18:0] l1_triple_first [0:5];
+    reg  signed [18:0] l1_triple [0:5];
+    reg  signed [25:0] product_first [0:5];
+    reg  signed [25:0] product [0:5];
+    wire signed [27:0] blend_sum [0:1];
+    reg         [33:0] b1_first;
 
     function signed [25:0] scale;
         input        [8:0]  weight;
@@ -475,32 +493,41 @@ module hdrm_level1 #(
         end
     endfunction
 
-    always @(posedge gclk) begin
-        for (n = 0; n < 12; n = n + 1) begin
-            l1_q[n]      <= l1[n];
-            l1_triple[n] <= $signed({l1[n], 1'b0}) + l1[n];
+    always @(posedge quad_clk) begin
+        for (k = 0; k < 2; k = k + 1) begin
+            weight1_s[k] <= weight_out[44 + 16*weight_high12[k] +: 8];
+            weight1_l[k] <= weight_out[52 + 16*weight_high12[k] +: 8];
+            weight1_r[k] <= 9'd256 - {1'b0, weight_out[44 + 16*weight_high12[k] +: 8]} - {1'b0, weight_out[52 + 16*weight_high12[k] +: 8]};
         end
-        for (c = 0; c < 4; c = c + 1) begin
-            weight1_s[c]   <= weight_out[44 + 16*weight_high12[c] +: 8];
-            weight1_l[c]   <= weight_out[52 + 16*weight_high12[c] +: 8];
-            weight1_r[c]   <= 9'd256 - {1'b0, weight_out[44 + 16*weight_high12[c] +: 8]} - {1'b0, weight_out[52 + 16*weight_high12[c] +: 8]};
-            product[c]     <= scale({1'b0, weight1_s[c]}, l1_q[c], l1_triple[c]);
-            product[4 + c] <= scale(weight1_r[c], l1_q[4 + c], l1_triple[4 + c]);
-            product[8 + c] <= scale({1'b0, weight1_l[c]}, l1_q[8 + c], l1_triple[8 + c]);
+    end
+
+    always @(posedge gclk) begin
+        for (n = 0; n < 6; n = n + 1) begin
+            l1_q_first[n]      <= l1[n];
+            l1_triple_first[n] <= $signed({l1[n], 1'b0}) + l1[n];
+            l1_q[n]            <= l1_q_first[n];
+            l1_triple[n]       <= l1_triple_first[n];
+            product[n]         <= product_first[n];
+        end
+        for (k = 0; k < 2; k = k + 1) begin
+            product_first[k]     <= scale({1'b0, weight1_s[k]}, l1_q[k], l1_triple[k]);
+            product_first[2 + k] <= scale(weight1_r[k], l1_q[2 + k], l1_triple[2 + k]);
+            product_first[4 + k] <= scale({1'b0, weight1_l[k]}, l1_q[4 + k], l1_triple[4 + k]);
         end
     end
 
     genvar g;
     generate
-        for (g = 0; g < 4; g = g + 1) begin : g_blend
-            assign blend_sum[g] = product[g] + product[4 + g] + product[8 + g] + 28'sd128;
+        for (g = 0; g < 2; g = g + 1) begin : g_blend
+            assign blend_sum[g] = product[g] + product[2 + g] + product[4 + g] + 28'sd128;
         end
     endgenerate
 
     always @(posedge gclk) begin
-        for (c = 0; c < 4; c = c + 1) begin
-            b1[17*c +: 17] <= blend_sum[c][24:8];
+        for (k = 0; k < 2; k = k + 1) begin
+            b1_first[17*k +: 17] <= blend_sum[k][24:8];
         end
+        b1 <= b1_first;
     end
 
 endmodule

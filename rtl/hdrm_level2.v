@@ -1,4 +1,4 @@
-// Level-2 store and engine: G2 rows, D2 and B2, which is R2.
+// Level-2 store and engine: G2 rows, D2 and B2, which is R2, one lane a cycle.
 module hdrm_level2 #(
     parameter STAGES = 34
 ) (
@@ -6,25 +6,25 @@ module hdrm_level2 #(
     input              run,
     input              reset,
     input              scan_en,
+    input              lane,
     input      [13*STAGES+12:0] stage_pass,
     input      [8*STAGES+7:0] stage_col,
-    input              lvl2_ce,
-    input              lvl2_we,
-    input      [7:0]   lvl2_addr,
-    input      [255:0] lvl2_wdata,
+    input              g1_ce,
+    input              g1_we,
+    input      [7:0]   g1_addr,
+    input      [255:0] g1_wdata,
     output     [255:0] lvl2_rdata,
-    output             lvl1_g2_claim,
     output             lvl1_g2_ce,
     output             lvl1_g2_we,
     output     [7:0]   lvl1_g2_addr,
     output     [255:0] lvl1_g2_wdata,
     input      [255:0] lvl1_rdata,
-    input      [191:0] g2_live,
-    output     [191:0] g2_early,
+    input      [191:0] g2_word,
+    output     [95:0]  g2_early,
     input      [15:0]  d1_live,
     input      [23:0]  d2_sum_in,
     output reg [23:0]  d2_sum_out,
-    output reg [63:0]  r2
+    output reg [31:0]  r2
 );
 
     integer m;
@@ -32,6 +32,7 @@ module hdrm_level2 #(
     integer c;
 
     wire gclk;
+    wire quad_clk;
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
@@ -39,6 +40,14 @@ module hdrm_level2 #(
         .force_on    (reset),
         .test_enable (scan_en),
         .gclk        (gclk)
+    );
+
+    hdrm_clock_gate u_quad_gate (
+        .clk         (clk),
+        .enable      (run && lane),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (quad_clk)
     );
 
     // TIMEBASE
@@ -79,7 +88,7 @@ module hdrm_level2 #(
 
     // The stage-1 column is copied here from stage 0 as the timebase forms
     // it, so that the macro controls start at registers of their own.
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (reset) begin
             col1 <= 8'd0;
         end else begin
@@ -91,7 +100,7 @@ module hdrm_level2 #(
     reg group_zero19;   // level-2 column 0 at stage 19
     reg row_three20;    // pass 3 at stage 20
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         group_zero19 <= (col18[7:2] == 6'd0);
         row_three20  <= (pass19 == 13'd3);
     end
@@ -99,11 +108,16 @@ module hdrm_level2 #(
     // G2 STORE
     // G2[k] lives in u_lvl1 for even k and u_lvl2 for odd k. Pass 4k + 4 copies
     // it into the other macro, so pass 4k + 5 can read it early for L1[2k] and
-    // late for B2[k] without two reads of one macro in one slot.
-    reg  [191:0] early_hold;
-    reg  [191:0] late_hold;
+    // late for B2[k] without two reads of one macro in one slot. A G2 word
+    // holds both lanes and is reached in the lane-1 cycle only.
+    reg  [95:0]  early_capture;
+    reg  [95:0]  late_capture;
+    reg  [95:0]  early_hold_first;
+    reg  [95:0]  early_hold;
+    reg  [95:0]  late_hold_first;
+    reg  [95:0]  late_hold;
     reg  [191:0] copy_hold;
-    reg          claim [0:1];
+    reg          claim;
     reg          ce    [0:1];
     reg          we    [0:1];
     reg  [7:0]   addr  [0:1];
@@ -111,78 +125,101 @@ module hdrm_level2 #(
     reg          early_macro;
     reg          late_macro;
     reg          copy_macro;
+    wire         lvl2_ce;
+    wire [191:0] early_word;
+    wire [191:0] late_word;
+
+    function [95:0] lane_planes;
+        input [191:0] word;
+        input         high;
+        integer b;
+        integer n;
+        begin
+            for (b = 0; b < 3; b = b + 1) begin
+                for (n = 0; n < 2; n = n + 1) begin
+                    lane_planes[16*(2*b + n) +: 16] = word[16*(4*b + 2*high + n) +: 16];
+                end
+            end
+        end
+    endfunction
 
     always @(*) begin
+        claim = 1'b0;
         for (m = 0; m < 2; m = m + 1) begin
-            claim[m] = 1'b0;
             ce[m]    = 1'b0;
             we[m]    = 1'b0;
             addr[m]  = 8'd0;
             wdata[m] = 256'd0;
-            case (phase)
-                2'd0: begin
-                    if (pass5[1:0] == 2'd0) begin
-                        claim[m] = 1'b1;
-                        if (m == pass5[2]) begin
+            if (lane) begin
+                case (phase)
+                    2'd0: begin
+                        if (pass5[1:0] == 2'd0) begin
+                            claim = 1'b1;
+                            if (m == pass5[2]) begin
+                                ce[m]    = 1'b1;
+                                we[m]    = 1'b1;
+                                addr[m]  = {2'b10, col5[7:2]};
+                                wdata[m] = {64'd0, copy_hold};
+                            end
+                        end
+                    end
+                    2'd1: begin
+                        claim = 1'b1;
+                        if (pass6[1:0] == 2'd3 && m == pass6[2]) begin
                             ce[m]    = 1'b1;
                             we[m]    = 1'b1;
-                            addr[m]  = {2'b10, col5[7:2]};
-                            wdata[m] = {64'd0, copy_hold};
+                            addr[m]  = {2'b10, col6[7:2]};
+                            wdata[m] = {64'd0, g2_word};
                         end
-                    end
-                end
-                2'd1: begin
-                    claim[m] = 1'b1;
-                    if (pass6[1:0] == 2'd3 && m == pass6[2]) begin
-                        ce[m]    = 1'b1;
-                        we[m]    = 1'b1;
-                        addr[m]  = {2'b10, col6[7:2]};
-                        wdata[m] = {64'd0, g2_live};
-                    end
-                    if (pass2[0] && m != pass2[2]) begin
-                        ce[m]   = 1'b1;
-                        addr[m] = {2'b10, col2[7:2]};
-                    end
-                    if (pass18[1:0] == 2'd1 && m == pass18[2]) begin
-                        ce[m]   = 1'b1;
-                        addr[m] = {2'b10, col18[7:2]};
-                    end
-                end
-                2'd3: begin
-                    if (pass1[1:0] == 2'd0) begin
-                        claim[m] = 1'b1;
-                        if (m != pass1[2]) begin
+                        if (pass2[0] && m != pass2[2]) begin
                             ce[m]   = 1'b1;
-                            addr[m] = {2'b10, col1[7:2]};
+                            addr[m] = {2'b10, col2[7:2]};
+                        end
+                        if (pass18[1:0] == 2'd1 && m == pass18[2]) begin
+                            ce[m]   = 1'b1;
+                            addr[m] = {2'b10, col18[7:2]};
                         end
                     end
-                end
-                default: begin
-                    claim[m] = 1'b0;
-                end
-            endcase
+                    2'd3: begin
+                        if (pass1[1:0] == 2'd0) begin
+                            claim = 1'b1;
+                            if (m != pass1[2]) begin
+                                ce[m]   = 1'b1;
+                                addr[m] = {2'b10, col1[7:2]};
+                            end
+                        end
+                    end
+                    default: begin
+                        claim = 1'b0;
+                    end
+                endcase
+            end
         end
     end
 
-    assign lvl1_g2_claim = claim[0];
     assign lvl1_g2_ce    = ce[0];
     assign lvl1_g2_we    = we[0];
     assign lvl1_g2_addr  = addr[0];
     assign lvl1_g2_wdata = wdata[0];
 
+    assign lvl2_ce = lane && (claim ? ce[1] : g1_ce);
+
     hdrm_sram_256x256 u_lvl2 (
         .clk         (clk),
-        .enable      (run),
+        .enable      (run && lvl2_ce),
         .force_on    (reset),
         .test_enable (scan_en),
-        .ce          (claim[1] ? ce[1] : lvl2_ce),
-        .we          (claim[1] ? we[1] : lvl2_we),
-        .addr        (claim[1] ? addr[1] : lvl2_addr),
-        .wdata       (claim[1] ? wdata[1] : lvl2_wdata),
+        .ce          (lvl2_ce),
+        .we          (claim ? we[1] : g1_we),
+        .addr        (claim ? addr[1] : g1_addr),
+        .wdata       (claim ? wdata[1] : g1_wdata),
         .rdata       (lvl2_rdata)
     );
 
-    always @(posedge gclk) begin
+    assign early_word = early_macro ? lvl2_rdata[191:0] : lvl1_rdata[191:0];
+    assign late_word  = late_macro ? lvl2_rdata[191:0] : lvl1_rdata[191:0];
+
+    always @(posedge quad_clk) begin
         if (phase == 2'd1) begin
             early_macro <= ~pass2[2];
             late_macro  <= pass18[2];
@@ -190,11 +227,27 @@ module hdrm_level2 #(
         if (phase == 2'd3) begin
             copy_macro <= ~pass1[2];
         end
-        if (phase == 2'd2) begin
-            early_hold <= early_macro ? lvl2_rdata[191:0] : lvl1_rdata[191:0];
-            late_hold  <= late_macro ? lvl2_rdata[191:0] : lvl1_rdata[191:0];
+    end
+
+    // The tap-1 read clocks u_lvl1 at the lane-0 edge of psi 2, so the lane-1
+    // halves of the early and late words are captured there.
+    always @(posedge gclk) begin
+        if (phase == 2'd2 && !lane) begin
+            early_capture <= lane_planes(early_word, 1'b1);
+            late_capture  <= lane_planes(late_word, 1'b1);
         end
-        if (phase == 2'd0) begin
+        early_hold_first <= (phase == 2'd2) ? (lane ? early_capture : lane_planes(early_word, 1'b0)) : early_hold;
+        late_hold_first  <= (phase == 2'd2) ? (lane ? late_capture : lane_planes(late_word, 1'b0)) : late_hold;
+        early_hold       <= early_hold_first;
+        late_hold        <= late_hold_first;
+    end
+
+    // The copy word is taken at psi 0 after the copy write of that slot has
+    // used the old one, in the lane-1 cycle. Where stage 5 is still in an odd
+    // pass, a G1 write clocks u_lvl1 in the lane-0 cycle and no copy is
+    // written, so the word is taken in the lane-0 cycle instead.
+    always @(posedge gclk) begin
+        if (phase == 2'd0 && lane != pass5[0]) begin
             copy_hold <= copy_macro ? lvl2_rdata[191:0] : lvl1_rdata[191:0];
         end
     end
@@ -210,7 +263,7 @@ module hdrm_level2 #(
     reg  [10:0] sum_next [0:1];
     reg  [7:0]  d2_q [0:1];
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (col19[0]) begin
             d1_p1[0] <= d1_live[7:0];
             d1_p1[1] <= d1_live[15:8];
@@ -248,7 +301,7 @@ module hdrm_level2 #(
         end
     end
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (col20[1:0] == 2'd3) begin
             for (k = 0; k < 2; k = k + 1) begin
                 d2_sum_out[12*k +: 12] <= {1'b0, sum_next[k]};
@@ -258,14 +311,19 @@ module hdrm_level2 #(
     end
 
     // B2
-    // The products take the weight in base-4 digits, with 3 G2 loaded beside G2.
-    reg  [7:0]   weight_s [0:3];
-    reg  [7:0]   weight_l [0:3];
-    reg  [8:0]   weight_r [0:3];
-    reg  [191:0] g2_q;
-    reg  [17:0]  g2_triple [0:11];
-    reg  [24:0]  product [0:11];
-    wire [25:0]  blend_sum [0:3];
+    // The products take the weight in base-4 digits, with 3 G2 loaded beside
+    // G2. The weights are quad registers, one copy a channel of the lane.
+    reg  [7:0]  weight_s [0:1];
+    reg  [7:0]  weight_l [0:1];
+    reg  [8:0]  weight_r [0:1];
+    reg  [95:0] g2_q_first;
+    reg  [95:0] g2_q;
+    reg  [17:0] g2_triple_first [0:5];
+    reg  [17:0] g2_triple [0:5];
+    reg  [24:0] product_first [0:5];
+    reg  [24:0] product [0:5];
+    wire [25:0] blend_sum [0:1];
+    reg  [31:0] r2_first;
 
     function [24:0] scale;
         input [8:0]  weight;
@@ -287,38 +345,43 @@ module hdrm_level2 #(
         end
     endfunction
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (col21[1:0] == 2'd3) begin
-            for (c = 0; c < 4; c = c + 1) begin
-                weight_s[c] <= d2_q[0];
-                weight_l[c] <= d2_q[1];
-                weight_r[c] <= 9'd256 - {1'b0, d2_q[0]} - {1'b0, d2_q[1]};
-            end
-            g2_q <= late_hold;
-            for (m = 0; m < 12; m = m + 1) begin
-                g2_triple[m] <= {1'b0, late_hold[16*m +: 16], 1'b0} + {2'b00, late_hold[16*m +: 16]};
+            for (k = 0; k < 2; k = k + 1) begin
+                weight_s[k] <= d2_q[0];
+                weight_l[k] <= d2_q[1];
+                weight_r[k] <= 9'd256 - {1'b0, d2_q[0]} - {1'b0, d2_q[1]};
             end
         end
-        for (c = 0; c < 4; c = c + 1) begin
-            product[c]     <= scale({1'b0, weight_s[c]}, g2_q[16*c +: 16], g2_triple[c]);
-            product[4 + c] <= scale(weight_r[c], g2_q[16*(4 + c) +: 16], g2_triple[4 + c]);
-            product[8 + c] <= scale({1'b0, weight_l[c]}, g2_q[16*(8 + c) +: 16], g2_triple[8 + c]);
+    end
+
+    always @(posedge gclk) begin
+        g2_q_first <= (col21[1:0] == 2'd3) ? late_hold : g2_q;
+        g2_q       <= g2_q_first;
+        for (m = 0; m < 6; m = m + 1) begin
+            g2_triple_first[m] <= (col21[1:0] == 2'd3) ? {1'b0, late_hold[16*m +: 16], 1'b0} + {2'b00, late_hold[16*m +: 16]} : g2_triple[m];
+            g2_triple[m]       <= g2_triple_first[m];
+            product[m]         <= product_first[m];
+        end
+        for (k = 0; k < 2; k = k + 1) begin
+            product_first[k]     <= scale({1'b0, weight_s[k]}, g2_q[16*k +: 16], g2_triple[k]);
+            product_first[2 + k] <= scale(weight_r[k], g2_q[16*(2 + k) +: 16], g2_triple[2 + k]);
+            product_first[4 + k] <= scale({1'b0, weight_l[k]}, g2_q[16*(4 + k) +: 16], g2_triple[4 + k]);
         end
     end
 
     genvar b;
     generate
-        for (b = 0; b < 4; b = b + 1) begin : g_blend
-            assign blend_sum[b] = product[b] + product[4 + b] + product[8 + b] + 26'd128;
+        for (b = 0; b < 2; b = b + 1) begin : g_blend
+            assign blend_sum[b] = product[b] + product[2 + b] + product[4 + b] + 26'd128;
         end
     endgenerate
 
     always @(posedge gclk) begin
-        if (col23[1:0] == 2'd3) begin
-            for (c = 0; c < 4; c = c + 1) begin
-                r2[16*c +: 16] <= blend_sum[c][23:8];
-            end
+        for (c = 0; c < 2; c = c + 1) begin
+            r2_first[16*c +: 16] <= (col23[1:0] == 2'd3) ? blend_sum[c][23:8] : r2[16*c +: 16];
         end
+        r2 <= r2_first;
     end
 
 endmodule

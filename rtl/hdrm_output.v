@@ -4,8 +4,9 @@ module hdrm_output (
     input             run,
     input             reset,
     input             scan_en,
+    input             lane,
     input             pix_valid,
-    input      [63:0] pix_data,
+    input      [31:0] pix_data,
     input      [7:0]  stripe_last_col,
     input      [12:0] stripe_last_pass,
     input             stripe_sof,
@@ -19,7 +20,24 @@ module hdrm_output (
 
     wire deliver;
 
-    assign deliver = run && pix_valid;
+    assign deliver = run && lane && pix_valid;
+
+    // LANE JOIN
+    // Channels 0 and 1 wait here for the lane-1 cycle, which delivers the quad.
+    reg  [31:0] lane0_data;
+    wire        gclk_join;
+
+    hdrm_clock_gate u_clock_gate_join (
+        .clk         (clk),
+        .enable      (run && !lane && pix_valid),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (gclk_join)
+    );
+
+    always @(posedge gclk_join) begin
+        lane0_data <= pix_data;
+    end
 
     // POSITION IN THE STRIPE
     reg  [7:0]  column;
@@ -66,7 +84,7 @@ module hdrm_output (
     wire        gclk_skid;
     wire        gclk_out;
 
-    assign pix_quad = {mark_eos, mark_eol, mark_sof, pix_data};
+    assign pix_quad = {mark_eos, mark_eol, mark_sof, pix_data, lane0_data};
     assign out_free = !out_valid || out_ready;
     assign load_out = out_free && (skid_valid || deliver);
 

@@ -1,18 +1,17 @@
 // Three-level Laplacian pyramid blend and collapse of the normalized brackets.
-module hdrm_pyramid #(
-    parameter LANES = 4
-) (
+module hdrm_pyramid (
     input          clk,
     input          run,
     input          reset,
     input          scan_en,
+    input          lane,
     input  [1:0]   slot_kind,
     input  [12:0]  slot_pass,
     input  [7:0]   slot_col,
     input  [8:0]   slot_width,
     input          slot_last_row,
-    input  [143:0] slot_raw,
-    input  [191:0] slot_norm,
+    input  [71:0]  slot_raw,
+    input  [95:0]  slot_norm,
     input  [1:0]   slot_clip,
     input  [143:0] cfg_black,
     input  [15:0]  cfg_ratio_s,
@@ -22,7 +21,7 @@ module hdrm_pyramid #(
     input  [7:0]   d_s,
     input  [7:0]   d_l,
     output         pix_valid,
-    output [63:0]  pix_data
+    output [31:0]  pix_data
 );
 
     localparam PYRAMID_LAG = 36;
@@ -32,14 +31,15 @@ module hdrm_pyramid #(
     // start and kind bits.
     localparam [STAGES:0] STAGE_USED = 35'b110_1110_0001_1111_1111_1000_1100_0111_1110;
 
-    wire gclk;
+    // The stripe shape and the timebase move once a slot, at the lane-1 edge.
+    wire quad_clk;
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (run),
+        .enable      (run && lane),
         .force_on    (reset),
         .test_enable (scan_en),
-        .gclk        (gclk)
+        .gclk        (quad_clk)
     );
 
     // STRIPE SHAPE
@@ -49,13 +49,13 @@ module hdrm_pyramid #(
 
     assign stripe_start = (slot_kind != 2'd0) && (slot_pass == 13'd0) && (slot_col == 8'd0);
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (slot_kind != 2'd0) begin
             width <= slot_width;
         end
     end
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (reset || stripe_start) begin
             last_pass <= 13'h1fff;
         end else if (slot_kind != 2'd0 && slot_last_row) begin
@@ -79,7 +79,7 @@ module hdrm_pyramid #(
     assign col_zero     = (slot_kind != 2'd0) ? slot_col : (col_one_last ? 8'd0 : stage_col_r[1] + 8'd1);
     assign pass_zero    = (slot_kind != 2'd0) ? slot_pass : (col_one_last ? stage_pass_r[1] + 13'd1 : stage_pass_r[1]);
 
-    always @(posedge gclk) begin
+    always @(posedge quad_clk) begin
         if (reset) begin
             stage_pass_r[1]  <= 13'd0;
             stage_col_r[1]   <= 8'd0;
@@ -96,7 +96,7 @@ module hdrm_pyramid #(
     genvar s;
     generate
         for (s = 2; s <= STAGES; s = s + 1) begin : g_stage
-            always @(posedge gclk) begin
+            always @(posedge quad_clk) begin
                 if (reset) begin
                     stage_kind_r[s]  <= 2'd0;
                     stage_start_r[s] <= 1'b0;
@@ -111,7 +111,7 @@ module hdrm_pyramid #(
 
                 assign col_last = ({1'b0, stage_col_r[s]} == width - 9'd1);
 
-                always @(posedge gclk) begin
+                always @(posedge quad_clk) begin
                     if (reset) begin
                         stage_pass_r[s] <= 13'd0;
                         stage_col_r[s]  <= 8'd0;
@@ -146,21 +146,21 @@ module hdrm_pyramid #(
     endgenerate
 
     // DATAPATH
-    wire [191:0] tap1_norm;
-    wire [191:0] tap2_norm;
-    wire [191:0] g1_live;
-    wire [191:0] g1_stored;
-    wire [67:0]  b0;
-    wire [67:0]  b1;
-    wire [63:0]  r2;
-    wire [255:0] line_a_in;
-    wire [255:0] line_a_out;
+    wire [95:0]  tap1_norm;
+    wire [95:0]  tap2_norm;
+    wire [95:0]  g1_live;
+    wire [95:0]  g1_stored;
+    wire [33:0]  b0;
+    wire [33:0]  b1;
+    wire [31:0]  r2;
+    wire [127:0] line_a_in;
+    wire [127:0] line_a_out;
     wire [7:0]   line_a_groups;
-    wire [143:0] ride_in;
-    wire [15:0]  ride_b0_in;
-    wire [143:0] ride_tap1;
-    wire [143:0] ride_tap2;
-    wire [15:0]  ride_b0_out;
+    wire [71:0]  ride_in;
+    wire [7:0]   ride_b0_in;
+    wire [71:0]  ride_tap1;
+    wire [71:0]  ride_tap2;
+    wire [7:0]   ride_b0_out;
     wire [127:0] weight_in;
     wire [127:0] weight_out;
     wire [7:0]   weight_groups;
@@ -172,6 +172,7 @@ module hdrm_pyramid #(
         .run           (run),
         .reset         (reset),
         .scan_en       (scan_en),
+        .lane          (lane),
         .stage_pass    (stage_pass),
         .stage_col     (stage_col),
         .stage_kind    (stage_kind),
@@ -204,6 +205,7 @@ module hdrm_pyramid #(
         .run        (run),
         .reset      (reset),
         .scan_en    (scan_en),
+        .lane       (lane),
         .stage_pass (stage_pass),
         .stage_col  (stage_col),
         .stage_kind (stage_kind),
@@ -219,19 +221,18 @@ module hdrm_pyramid #(
         .b0         (b0)
     );
 
-    wire         lvl2_ce;
-    wire         lvl2_we;
-    wire [7:0]   lvl2_addr;
-    wire [255:0] lvl2_wdata;
+    wire         g1_ce;
+    wire         g1_we;
+    wire [7:0]   g1_addr;
+    wire [255:0] g1_wdata;
     wire [255:0] lvl2_rdata;
-    wire         lvl1_g2_claim;
     wire         lvl1_g2_ce;
     wire         lvl1_g2_we;
     wire [7:0]   lvl1_g2_addr;
     wire [255:0] lvl1_g2_wdata;
     wire [255:0] lvl1_rdata;
-    wire [191:0] g2_live;
-    wire [191:0] g2_early;
+    wire [191:0] g2_word;
+    wire [95:0]  g2_early;
     wire [15:0]  d1_live;
     wire [23:0]  d2_sum_in;
     wire [23:0]  d2_sum_out;
@@ -243,6 +244,7 @@ module hdrm_pyramid #(
         .run           (run),
         .reset         (reset),
         .scan_en       (scan_en),
+        .lane          (lane),
         .stage_pass    (stage_pass),
         .stage_col     (stage_col),
         .width         (width),
@@ -251,18 +253,17 @@ module hdrm_pyramid #(
         .g1_stored     (g1_stored),
         .d_s           (d_s),
         .d_l           (d_l),
-        .lvl2_ce       (lvl2_ce),
-        .lvl2_we       (lvl2_we),
-        .lvl2_addr     (lvl2_addr),
-        .lvl2_wdata    (lvl2_wdata),
+        .g1_ce         (g1_ce),
+        .g1_we         (g1_we),
+        .g1_addr       (g1_addr),
+        .g1_wdata      (g1_wdata),
         .lvl2_rdata    (lvl2_rdata),
-        .g2_claim      (lvl1_g2_claim),
         .g2_ce         (lvl1_g2_ce),
         .g2_we         (lvl1_g2_we),
         .g2_addr       (lvl1_g2_addr),
         .g2_wdata      (lvl1_g2_wdata),
         .lvl1_rdata    (lvl1_rdata),
-        .g2_live       (g2_live),
+        .g2_word       (g2_word),
         .g2_early      (g2_early),
         .d1_live       (d1_live),
         .d2_sum_in     (d2_sum_in),
@@ -280,20 +281,20 @@ module hdrm_pyramid #(
         .run          (run),
         .reset        (reset),
         .scan_en      (scan_en),
+        .lane         (lane),
         .stage_pass   (stage_pass),
         .stage_col    (stage_col),
-        .lvl2_ce      (lvl2_ce),
-        .lvl2_we      (lvl2_we),
-        .lvl2_addr    (lvl2_addr),
-        .lvl2_wdata   (lvl2_wdata),
+        .g1_ce        (g1_ce),
+        .g1_we        (g1_we),
+        .g1_addr      (g1_addr),
+        .g1_wdata     (g1_wdata),
         .lvl2_rdata   (lvl2_rdata),
-        .lvl1_g2_claim(lvl1_g2_claim),
         .lvl1_g2_ce   (lvl1_g2_ce),
         .lvl1_g2_we   (lvl1_g2_we),
         .lvl1_g2_addr (lvl1_g2_addr),
         .lvl1_g2_wdata(lvl1_g2_wdata),
         .lvl1_rdata   (lvl1_rdata),
-        .g2_live      (g2_live),
+        .g2_word      (g2_word),
         .g2_early     (g2_early),
         .d1_live      (d1_live),
         .d2_sum_in    (d2_sum_in),
@@ -309,6 +310,7 @@ module hdrm_pyramid #(
         .run           (run),
         .reset         (reset),
         .scan_en       (scan_en),
+        .lane          (lane),
         .stage_pass    (stage_pass),
         .stage_col     (stage_col),
         .stage_kind    (stage_kind),

@@ -3,7 +3,7 @@ module hdrm_stall (
     input      clk,
     input      reset,
     input      out_ready,
-    input      input_ok,     // the slot after this edge has its quad, or needs none
+    input      input_ok,     // the next cycle ends a slot, or starts one that has its quad or needs none
     input      input_room,   // the input buffer can take a quad at the next edge
     output reg run,
     output reg in_ready

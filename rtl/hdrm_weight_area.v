@@ -4,6 +4,7 @@ module hdrm_weight_area (
     input             run,
     input             reset,
     input             scan_en,
+    input             lane,
     input      [1:0]  slot_kind,
     input      [12:0] slot_pass,
     input      [7:0]  slot_col,
@@ -19,7 +20,7 @@ module hdrm_weight_area (
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (run),
+        .enable      (run && lane),
         .force_on    (reset),
         .test_enable (scan_en),
         .gclk        (gclk)
@@ -123,7 +124,7 @@ module hdrm_weight_area (
 
     hdrm_sram_256x128 u_wgt (
         .clk         (clk),
-        .enable      (run),
+        .enable      (run && lane),
         .force_on    (reset),
         .test_enable (scan_en),
         .ce          (mem_ce),

@@ -4,6 +4,7 @@ module hdrm_weight_row (
     input            run,
     input            reset,
     input            scan_en,
+    input            lane,
     input      [2:0] cfg_filter_k,
     input            score_row_start,
     input      [7:0] score_s,
@@ -16,7 +17,7 @@ module hdrm_weight_row (
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (run),
+        .enable      (run && lane),
         .force_on    (reset),
         .test_enable (scan_en),
         .gclk        (gclk)

@@ -1,6 +1,6 @@
 // Reef-HDRM exposure-fusion merger, top level.
 module reef_hdrm #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input          clk,
     input          rst_n,
@@ -27,6 +27,15 @@ module reef_hdrm #(
     input  [7:0]   scan_in,
     output [7:0]   scan_out
 );
+
+    // LANES
+    // The slot tables assume two lane cycles a slot, so any other lane count
+    // stops elaboration on a module that does not exist.
+    generate
+        if (LANES != 2) begin : g_lanes
+            hdrm_only_two_lanes_supported u_lanes ();
+        end
+    endgenerate
 
     // RESETS
     wire reset;
@@ -132,13 +141,14 @@ module reef_hdrm #(
     );
 
     // FRONT END
+    wire         lane;
     wire [1:0]   slot_kind;
     wire [12:0]  slot_pass;
     wire [7:0]   slot_col;
     wire [8:0]   slot_width;
     wire         slot_last_row;
-    wire [143:0] slot_raw;
-    wire [191:0] slot_norm;
+    wire [71:0]  slot_raw;
+    wire [95:0]  slot_norm;
     wire [1:0]   slot_clip;
     wire         slot_sof;
     wire [7:0]   stripe_last_col;
@@ -150,6 +160,7 @@ module reef_hdrm #(
         .run           (run),
         .reset         (reset),
         .scan_en       (scan_en),
+        .lane          (lane),
         .in_valid      (in_valid),
         .in_ready      (in_ready),
         .in_data       (in_data),
@@ -185,13 +196,14 @@ module reef_hdrm #(
     wire [7:0]  d_s;
     wire [7:0]  d_l;
     wire        pix_valid;
-    wire [63:0] pix_data;
+    wire [31:0] pix_data;
 
     hdrm_weights u_weights (
         .clk           (clk),
         .run           (run),
         .reset         (reset),
         .scan_en       (scan_en),
+        .lane          (lane),
         .slot_kind     (slot_kind),
         .slot_pass     (slot_pass),
         .slot_col      (slot_col),
@@ -214,13 +226,12 @@ module reef_hdrm #(
         .d_l           (d_l)
     );
 
-    hdrm_pyramid #(
-        .LANES (LANES)
-    ) u_pyramid (
+    hdrm_pyramid u_pyramid (
         .clk           (clk),
         .run           (run),
         .reset         (reset),
         .scan_en       (scan_en),
+        .lane          (lane),
         .slot_kind     (slot_kind),
         .slot_pass     (slot_pass),
         .slot_col      (slot_col),
@@ -246,6 +257,7 @@ module reef_hdrm #(
         .run          (run),
         .reset        (reset),
         .scan_en      (scan_en),
+        .lane         (lane),
         .pix_valid    (pix_valid),
         .pix_data     (pix_data),
         .stripe_last_col  (stripe_last_col),
