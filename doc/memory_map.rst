@@ -99,10 +99,12 @@ samples beside it.
    * - macro and bits
      - stream
    * - ``u_row_sh`` 127:96, ``u_row_rh`` 127:96, ``u_row_lh`` 103:96
-     - R1 of two level-1 columns, the lane's two channels, 18 bits (72 bits,
-       bits 31:0, 63:32 and 71:64 in that order)
+     - R1 of level-1 column 2g + c and channel 2h + k at ``36c + 18k`` of a
+       72-bit field, whose bits 31:0, 63:32 and 71:64 go to the three macros
+       in that order
    * - ``u_row_lh`` 111:104
-     - B0 bit 16 of the lane's eight samples of a group, hop 1
+     - B0 bit 16 of the lane's eight samples of a group (quad q and channel
+       2h + k at bit ``2q + k``), hop 1
    * - ``u_row_lh`` 119:112 and 127:120
      - the same, hops 2 and 3
 
@@ -118,7 +120,8 @@ the half of group ``t - N_A`` from ``u_row_r0``, and lane 1 writes into
 ``u_row_r1`` and reads from ``u_row_s1``. At odd t the lanes write into
 ``u_row_r0`` and ``u_row_s1`` and read from ``u_row_s0`` and ``u_row_r1``.
 N_A is odd, so a macro never sees two accesses in one slot, and each half is
-read back from the macro it was written into.
+read back from the macro it was written into. Sample q of the group and
+channel 2h + k sit at bits ``32q + 16k`` of the lane's half.
 
 Weight record (slot 3 of ``u_row_l0``). It runs on the same counter as
 line A, with a delay of N_W groups, so that a record formed at one slot 3 is
@@ -199,11 +202,19 @@ two rows in place. G2 takes the slots that G1 leaves.
 G1 accesses take place in the lane cycle of the macro (``u_lvl1`` lane 0,
 ``u_lvl2`` lane 1). A G2 word holds all twelve planes, so both lanes, and
 every G2 access takes place in the lane-1 cycle of its slot. The lane-0 half
-of a G2 write is held for one cycle. The lane-0 half of a G2 read is taken
+of a G2 write is held for one cycle, in the first register of the live G2
+lane pair, which loads only in slot 0 and so still holds lane 0 in the
+lane-1 cycle of slot 1. The lane-0 half of a G2 read is taken
 in the next lane-0 cycle. ``u_lvl1`` is clocked again in that cycle (its
 lane-0 G1 access of the next slot), so the lane-1 half of every G2 read is
 captured at that edge and taken from the capture register in the lane-1
-cycle. G2[k] is written into ``u_lvl1`` for even k and ``u_lvl2`` for odd k. Pass
+cycle. G2[k] is written into ``u_lvl1`` for even k and ``u_lvl2`` for odd k.
+
+The copy word that pass 4k + 4 reads in slot 3 is written back in slot 0 of
+the next group, with stage 5 in the same pass. It is taken into its hold at
+the lane-0 edge of slot 0 when stage 5 is still in the odd pass before
+(``u_lvl1``'s G1 write of that edge would destroy it), and otherwise at the
+lane-1 edge, after the copy write of that edge has used the old word. Pass
 4k + 5 needs it twice: early for L1[2k] and late for B2[k], after D2. The
 even pass before it therefore copies G2[k] into the other macro, in slots
 that G1 does not use in that pass. Pass 4k + 7 reads the stored G2[k]
@@ -213,8 +224,9 @@ u_col
 -----
 
 Words of ``u_col`` hold both lanes. Every access takes place in the lane-1
-cycle of its slot, with the lane-0 half of a write held for one cycle (line
-B 128 bits, collapse record 100 bits). A read word is taken by lane 0 in the
+cycle of its slot, with the lane-0 half of a write held for one cycle in one
+128-bit register that both writes share, since line B and the record are
+written in different slots. A read word is taken by lane 0 in the
 next cycle and by lane 1 in the cycle after, before the macro's next clocked
 edge, so ``u_col`` needs no capture.
 
@@ -234,8 +246,8 @@ edge, so ``u_col`` needs no capture.
        channels, 16 bits
    * - 192 to 255
      - 100h + 99 : 100h + 32
-     - collapse record of lane h: B1 of level-1 columns 2g and 2g + 1, the
-       lane's two channels, 17 bits
+     - collapse record of lane h: B1 of level-1 column 2g + c and channel
+       ``2h + k`` at ``100h + 32 + 34c + 17k``
 
 .. list-table:: Slot table
    :header-rows: 1
@@ -364,11 +376,11 @@ keep their bit counts with two lanes. Two lanes add these:
    * - lane-0 luma sums and clip bits
      - 3 x 17 + 2
      - the quad luma is formed in the lane-1 cycle
-   * - G2 write hold and read captures
-     - 96 + 2 x 96
+   * - G2 read captures
+     - 2 x 96
      - G2 words hold both lanes, ``u_lvl1`` is clocked again in lane 0
    * - ``u_col`` write hold
-     - 128 + 100
+     - 128
      - line B and record words hold both lanes
    * - weight record capture
      - 128
