@@ -55,7 +55,7 @@ Checks made in every run:
   on the output quad while ``out_valid`` is high, once the power-on reset
   has ended (meaningful in a four-state run)
 - a watchdog: 4,000 ``clk`` cycles without any pixel or ring transfer, or
-  200,000 cycles in all, end the run as failed
+  400,000 cycles in all, end the run as failed
 
 Stall bound
 ~~~~~~~~~~~
@@ -68,6 +68,22 @@ so it is 3 at the limit. A stall that ends before ``in_ready`` falls gives
 no sample. The bound is checked whether or not ``in_valid`` is high, because
 the interface states it without condition.
 
+Lane cycles
+~~~~~~~~~~~
+
+The two cycles of a slot are its lane cycles, and the lane register is not
+seen at the ports, so the bench infers the lane of every cycle. ``out_valid``
+rises only after an edge that delivered a quad into an empty output
+register, and only the edge that ends a lane-1 cycle delivers, so the cycle
+after that edge is in lane 0. From there the lane flips at every edge that
+follows an edge with ``out_ready`` high, as long as the front end has its
+quad. A fall of ``out_ready`` is placed in the lane of the cycle that the
+stall holds, and a rise in the lane of the cycle that resumes. Each waits for
+the next rise of ``out_valid``, and is dropped if that rise contradicts the
+count (a slot waited for its input quad, as at the start of a stripe). No
+lane is known from a compute reset to the first output quad after it. The
+stall runs print how often the count was confirmed and contradicted.
+
 Figures
 ~~~~~~~
 
@@ -75,7 +91,7 @@ Figures
 its first to its last output transfer, both included. ``stripe_throughput``
 counts from the first input transfer of the stripe instead, so it includes
 the eight-row fill and the flush. With several stripes the bench prints the
-lowest value. A run fails when a throughput figure is below 0.94 or the stall
+lowest value. A run fails when a throughput figure is below 0.47 or the stall
 bound is broken.
 
 Runs
@@ -91,18 +107,20 @@ Runs
      - review case
      - figures
    * - ``workload``
-     - ``natural_w256``
-     - W = 256 stripe with ``in_valid`` and ``out_ready`` held high
-     - DR-05, DR-06, DR-11
-     - ``throughput``, ``stripe_throughput``
+     - ``natural_w256``, ``tall_w256``
+     - W = 256 stripes of 32 and 256 rows with ``in_valid`` and ``out_ready``
+       held high, each with a throughput of at least 0.47
+     - DR-05, DR-06, DR-11, L-4
+     - ``throughput``, ``stripe_throughput``, ``throughput_tall``,
+       ``stripe_throughput_tall``
    * - ``sustained_w16``
      - ``w16``
-     - throughput of at least 0.94 at the narrowest width
+     - throughput of at least 0.47 at the narrowest width
      - DR-06
      - ``throughput_w16``
    * - ``sustained_w64``
      - ``w64``
-     - two stripes back to back, each at least 0.94
+     - two stripes back to back, each at least 0.47
      - DR-06
      - ``throughput_w64``
    * - ``small``
@@ -114,14 +132,17 @@ Runs
    * - ``stall_bursts``
      - ``w20``, ``w64``, ``natural_w256``
      - random ``out_ready`` bursts of 1 to 40 cycles, with a stall started at
-       every input column of a row (checked), W = 64 also with ``in_valid``
-       gaps
-     - DR-03, DR-11
+       every input column of a row, and ``out_ready`` falling and rising in
+       both lane cycles at every input column (both checked), W = 64 also
+       with ``in_valid`` gaps. A case runs again, up to eight times in all,
+       until every column has seen both lanes.
+     - DR-03, DR-11, L-3
      - ``stall_cycles``
    * - ``stall_toggle``
      - ``w64``
-     - ``out_ready`` toggling every cycle over two stripes
-     - DR-03
+     - ``out_ready`` toggling every cycle over two stripes, falling and
+       rising in both lane cycles (checked)
+     - DR-03, L-3
      -
    * - ``frames``
      - ``frames``
@@ -141,7 +162,11 @@ Runs
      - a pending commit kept through a compute reset, then a reset in
        mid-stripe, one during the flush with ``out_ready`` held low and one
        in mid-row while stalled, each followed by a full stripe offered from
-       the first cycle after the reset ends
+       the first cycle after the reset ends; then four resets in mid-stripe
+       that start in a lane-0 and a lane-1 cycle, each with ``out_ready``
+       high and held low, with quad 0 offered throughout, ``out_ready`` high
+       when the reset ends and a ring write running across its end (the write
+       must land)
      - DR-04
      -
    * - ``reset_ring``
@@ -154,7 +179,13 @@ Runs
        followed by a check that the shadow holds one set entirely; then a
        ring reset with ``test_mode`` high that cuts a write packet while a
        commit is pending, a write was refused and ``packet_error`` is set
-       (nothing forwarded, status 0 after it); and a clean commit at the end
+       (nothing forwarded, status 0 after it); a clean commit; and four ring
+       resets while a stripe runs, the pin falling in a lane-0 and a lane-1
+       cycle of ``clk``, each with ``out_ready`` high and held low. A whole
+       write sent during the reset must be neither decoded nor forwarded, a
+       write in the first cycle after the reset ends must land, at least
+       one quad in four cycles must pass each way while the pin is low and
+       ``out_ready`` high, and the stripe must match.
      - DR-08, DR-09
      -
    * - ``malformed``

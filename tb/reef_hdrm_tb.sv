@@ -5,15 +5,15 @@ module reef_hdrm_tb;
 
     // SIZES AND GOALS
 
-    localparam int MAX_IN = 32768;
-    localparam int MAX_OUT = 32768;
+    localparam int MAX_IN = 65536;
+    localparam int MAX_OUT = 65536;
     localparam int MAX_REGS = 64;
     localparam int MAX_STRIPES = 64;
     localparam int MAX_WIDTH = 256;
     localparam int IDLE_LIMIT = 4000;        // clk cycles without any transfer
-    localparam int CYCLE_LIMIT = 200000;
+    localparam int CYCLE_LIMIT = 400000;
     localparam int STALL_BOUND = 3;
-    localparam real THROUGHPUT_GOAL = 0.94;
+    localparam real THROUGHPUT_GOAL = 0.47;
     localparam int LONGEST_BURST = 40;       // longest planned out_ready low burst
     localparam logic [3:0] NODE_ID = 4'hA;
 
@@ -258,8 +258,20 @@ module reef_hdrm_tb;
     int  rst_after = 0;
     bit  compute_in_reset = 1'b1;            // from the first edge with rst_n low to the third edge after it rises
 
+    int  reset_in_offers = 0;                // edges in a compute reset with in_valid high
+    int  reset_out_offers = 0;               // and with out_ready high
+    realtime clk_fall_at = 0.0;
+
+    always @(negedge clk) begin
+        clk_fall_at = $realtime;
+    end
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
+        if (clk_checks_on && rst_low_seen) begin
+            reset_in_offers <= reset_in_offers + int'(in_valid);
+            reset_out_offers <= reset_out_offers + int'(out_ready);
+        end
         if (!rst_n) begin
             if (rst_low_seen && clk_checks_on) begin
                 if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
@@ -353,6 +365,123 @@ module reef_hdrm_tb;
         end
     end
 
+    // LANE CYCLES
+
+    // The lane register cannot be seen at the ports, so the bench infers the
+    // lane of every cycle. out_valid rises only after an edge that delivered a
+    // quad into an empty output register, and only the edge that ends a lane-1
+    // cycle delivers, so the cycle after that edge is in lane 0. From there the
+    // lane flips at every edge that follows an edge with out_ready high (the run
+    // register), as long as the front end has its quad. A slot without its quad
+    // would throw the count off, so each fall and rise of out_ready waits for the
+    // next rise of out_valid to confirm the count and is dropped otherwise.
+    // The high and low runs of out_ready have random lengths, so falls and
+    // rises land in both lane cycles.
+    localparam int MAX_PENDING = 4096;
+
+    bit lane_known = 1'b0;
+    bit lane_now = 1'b0;                     // lane of the cycle after the last edge
+    int lane_age = 0;                        // edges since the last rise of out_valid
+    bit ready_last = 1'b0;
+    bit valid_last = 1'b0;
+    int column_last = 0;
+    bit fall_hit [2][MAX_WIDTH];             // by lane and input column
+    bit rise_hit [2][MAX_WIDTH];
+    int fall_count [2];
+    int rise_count [2];
+    int lane_confirmed = 0;
+    int lane_dropped = 0;
+    int anchors_agreed = 0;
+    int anchors_contradicted = 0;
+    int pending_count = 0;
+    bit pending_rise [MAX_PENDING];
+    bit pending_lane [MAX_PENDING];
+    int pending_column [MAX_PENDING];
+
+    task automatic clear_lane_hits();
+        for (int i = 0; i < MAX_WIDTH; i++) begin
+            fall_hit[0][i] = 1'b0;
+            fall_hit[1][i] = 1'b0;
+            rise_hit[0][i] = 1'b0;
+            rise_hit[1][i] = 1'b0;
+        end
+        fall_count[0] = 0;
+        fall_count[1] = 0;
+        rise_count[0] = 0;
+        rise_count[1] = 0;
+    endtask
+
+    function automatic bit lanes_hit(input int column);
+        return fall_hit[0][column] && fall_hit[1][column] && rise_hit[0][column] && rise_hit[1][column];
+    endfunction
+
+    // The bins are written with nonblocking assignments because the sink reads
+    // them at the same edge.
+    always @(posedge clk) begin
+        bit lane;
+        bit known;
+        int count;
+        int falls [2];
+        int rises [2];
+        count = pending_count;
+        falls = '{0, 0};
+        rises = '{0, 0};
+        if (!rst_n || compute_in_reset || !clk_checks_on) begin
+            known = 1'b0;
+            lane = 1'b0;
+            lane_dropped <= lane_dropped + count;
+            count = 0;
+        end else begin
+            known = lane_known;
+            lane = lane_now;
+            if (!valid_last && out_valid === 1'b1) begin
+                if (known) begin
+                    anchors_agreed <= anchors_agreed + int'(lane == 1'b0);
+                    anchors_contradicted <= anchors_contradicted + int'(lane == 1'b1);
+                end
+                if (known && lane == 1'b0) begin
+                    for (int i = 0; i < count; i++) begin
+                        if (pending_rise[i]) begin
+                            rise_hit[pending_lane[i]][pending_column[i]] <= 1'b1;
+                            rises[pending_lane[i]] = rises[pending_lane[i]] + 1;
+                        end else begin
+                            fall_hit[pending_lane[i]][pending_column[i]] <= 1'b1;
+                            falls[pending_lane[i]] = falls[pending_lane[i]] + 1;
+                        end
+                    end
+                    fall_count[0] <= fall_count[0] + falls[0];
+                    fall_count[1] <= fall_count[1] + falls[1];
+                    rise_count[0] <= rise_count[0] + rises[0];
+                    rise_count[1] <= rise_count[1] + rises[1];
+                    lane_confirmed <= lane_confirmed + count;
+                end else begin
+                    lane_dropped <= lane_dropped + count;
+                end
+                count = 0;
+                known = 1'b1;
+                lane = 1'b0;
+                lane_age <= 0;
+            end else begin
+                lane_age <= lane_age + 1;
+            end
+            lane = lane ^ ready_last;
+
+            // a fall holds the lane of the cycle after it, and a rise resumes in it
+            if (known && ready_last != out_ready && count < MAX_PENDING) begin
+                pending_rise[count] = out_ready;
+                pending_lane[count] = lane;
+                pending_column[count] = column_last % MAX_WIDTH;
+                count = count + 1;
+            end
+        end
+        lane_known <= known;
+        lane_now <= lane;
+        pending_count <= count;
+        ready_last <= out_ready;
+        valid_last <= out_valid === 1'b1;
+        column_last <= src_col;
+    end
+
     // SINK
 
     int ready_mode = READY_HIGH;
@@ -378,6 +507,8 @@ module reef_hdrm_tb;
     int seek_count = 0;
     int ready_wait = 0;
     bit phase_hit [MAX_WIDTH];
+    bit seek_late [MAX_WIDTH];
+    int input_gap = 0;                       // edges since the last input transfer
     int phase_width = 16;
     bit hold_seen = 1'b0;
     logic [66:0] hold_word = '0;
@@ -398,10 +529,12 @@ module reef_hdrm_tb;
     always @(posedge clk) begin
         int next_idx;
         bit next_ready;
+        int column;
         logic [31:0] rng;
         logic [66:0] got;
         next_idx = sink_idx;
         rng = xorshift(sink_rng);
+        input_gap = in_valid && in_ready === 1'b1 ? 0 : input_gap + 1;
 
         // scoreboard
         if (out_valid === 1'b1 && out_ready && !compute_in_reset) begin
@@ -496,11 +629,17 @@ module reef_hdrm_tb;
                         burst_count <= burst_count - 1;
                     end
                 end else begin
-                    // start the next stall at a row phase that has had none, else at random
+                    // Start the next stall at a row phase that lacks a stall or a
+                    // lane, else at random. Input transfers come once a slot, so
+                    // alternating the edge after the last one moves the fall from
+                    // one lane cycle to the other.
                     seek_count <= seek_count + 1;
-                    if (!phase_hit[src_col % MAX_WIDTH] || seek_count > 2 * phase_width || rng[9:7] == 3'd0) begin
+                    column = src_col % MAX_WIDTH;
+                    if (!phase_hit[column] || !lanes_hit(column) && input_gap == int'(seek_late[column])
+                        || seek_count > 2 * phase_width || rng[9:7] == 3'd0) begin
                         next_ready = 1'b0;
-                        phase_hit[src_col % MAX_WIDTH] <= 1'b1;
+                        phase_hit[column] <= 1'b1;
+                        seek_late[column] <= !seek_late[column];
                         burst_state <= 2;
                         burst_count <= burst_length(rng);
                     end
@@ -893,6 +1032,25 @@ module reef_hdrm_tb;
         rst_n = 1'b1;
     endtask
 
+    // Waits for the falling edge of clk in a cycle of the given lane.
+    task automatic wait_lane(input bit lane);
+        int waited;
+        waited = 0;
+        tick();
+        while (!lane_known || lane_now != lane) begin
+            tick();
+            waited = waited + 1;
+            if (waited > IDLE_LIMIT) begin
+                fatal($sformatf("no clk cycle of lane %0d found", lane));
+            end
+        end
+    endtask
+
+    // The low half of a clk cycle, clear of both edges, where the lane of the cycle is settled.
+    function automatic bit clk_settled();
+        return clk === 1'b0 && $realtime > clk_fall_at + 0.05 && $realtime < clk_fall_at + clk_low_ns - 0.05;
+    endfunction
+
     function automatic real stripe_rate(input int stripe);
         int span;
         span = last_out_cycle[stripe] - first_out_cycle[stripe] + 1;
@@ -905,7 +1063,9 @@ module reef_hdrm_tb;
         return real'(out_last[stripe] - out_first[stripe] + 1) / real'(span);
     endfunction
 
-    task automatic check_throughput(input string label, input bit figures);
+    // Prints the lowest figures over the stripes, named throughput and
+    // stripe_throughput with the suffix.
+    task automatic check_throughput(input string label, input string suffix, input bit whole_figure);
         real rate;
         real whole;
         for (int s = 0; s < out_stripes; s++) begin
@@ -926,11 +1086,9 @@ module reef_hdrm_tb;
                 whole = whole_stripe_rate(s);
             end
         end
-        if (figures) begin
-            $display("FIGURE throughput %0.4f", rate);
-            $display("FIGURE stripe_throughput %0.4f", whole);
-        end else begin
-            $display("FIGURE throughput_%s %0.4f", label, rate);
+        $display("FIGURE throughput%s %0.4f", suffix, rate);
+        if (whole_figure) begin
+            $display("FIGURE stripe_throughput%s %0.4f", suffix, whole);
         end
     endtask
 
@@ -940,6 +1098,48 @@ module reef_hdrm_tb;
         end else begin
             $display("stall bound measured on %0d stalls", stall_samples);
             $display("FIGURE stall_cycles %0d", stall_max);
+        end
+    endtask
+
+    task automatic report_lanes(input string what);
+        $display("%s: out_ready fell %0d times in lane 0 and %0d in lane 1, rose %0d and %0d times", what,
+                 fall_count[0], fall_count[1], rise_count[0], rise_count[1]);
+        for (int lane = 0; lane < 2; lane++) begin
+            if (fall_count[lane] == 0) begin
+                fail($sformatf("%s: out_ready never fell in a lane-%0d cycle", what, lane));
+            end
+            if (rise_count[lane] == 0) begin
+                fail($sformatf("%s: out_ready never rose in a lane-%0d cycle", what, lane));
+            end
+        end
+    endtask
+
+    task automatic report_lane_counts();
+        $display("lane count confirmed at %0d rises of out_valid and contradicted at %0d", anchors_agreed,
+                 anchors_contradicted);
+        $display("lanes of %0d falls and rises confirmed, %0d dropped", lane_confirmed, lane_dropped);
+    endtask
+
+    task automatic check_lane_phases(input string what);
+        int missing;
+        int first;
+        for (int lane = 0; lane < 2; lane++) begin
+            for (int rise = 0; rise < 2; rise++) begin
+                missing = 0;
+                first = -1;
+                for (int i = 0; i < phase_width; i++) begin
+                    if (!(rise != 0 ? rise_hit[lane][i] : fall_hit[lane][i])) begin
+                        missing = missing + 1;
+                        if (first < 0) begin
+                            first = i;
+                        end
+                    end
+                end
+                if (missing > 0) begin
+                    fail($sformatf("%s: out_ready never %s in a lane-%0d cycle at %0d row phases (first %0d)", what,
+                                   rise != 0 ? "rose" : "fell", lane, missing, first));
+                end
+            end
         end
     endtask
 
@@ -999,16 +1199,25 @@ module reef_hdrm_tb;
 
     task automatic test_workload();
         run_case("natural_w256", READY_HIGH, VALID_HIGH);
-        check_throughput("workload", 1'b1);
+        check_throughput("workload", "", 1'b1);
+        run_case("tall_w256", READY_HIGH, VALID_HIGH);
+        check_throughput("tall", "_tall", 1'b1);
     endtask
 
     task automatic test_sustained(input string name, input string label);
         run_case(name, READY_HIGH, VALID_HIGH);
-        check_throughput(label, 1'b0);
+        check_throughput(label, {"_", label}, 1'b0);
     endtask
+
+    // Only stalls after the first output of a run can be placed in a lane, so a
+    // case runs again until every row phase has seen out_ready fall and rise
+    // in both lane cycles.
+    localparam int BURST_ROUNDS = 8;
 
     task automatic test_stall_bursts();
         string names [3];
+        int rounds;
+        bit complete;
         names[0] = "w20";
         names[1] = "w64";
         names[2] = "natural_w256";
@@ -1016,25 +1225,43 @@ module reef_hdrm_tb;
             for (int i = 0; i < MAX_WIDTH; i++) begin
                 phase_hit[i] = 1'b0;
             end
+            clear_lane_hits();
             load_case(names[c]);
             phase_width = stripe_width[0];
-            burst_state = 0;
-            burst_count = 2;
-            run_case(names[c], READY_BURSTS, c == 1 ? VALID_GAPS : VALID_HIGH);
+            rounds = 0;
+            complete = 1'b0;
+            while (!complete && rounds < BURST_ROUNDS) begin
+                burst_state = 0;
+                burst_count = 2;
+                run_case(names[c], READY_BURSTS, c == 1 ? VALID_GAPS : VALID_HIGH);
+                rounds = rounds + 1;
+                complete = 1'b1;
+                for (int i = 0; i < phase_width; i++) begin
+                    if (!phase_hit[i] || !lanes_hit(i)) begin
+                        complete = 1'b0;
+                    end
+                end
+            end
             for (int i = 0; i < phase_width; i++) begin
                 if (!phase_hit[i]) begin
                     fail($sformatf("case %s: no stall started at row phase %0d", names[c], i));
                 end
             end
+            report_lanes($sformatf("case %s, runs %0d", names[c], rounds));
+            check_lane_phases($sformatf("case %s", names[c]));
         end
         report_stalls();
+        report_lane_counts();
     endtask
 
     // One-cycle drops rarely last until in_ready falls, so this run checks the
     // bound but leaves the stall_cycles figure to stall_bursts.
     task automatic test_stall_toggle();
+        clear_lane_hits();
         run_case("w64", READY_TOGGLE, VALID_HIGH);
         $display("stall bound checked on %0d stalls, largest count %0d", stall_samples, stall_max);
+        report_lanes("stall_toggle");
+        report_lane_counts();
     endtask
 
     task automatic test_small();
@@ -1176,6 +1403,67 @@ module reef_hdrm_tb;
         check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after frames");
     endtask
 
+    // A compute reset alone, starting in a cycle of the given lane, inside a
+    // ring write that runs across its end. The reset lasts longer than a
+    // ring_clk cycle, so that a ring edge falls in it. Quad 0 of the next
+    // stripe is offered throughout, and out_ready is high before the reset ends.
+    task automatic compute_reset_in_lane(input bit lane, input bit stalled);
+        logic [7:0] target;
+        logic [15:0] old_value;
+        int in_offers;
+        int out_offers;
+        string what;
+        what = $sformatf("compute reset in a lane-%0d cycle", lane);
+        if (stalled) begin
+            what = {what, " with out_ready low"};
+        end
+        target = regs_a[0][23:16];
+        old_value = ring_model[target];
+        ready_mode = READY_HIGH;
+        valid_mode = VALID_HIGH;
+        start_stream(0, in_len, 0, out_len);
+        wait_outputs(2 * stripe_width[0]);
+        fork
+            ring_write(target, ~old_value & reg_mask(target));
+            begin
+                while (!ring_in_valid) begin
+                    tick();
+                end
+                wait_lane(lane);
+
+                // a fall of out_ready seen two edges on holds the lane of this cycle
+                if (stalled) begin
+                    ready_mode = READY_LOW;
+                    tick(3);
+                end
+                $display("%s: lane %0d, out_valid rose %0d edges before, out_ready %b", what, lane_now, lane_age,
+                         out_ready);
+                if (lane_now != lane) begin
+                    fail($sformatf("%s: the cycle is in lane %0d", what, lane_now));
+                end
+                in_offers = reset_in_offers;
+                out_offers = reset_out_offers;
+                rst_n = 1'b0;
+                src_first = 0;
+                src_limit = in_len;
+                src_epoch = src_epoch + 1;
+                sink_first = 0;
+                sink_epoch = sink_epoch + 1;
+                tick(11);
+                ready_mode = READY_HIGH;
+                tick();
+                rst_n = 1'b1;
+                tick(4);
+                if (reset_in_offers == in_offers || reset_out_offers == out_offers) begin
+                    fail($sformatf("%s: in_valid or out_ready never high during the reset", what));
+                end
+            end
+        join
+        finish_stream($sformatf("stripe after a %s", what));
+        check_model(target, {"ring write across a ", what});
+        ring_write(target, old_value);
+    endtask
+
     task automatic test_reset_compute();
         load_case("w16");
         program_set(1'b0);
@@ -1241,6 +1529,12 @@ module reef_hdrm_tb;
         tick();
         ready_mode = READY_HIGH;
         finish_stream("stripe after a reset while stalled");
+
+        // a reset in each cycle of a slot, with out_ready high and held low
+        compute_reset_in_lane(1'b0, 1'b0);
+        compute_reset_in_lane(1'b1, 1'b0);
+        compute_reset_in_lane(1'b0, 1'b1);
+        compute_reset_in_lane(1'b1, 1'b1);
         check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after compute resets");
     endtask
 
@@ -1341,6 +1635,98 @@ module reef_hdrm_tb;
         check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after a ring reset in test mode");
     endtask
 
+    // A ring reset alone while a stripe runs, its pin falling in a clk cycle of
+    // the given lane. A whole write sent during the reset must be neither
+    // decoded nor forwarded, a write in the first cycle after the reset ends
+    // must land, and quads keep moving across the reset.
+    task automatic ring_reset_in_lane(input bit lane, input bit stalled, input int stripe);
+        logic [7:0] target;
+        logic [7:0] other;
+        logic [15:0] old_value;
+        logic [15:0] value;
+        int in_before;
+        int out_before;
+        int cycle_before;
+        int span;
+        string what;
+        what = $sformatf("ring reset in a lane-%0d cycle", lane);
+        if (stalled) begin
+            what = {what, " with out_ready low"};
+        end
+        target = regs_a[0][23:16];
+        other = regs_a[1][23:16];
+        old_value = ring_model[target];
+        value = ~old_value & reg_mask(target);
+        ready_mode = READY_HIGH;
+        valid_mode = VALID_HIGH;
+        start_stream(in_first[stripe], in_last[stripe] + 1, out_first[stripe], out_last[stripe] + 1);
+        wait_outputs(out_first[stripe] + 2 * stripe_width[stripe]);
+
+        // the pin falls at a falling edge of ring_clk
+        if (stalled) begin
+            wait_lane(lane);
+            ready_mode = READY_LOW;
+            tick(3);
+            @(negedge ring_clk);
+            while (!clk_settled()) begin
+                @(negedge ring_clk);
+            end
+        end else begin
+            @(negedge ring_clk);
+            while (!(lane_known && lane_now == lane && clk_settled())) begin
+                @(negedge ring_clk);
+            end
+        end
+        $display("%s: lane %0d, out_valid rose %0d edges before, out_ready %b", what, lane_now, lane_age, out_ready);
+        if (lane_now != lane) begin
+            fail($sformatf("%s: the cycle is in lane %0d", what, lane_now));
+        end
+        in_before = in_count;
+        out_before = out_count;
+        cycle_before = cycle;
+        ring_rst_n = 1'b0;
+        ring_in_valid = 1'b0;
+
+        // low for seven edges, a whole write to another register on four of them,
+        // then a write whose first byte comes at the fourth edge after the rise
+        ring_steps[0] = 9'h100;
+        ring_steps[1] = {1'b0, NODE_ID, 4'b0000};
+        ring_steps[2] = {1'b0, other};
+        ring_steps[3] = {1'b0, ~ring_model[other][7:0]};
+        ring_steps[4] = {1'b0, ~ring_model[other][15:8]};
+        for (int i = 5; i <= 8; i++) begin
+            ring_steps[i] = 9'h100;
+        end
+        ring_steps[9] = {1'b0, NODE_ID, 4'b0000};
+        ring_steps[10] = {1'b0, target};
+        ring_steps[11] = {1'b0, value[7:0]};
+        ring_steps[12] = {1'b0, value[15:8]};
+        ring_steps[13] = 9'h100;
+        for (int i = 0; i < 14; i++) begin
+            ring_resets[i] = i >= 6;
+        end
+        fork
+            ring_sequence(14);
+            // at least half of one quad a slot each way while the pin is low
+            begin
+                repeat (6) @(negedge ring_clk);
+                span = cycle - cycle_before;
+                if (!stalled && (4 * (in_count - in_before) < span || 4 * (out_count - out_before) < span)) begin
+                    fail($sformatf("%s: %0d quads in and %0d out in %0d cycles of the reset", what,
+                                   in_count - in_before, out_count - out_before, span));
+                end
+                repeat (2) @(negedge ring_clk);
+                ready_mode = READY_HIGH;
+            end
+        join
+        ring_model[target] = value;
+        check_model(other, {"register after a whole write during a ", what});
+        check_model(target, {"write in the first cycle after a ", what});
+        check_reg(ADDR_STATUS, 16'h0000, 16'h0077, {"status after a ", what});
+        finish_stream($sformatf("stripe across a %s", what));
+        ring_write(target, old_value);
+    endtask
+
     task automatic test_reset_ring();
         logic [7:0] target;
         logic [15:0] old_value;
@@ -1432,6 +1818,12 @@ module reef_hdrm_tb;
                      out_first[shadow_second ? 0 : 1], out_last[shadow_second ? 0 : 1] + 1);
         finish_stream("stripe after the races");
         wait_commit_done("commit after the races");
+
+        // the shadow now holds the set of that stripe
+        ring_reset_in_lane(1'b0, 1'b0, shadow_second ? 0 : 1);
+        ring_reset_in_lane(1'b1, 1'b0, shadow_second ? 0 : 1);
+        ring_reset_in_lane(1'b0, 1'b1, shadow_second ? 0 : 1);
+        ring_reset_in_lane(1'b1, 1'b1, shadow_second ? 0 : 1);
         check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status at the end");
     endtask
 

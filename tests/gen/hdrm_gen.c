@@ -292,6 +292,7 @@ int main(int argc, char **argv)
     int status = 0;
 
     status |= case_natural(root, "natural_w256", 0, 256, 32);
+    status |= case_natural(root, "tall_w256", 0, 256, 256);
     status |= case_natural(root, "w16", 140, 16, 16);
     status |= case_natural(root, "w20", 112, 20, 16);
     status |= case_w64(root);
