@@ -364,7 +364,7 @@ Resets
 
 Each domain has its own reset, and either may be asserted alone at any time.
 
-Compute reset (``rst_n`` low): the pipeline, both skid buffers, the stripe
+Compute reset (``rst_n`` low): the pipeline, the input buffer, the output register, the stripe
 state and the ``clk`` side of the commit handshake are cleared. ``in_ready``
 and ``out_valid`` are low from the first rising edge of ``clk`` with
 ``rst_n`` low until the reset ends, on the third rising edge after ``rst_n``

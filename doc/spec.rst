@@ -357,9 +357,11 @@ Stall
 ``out_ready`` is registered at its pin, and that register (``run``) gates
 every pipeline stage, SRAM slot counter, row counter and clock-gate enable
 in the next cycle. ``run`` is also low when a live slot has no input quad
-yet. An output skid buffer takes the quads that leave the pipeline after
-``out_ready`` fell, and an input skid buffer takes the quads that arrive
-before ``in_ready`` falls. ``in_ready`` falls within 3 cycles of
+yet. The input buffer takes the quads that arrive before ``in_ready``
+falls. The output needs no skid buffer with two lanes: a quad reaches the
+output register at most every other cycle, and ``run`` follows
+``out_ready`` one cycle later, so the next quad never arrives while the
+register still holds one that the tone mapper has not taken. ``in_ready`` falls within 3 cycles of
 ``out_ready`` falling. The stall is never pipelined further. Every clock
 gate is enabled while the synchronized compute reset is asserted, so a reset
 with ``out_ready`` low still clears the pipeline.

@@ -1,4 +1,4 @@
-// Output register, output skid buffer and stream markers of the merged bus.
+// Output register, lane join and stream markers of the merged bus.
 module hdrm_output (
     input             clk,
     input             run,
@@ -71,65 +71,38 @@ module hdrm_output (
         end
     end
 
-    // OUTPUT REGISTER AND SKID ENTRY
-    // The skid entry takes every delivered quad. It counts as full only when the
-    // output register could not take that quad, which happens at most once per
-    // fall of out_ready because run follows out_ready one cycle later.
+    // OUTPUT REGISTER
+    // A quad is delivered at most every other cycle, and run follows
+    // out_ready one cycle later, so the register has always been taken or is
+    // not yet full when the next quad arrives, and no skid entry is needed.
     wire [66:0] pix_quad;
-    reg  [66:0] skid_quad;
-    reg         skid_valid;
     reg  [66:0] out_quad;
-    wire        out_free;
-    wire        load_out;
-    wire        gclk_skid;
     wire        gclk_out;
 
     assign pix_quad = {mark_eos, mark_eol, mark_sof, pix_data, lane0_data};
-    assign out_free = !out_valid || out_ready;
-    assign load_out = out_free && (skid_valid || deliver);
-
-    hdrm_clock_gate u_clock_gate_skid (
-        .clk         (clk),
-        .enable      (deliver),
-        .force_on    (reset),
-        .test_enable (scan_en),
-        .gclk        (gclk_skid)
-    );
 
     hdrm_clock_gate u_clock_gate_out (
         .clk         (clk),
-        .enable      (load_out),
+        .enable      (deliver),
         .force_on    (reset),
         .test_enable (scan_en),
         .gclk        (gclk_out)
     );
 
-    always @(posedge gclk_skid) begin
-        skid_quad <= pix_quad;
-    end
-
     always @(posedge gclk_out) begin
         if (reset) begin
             out_quad[66:64] <= 3'd0;
-        end else if (skid_valid) begin
-            out_quad[66:64] <= skid_quad[66:64];
         end else begin
             out_quad[66:64] <= pix_quad[66:64];
         end
-        if (skid_valid) begin
-            out_quad[63:0] <= skid_quad[63:0];
-        end else begin
-            out_quad[63:0] <= pix_quad[63:0];
-        end
+        out_quad[63:0] <= pix_quad[63:0];
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            out_valid  <= 1'b0;
-            skid_valid <= 1'b0;
+            out_valid <= 1'b0;
         end else begin
-            out_valid  <= !out_free || skid_valid || deliver;
-            skid_valid <= (skid_valid && !out_free) || (deliver && !(out_free && !skid_valid));
+            out_valid <= (out_valid && !out_ready) || deliver;
         end
     end
 
