@@ -249,11 +249,13 @@ Running the bench
 -----------------
 
 The bench builds in Verilator with the RTL, the SRAM models and the kit's
-cell models for the clock gate::
+cell models for the clock gate and for the bypass cell of the reset
+synchronizers::
 
     verilator --binary --timing -Wno-fatal --top-module reef_hdrm_tb -Mdir build/bench/obj \
         tb/reef_hdrm_tb.sv rtl/*.v tb/models/*.v \
-        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
     build/bench/obj/Vreef_hdrm_tb +test=workload +period_ns=0.943
 
 A run prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
@@ -264,11 +266,11 @@ The same file list runs in the four-state simulator (``tools/README.rst``).
 Results
 -------
 
-Every run ran on the RTL with all engines present, built by Verilator
-with the RTL, the SRAM models of ``tb/models`` and the kit's clock-gate
-model. All twelve runs pass. The four-state simulator printed the same lines
-for every run. Cycles count ``clk`` cycles, and seconds are the run alone,
-without the build.
+Every run ran on the two-lane RTL of commit ``0882e6a`` with the bench of
+commit ``93650e3``, built by Verilator with the RTL, the SRAM models of
+``tb/models`` and the kit's cell models. All twelve runs pass. The four-state
+simulator printed the same lines for every run. Cycles count ``clk`` cycles,
+and seconds are the run alone, without the build.
 
 .. list-table::
    :header-rows: 1
@@ -280,66 +282,83 @@ without the build.
      - notes
    * - ``workload``
      - pass
-     - 12,117
-     - 0.21
-     - ``throughput`` 1.0, ``stripe_throughput`` 0.797
+     - 159,392
+     - 1.61
+     - ``throughput`` 0.5000, ``stripe_throughput`` 0.3984,
+       ``throughput_tall`` 0.5000, ``stripe_throughput_tall`` 0.4846
    * - ``sustained_w16``
      - pass
-     - 2,266
-     - 0.04
-     - ``throughput_w16`` 1.0
+     - 2,690
+     - 0.03
+     - ``throughput_w16`` 0.5010
    * - ``sustained_w64``
      - pass
-     - 7,070
-     - 0.13
-     - ``throughput_w64`` 1.0 (both stripes)
+     - 12,287
+     - 0.16
+     - ``throughput_w64`` 0.5001
    * - ``small``
      - pass
-     - 4,673
-     - 0.06
+     - 5,511
+     - 0.04
      -
    * - ``stall_bursts``
      - pass
-     - 40,717
-     - 0.55
-     - ``stall_cycles`` 1 over 1,573 stalls, every row phase hit
+     - 126,815
+     - 1.00
+     - ``stall_cycles`` 1, every column phase hit in both lane cycles
    * - ``stall_toggle``
      - pass
-     - 12,298
-     - 0.17
-     - largest count 0 over 1,164 stalls
+     - 22,743
+     - 0.23
+     - falls and rises in both lane cycles
    * - ``frames``
      - pass
-     - 12,754
-     - 0.12
+     - 13,920
+     - 0.15
      -
    * - ``reset_compute``
      - pass
-     - 3,867
-     - 0.06
-     -
+     - 11,460
+     - 0.10
+     - four resets, in lane 0 and lane 1, with ``out_ready`` high and low
    * - ``reset_ring``
      - pass
-     - 14,259
-     - 0.17
-     - three races left the new set in force, the late one the old set
+     - 26,751
+     - 0.29
+     - four ring resets, in lane 0 and lane 1
    * - ``malformed``
      - pass
-     - 15,479
-     - 0.22
+     - 25,871
+     - 0.30
      - error bits of all ten stripes as expected
    * - ``ramps_clip``
      - pass
-     - 3,793
+     - 5,087
      - 0.05
      -
    * - ``ghosts_noise``
      - pass
-     - 7,844
-     - 0.11
+     - 12,043
+     - 0.12
      -
 
-All twelve runs take about 1.9 s together (137,500 cycles). One fault was
+All twelve runs take about 4.1 s together. The whole-stripe figures match
+the formula of ``doc/spec.rst`` (0.399 at 32 rows and 0.485 at 256 rows).
+The lane that the bench infers from the ports was confirmed at 21,437 rises
+of ``out_valid`` in ``stall_bursts`` and contradicted at 2, where a slot
+waited for its input quad.
+
+The same bench on the four-lane RTL of commit ``3082520`` passes ten runs.
+``stall_bursts`` and ``stall_toggle`` fail their lane checks there, as they
+must, because a slot is one cycle. ``stall_bursts`` also found a fault of
+the four-lane RTL: when case ``w64`` runs a second time right after itself,
+46 of 4,096 quads differ in the top-left corner (first quad at row 0,
+column 0). The two-lane RTL passes the same sequence. The four-lane design
+is no longer built, so the fault is recorded here and not pursued.
+
+The history of the four-lane bench follows.
+
+With four lanes all twelve runs took about 1.9 s together (137,500 cycles). One fault was
 reported against earlier RTL and then fixed: differences of up to 4,543
 codes in the top-left corner (rows 0 to 3, columns 0 to 7) of every stripe
 narrower than 256 quads, seen in eleven runs. While it stood, the commit
@@ -359,9 +378,11 @@ once: the twelve-byte packet on a copy of the ring node whose byte count
 wraps, the first row of 10 quads and the ring reset with ``test_mode`` high
 on their mutants (below).
 
-Together the runs reach 100% of the RTL's lines (1,059) and 99.8% of its
-branches (470 of 471) in sign-off's coverage check. The branch missed is the
-true arm of ``early_rows <= arrival_end ? ...`` in ``hdrm_input``.
+With two lanes the runs reach 99.6% of the RTL's lines and 99.4% of its
+branches in sign-off's coverage check (run l2ci1, commit ``93650e3``); the
+lines and branches left are listed in that run's ``uncovered.txt``. With
+four lanes they reached 100% of the lines (1,059) and 99.8% of the branches
+(470 of 471).
 
 Mutants
 -------
