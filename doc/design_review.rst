@@ -130,7 +130,8 @@ the case. A row whose test has not run yet says so.
      - Two lanes, the setting nearest the planned size that the requirements
        allow after trial synthesis, with the throughput goal halved to 0.47.
        Three lanes would need a gearbox at every per-quad step.
-     - Cell counts at two lanes in ``runs/lanes.rst``. Not run yet.
+     - Cell counts at two lanes in ``runs/lanes.rst``: 76,854 cells after
+       synthesis and 92,187 placed, 1.84 times the planned size.
    * - L-1
      - high
      - With the weight record in ``u_row_l1``, its write in the lane-0 cycle
@@ -141,8 +142,8 @@ the case. A row whose test has not run yet says so.
      - The record moves to ``u_row_l0``, read in the lane-0 cycle of slot 3
        at the edge at which the lane-0 tap-2 hold takes its word, written
        in the lane-1 cycle, and the read word is captured at that edge.
-     - Bench runs with the SRAM models, which make ``rd_out`` unknown after
-       any clocked edge without a read. Not run yet.
+     - All twelve bench runs with the SRAM models, which make ``rd_out``
+       unknown after any clocked edge without a read, pass bit-exact.
    * - L-2
      - medium
      - The drain and the flush passes were given in cycles in places. A
@@ -150,8 +151,8 @@ the case. A row whose test has not run yet says so.
        last four quads of a stripe would still be in the pyramid when the
        next stripe starts and the stripe would end without ``out_eos``.
      - The drain is 64 slots and a flush pass W slots, in every document.
-     - Bench run ``frames`` (stripes back to back with ``out_eos`` checked).
-       Not run yet.
+     - Bench run ``frames`` (stripes back to back with ``out_eos`` checked)
+       passes.
    * - L-3
      - medium
      - With the macros clocked through the run gates, a lane-0 macro was
@@ -160,7 +161,7 @@ the case. A row whose test has not run yet says so.
      - A macro's clock gate is enabled by ``run`` with the lane cycles of
        its slot table (or by the reset).
      - Bench runs ``stall_bursts`` and ``stall_toggle`` (stalls in both
-       cycles of a slot). Not run yet.
+       cycles of a slot at every column phase) pass.
    * - L-4
      - medium
      - Counted over a whole stripe, from its first input to its last output,
@@ -169,7 +170,8 @@ the case. A row whose test has not run yet says so.
      - The specification states the sustained figure's window (first to
        last output transfer) and the whole-stripe formula. The whole-stripe
        figure is given for a 256-row stripe.
-     - Bench runs ``workload`` and the tall-stripe run. Not run yet.
+     - Bench run ``workload``: 0.3984 over a 32-row stripe and 0.4846 over
+       a 256-row stripe, as the formula gives.
    * - L-5
      - medium
      - The outline was still sized from the four-lane netlist. One macro row
@@ -177,7 +179,9 @@ the case. A row whose test has not run yet says so.
        least 9,481 um2 of cells, so a smaller two-lane netlist may not hold
        the row as planned.
      - The outline is derived again from the two-lane synthesis.
-     - Floorplan of the two-lane design (``runs/``). Not run yet.
+     - Floorplan of the two-lane design (``runs/lanes_layout.rst``): the
+       outline derived from the two-lane synthesis is 333.504 x 185.220 um
+       and holds the row with channels of 19.08 to 27.07 um.
    * - L-6
      - low
      - Traffic counts and wording still of four lanes (``u_lvl1`` in passes

@@ -257,3 +257,24 @@ is in the file named in the last column.
      - 0
      - die 68,035, core 65,702
      - ``sram_clock.rst``, ``signoff_release.rst``
+   * - lanes1
+     - ``0882e6a``
+     - GDS, views, clock report, floorplan check; sign-off checks alone
+       (l2q1), static drop failed with the four-lane feeds
+     - -39.1 (placement), +31.4 (flow), +34.3 (sign-off)
+     - -0.24 (placement), 0 (flow)
+     - +9.3 after the ECO (flow), +9.4 at FF (sign-off)
+     - 8 (placement)
+     - 0
+     - die 61,772, core 59,549, cells 14,685
+     - ``lanes_layout.rst``, ``lanes.rst``
+   * - l2ir1 to l2ir4
+     - as lanes1
+     - sign-off ir alone, four feed patterns
+     - as lanes1
+     - as lanes1
+     - as lanes1
+     - as lanes1
+     - as lanes1
+     - as lanes1
+     - ``lanes_layout.rst``

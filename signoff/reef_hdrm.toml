@@ -21,72 +21,269 @@ sdc = ["flow/reef_hdrm_shift.sdc"]
 # SUPPLY FEEDS (written by scripts/power_sources.py; see there)
 [power]
 sources.VDD = [
-    ["M9", 10.76, 23.16], ["M9", 10.76, 26.76], ["M9", 10.76, 30.36], ["M9", 10.76, 33.96], ["M9", 10.76, 37.56],
-    ["M9", 53.96, 23.16], ["M9", 53.96, 26.76], ["M9", 53.96, 30.36], ["M9", 53.96, 33.96], ["M9", 53.96, 37.56],
-    ["M9", 97.16, 23.16], ["M9", 97.16, 26.76], ["M9", 97.16, 30.36], ["M9", 97.16, 33.96], ["M9", 97.16, 37.56],
-    ["M9", 140.36, 23.16], ["M9", 140.36, 26.76], ["M9", 140.36, 30.36], ["M9", 140.36, 33.96], ["M9", 140.36, 37.56],
-    ["M9", 183.56, 23.16], ["M9", 183.56, 26.76], ["M9", 183.56, 30.36], ["M9", 183.56, 33.96], ["M9", 183.56, 37.56],
-    ["M9", 226.76, 23.16], ["M9", 226.76, 26.76], ["M9", 226.76, 30.36], ["M9", 226.76, 33.96], ["M9", 226.76, 37.56],
-    ["M9", 269.96, 23.16], ["M9", 269.96, 26.76], ["M9", 269.96, 30.36], ["M9", 269.96, 33.96], ["M9", 269.96, 37.56],
-    ["M9", 313.16, 23.16], ["M9", 313.16, 26.76], ["M9", 313.16, 30.36], ["M9", 313.16, 33.96], ["M9", 313.16, 37.56],
-    ["M9", 10.76, 66.36], ["M9", 10.76, 69.96], ["M9", 10.76, 73.56], ["M9", 10.76, 77.16], ["M9", 10.76, 80.76],
-    ["M9", 53.96, 66.36], ["M9", 53.96, 69.96], ["M9", 53.96, 73.56], ["M9", 53.96, 77.16], ["M9", 53.96, 80.76],
-    ["M9", 97.16, 66.36], ["M9", 97.16, 69.96], ["M9", 97.16, 73.56], ["M9", 97.16, 77.16], ["M9", 97.16, 80.76],
-    ["M9", 140.36, 66.36], ["M9", 140.36, 69.96], ["M9", 140.36, 73.56], ["M9", 140.36, 77.16], ["M9", 140.36, 80.76],
-    ["M9", 183.56, 66.36], ["M9", 183.56, 69.96], ["M9", 183.56, 73.56], ["M9", 183.56, 77.16], ["M9", 183.56, 80.76],
-    ["M9", 226.76, 66.36], ["M9", 226.76, 69.96], ["M9", 226.76, 73.56], ["M9", 226.76, 77.16], ["M9", 226.76, 80.76],
-    ["M9", 269.96, 66.36], ["M9", 269.96, 69.96], ["M9", 269.96, 73.56], ["M9", 269.96, 77.16], ["M9", 269.96, 80.76],
-    ["M9", 313.16, 66.36], ["M9", 313.16, 69.96], ["M9", 313.16, 73.56], ["M9", 313.16, 77.16], ["M9", 313.16, 80.76],
-    ["M9", 10.76, 109.56], ["M9", 10.76, 113.16], ["M9", 10.76, 116.76], ["M9", 10.76, 120.36], ["M9", 10.76, 123.96],
-    ["M9", 53.96, 109.56], ["M9", 53.96, 113.16], ["M9", 53.96, 116.76], ["M9", 53.96, 120.36], ["M9", 53.96, 123.96],
-    ["M9", 97.16, 109.56], ["M9", 97.16, 113.16], ["M9", 97.16, 116.76], ["M9", 97.16, 120.36], ["M9", 97.16, 123.96],
-    ["M9", 140.36, 109.56], ["M9", 140.36, 113.16], ["M9", 140.36, 116.76], ["M9", 140.36, 120.36], ["M9", 140.36, 123.96],
-    ["M9", 183.56, 109.56], ["M9", 183.56, 113.16], ["M9", 183.56, 116.76], ["M9", 183.56, 120.36], ["M9", 183.56, 123.96],
-    ["M9", 226.76, 109.56], ["M9", 226.76, 113.16], ["M9", 226.76, 116.76], ["M9", 226.76, 120.36], ["M9", 226.76, 123.96],
-    ["M9", 269.96, 109.56], ["M9", 269.96, 113.16], ["M9", 269.96, 116.76], ["M9", 269.96, 120.36], ["M9", 269.96, 123.96],
-    ["M9", 313.16, 109.56], ["M9", 313.16, 113.16], ["M9", 313.16, 116.76], ["M9", 313.16, 120.36], ["M9", 313.16, 123.96],
-    ["M9", 10.76, 152.76], ["M9", 10.76, 156.36], ["M9", 10.76, 159.96], ["M9", 10.76, 163.56], ["M9", 10.76, 167.16],
-    ["M9", 53.96, 152.76], ["M9", 53.96, 156.36], ["M9", 53.96, 159.96], ["M9", 53.96, 163.56], ["M9", 53.96, 167.16],
-    ["M9", 97.16, 152.76], ["M9", 97.16, 156.36], ["M9", 97.16, 159.96], ["M9", 97.16, 163.56], ["M9", 97.16, 167.16],
-    ["M9", 140.36, 152.76], ["M9", 140.36, 156.36], ["M9", 140.36, 159.96], ["M9", 140.36, 163.56], ["M9", 140.36, 167.16],
-    ["M9", 183.56, 152.76], ["M9", 183.56, 156.36], ["M9", 183.56, 159.96], ["M9", 183.56, 163.56], ["M9", 183.56, 167.16],
-    ["M9", 226.76, 152.76], ["M9", 226.76, 156.36], ["M9", 226.76, 159.96], ["M9", 226.76, 163.56], ["M9", 226.76, 167.16],
-    ["M9", 269.96, 152.76], ["M9", 269.96, 156.36], ["M9", 269.96, 159.96], ["M9", 269.96, 163.56], ["M9", 269.96, 167.16],
-    ["M9", 313.16, 152.76], ["M9", 313.16, 156.36], ["M9", 313.16, 159.96], ["M9", 313.16, 163.56], ["M9", 313.16, 167.16],
+    ["M9", 10.76, 175.87], ["M9", 10.76, 179.47], ["M9", 10.76, 183.07],
+    ["M9", 32.36, 175.87], ["M9", 32.36, 179.47], ["M9", 32.36, 183.07],
+    ["M9", 53.96, 175.87], ["M9", 53.96, 179.47], ["M9", 53.96, 183.07],
+    ["M9", 75.56, 175.87], ["M9", 75.56, 179.47], ["M9", 75.56, 183.07],
+    ["M9", 97.16, 175.87], ["M9", 97.16, 179.47], ["M9", 97.16, 183.07],
+    ["M9", 118.76, 175.87], ["M9", 118.76, 179.47], ["M9", 118.76, 183.07],
+    ["M9", 140.36, 175.87], ["M9", 140.36, 179.47], ["M9", 140.36, 183.07],
+    ["M9", 161.96, 175.87], ["M9", 161.96, 179.47], ["M9", 161.96, 183.07],
+    ["M9", 183.56, 175.87], ["M9", 183.56, 179.47], ["M9", 183.56, 183.07],
+    ["M9", 205.16, 175.87], ["M9", 205.16, 179.47], ["M9", 205.16, 183.07],
+    ["M9", 226.76, 175.87], ["M9", 226.76, 179.47], ["M9", 226.76, 183.07],
+    ["M9", 248.36, 175.87], ["M9", 248.36, 179.47], ["M9", 248.36, 183.07],
+    ["M9", 269.96, 175.87], ["M9", 269.96, 179.47], ["M9", 269.96, 183.07],
+    ["M9", 291.56, 175.87], ["M9", 291.56, 179.47], ["M9", 291.56, 183.07],
+    ["M9", 313.16, 175.87], ["M9", 313.16, 179.47], ["M9", 313.16, 183.07],
+    ["M9", 10.76, 154.27], ["M9", 10.76, 157.87], ["M9", 10.76, 161.47],
+    ["M9", 32.36, 154.27], ["M9", 32.36, 157.87], ["M9", 32.36, 161.47],
+    ["M9", 53.96, 154.27], ["M9", 53.96, 157.87], ["M9", 53.96, 161.47],
+    ["M9", 75.56, 154.27], ["M9", 75.56, 157.87], ["M9", 75.56, 161.47],
+    ["M9", 97.16, 154.27], ["M9", 97.16, 157.87], ["M9", 97.16, 161.47],
+    ["M9", 118.76, 154.27], ["M9", 118.76, 157.87], ["M9", 118.76, 161.47],
+    ["M9", 140.36, 154.27], ["M9", 140.36, 157.87], ["M9", 140.36, 161.47],
+    ["M9", 161.96, 154.27], ["M9", 161.96, 157.87], ["M9", 161.96, 161.47],
+    ["M9", 183.56, 154.27], ["M9", 183.56, 157.87], ["M9", 183.56, 161.47],
+    ["M9", 205.16, 154.27], ["M9", 205.16, 157.87], ["M9", 205.16, 161.47],
+    ["M9", 226.76, 154.27], ["M9", 226.76, 157.87], ["M9", 226.76, 161.47],
+    ["M9", 248.36, 154.27], ["M9", 248.36, 157.87], ["M9", 248.36, 161.47],
+    ["M9", 269.96, 154.27], ["M9", 269.96, 157.87], ["M9", 269.96, 161.47],
+    ["M9", 291.56, 154.27], ["M9", 291.56, 157.87], ["M9", 291.56, 161.47],
+    ["M9", 313.16, 154.27], ["M9", 313.16, 157.87], ["M9", 313.16, 161.47],
+    ["M9", 10.76, 132.67], ["M9", 10.76, 136.27], ["M9", 10.76, 139.87],
+    ["M9", 32.36, 132.67], ["M9", 32.36, 136.27], ["M9", 32.36, 139.87],
+    ["M9", 53.96, 132.67], ["M9", 53.96, 136.27], ["M9", 53.96, 139.87],
+    ["M9", 75.56, 132.67], ["M9", 75.56, 136.27], ["M9", 75.56, 139.87],
+    ["M9", 97.16, 132.67], ["M9", 97.16, 136.27], ["M9", 97.16, 139.87],
+    ["M9", 118.76, 132.67], ["M9", 118.76, 136.27], ["M9", 118.76, 139.87],
+    ["M9", 140.36, 132.67], ["M9", 140.36, 136.27], ["M9", 140.36, 139.87],
+    ["M9", 161.96, 132.67], ["M9", 161.96, 136.27], ["M9", 161.96, 139.87],
+    ["M9", 183.56, 132.67], ["M9", 183.56, 136.27], ["M9", 183.56, 139.87],
+    ["M9", 205.16, 132.67], ["M9", 205.16, 136.27], ["M9", 205.16, 139.87],
+    ["M9", 226.76, 132.67], ["M9", 226.76, 136.27], ["M9", 226.76, 139.87],
+    ["M9", 248.36, 132.67], ["M9", 248.36, 136.27], ["M9", 248.36, 139.87],
+    ["M9", 269.96, 132.67], ["M9", 269.96, 136.27], ["M9", 269.96, 139.87],
+    ["M9", 291.56, 132.67], ["M9", 291.56, 136.27], ["M9", 291.56, 139.87],
+    ["M9", 313.16, 132.67], ["M9", 313.16, 136.27], ["M9", 313.16, 139.87],
+    ["M9", 10.76, 111.07], ["M9", 10.76, 114.67], ["M9", 10.76, 118.27],
+    ["M9", 32.36, 111.07], ["M9", 32.36, 114.67], ["M9", 32.36, 118.27],
+    ["M9", 53.96, 111.07], ["M9", 53.96, 114.67], ["M9", 53.96, 118.27],
+    ["M9", 75.56, 111.07], ["M9", 75.56, 114.67], ["M9", 75.56, 118.27],
+    ["M9", 97.16, 111.07], ["M9", 97.16, 114.67], ["M9", 97.16, 118.27],
+    ["M9", 118.76, 111.07], ["M9", 118.76, 114.67], ["M9", 118.76, 118.27],
+    ["M9", 140.36, 111.07], ["M9", 140.36, 114.67], ["M9", 140.36, 118.27],
+    ["M9", 161.96, 111.07], ["M9", 161.96, 114.67], ["M9", 161.96, 118.27],
+    ["M9", 183.56, 111.07], ["M9", 183.56, 114.67], ["M9", 183.56, 118.27],
+    ["M9", 205.16, 111.07], ["M9", 205.16, 114.67], ["M9", 205.16, 118.27],
+    ["M9", 226.76, 111.07], ["M9", 226.76, 114.67], ["M9", 226.76, 118.27],
+    ["M9", 248.36, 111.07], ["M9", 248.36, 114.67], ["M9", 248.36, 118.27],
+    ["M9", 269.96, 111.07], ["M9", 269.96, 114.67], ["M9", 269.96, 118.27],
+    ["M9", 291.56, 111.07], ["M9", 291.56, 114.67], ["M9", 291.56, 118.27],
+    ["M9", 313.16, 111.07], ["M9", 313.16, 114.67], ["M9", 313.16, 118.27],
+    ["M9", 10.76, 89.47], ["M9", 10.76, 93.07], ["M9", 10.76, 96.67],
+    ["M9", 32.36, 89.47], ["M9", 32.36, 93.07], ["M9", 32.36, 96.67],
+    ["M9", 53.96, 89.47], ["M9", 53.96, 93.07], ["M9", 53.96, 96.67],
+    ["M9", 75.56, 89.47], ["M9", 75.56, 93.07], ["M9", 75.56, 96.67],
+    ["M9", 97.16, 89.47], ["M9", 97.16, 93.07], ["M9", 97.16, 96.67],
+    ["M9", 118.76, 89.47], ["M9", 118.76, 93.07], ["M9", 118.76, 96.67],
+    ["M9", 140.36, 89.47], ["M9", 140.36, 93.07], ["M9", 140.36, 96.67],
+    ["M9", 161.96, 89.47], ["M9", 161.96, 93.07], ["M9", 161.96, 96.67],
+    ["M9", 183.56, 89.47], ["M9", 183.56, 93.07], ["M9", 183.56, 96.67],
+    ["M9", 205.16, 89.47], ["M9", 205.16, 93.07], ["M9", 205.16, 96.67],
+    ["M9", 226.76, 89.47], ["M9", 226.76, 93.07], ["M9", 226.76, 96.67],
+    ["M9", 248.36, 89.47], ["M9", 248.36, 93.07], ["M9", 248.36, 96.67],
+    ["M9", 269.96, 89.47], ["M9", 269.96, 93.07], ["M9", 269.96, 96.67],
+    ["M9", 291.56, 89.47], ["M9", 291.56, 93.07], ["M9", 291.56, 96.67],
+    ["M9", 313.16, 89.47], ["M9", 313.16, 93.07], ["M9", 313.16, 96.67],
+    ["M9", 10.76, 67.87], ["M9", 10.76, 71.47], ["M9", 10.76, 75.07],
+    ["M9", 32.36, 67.87], ["M9", 32.36, 71.47], ["M9", 32.36, 75.07],
+    ["M9", 53.96, 67.87], ["M9", 53.96, 71.47], ["M9", 53.96, 75.07],
+    ["M9", 75.56, 67.87], ["M9", 75.56, 71.47], ["M9", 75.56, 75.07],
+    ["M9", 97.16, 67.87], ["M9", 97.16, 71.47], ["M9", 97.16, 75.07],
+    ["M9", 118.76, 67.87], ["M9", 118.76, 71.47], ["M9", 118.76, 75.07],
+    ["M9", 140.36, 67.87], ["M9", 140.36, 71.47], ["M9", 140.36, 75.07],
+    ["M9", 161.96, 67.87], ["M9", 161.96, 71.47], ["M9", 161.96, 75.07],
+    ["M9", 183.56, 67.87], ["M9", 183.56, 71.47], ["M9", 183.56, 75.07],
+    ["M9", 205.16, 67.87], ["M9", 205.16, 71.47], ["M9", 205.16, 75.07],
+    ["M9", 226.76, 67.87], ["M9", 226.76, 71.47], ["M9", 226.76, 75.07],
+    ["M9", 248.36, 67.87], ["M9", 248.36, 71.47], ["M9", 248.36, 75.07],
+    ["M9", 269.96, 67.87], ["M9", 269.96, 71.47], ["M9", 269.96, 75.07],
+    ["M9", 291.56, 67.87], ["M9", 291.56, 71.47], ["M9", 291.56, 75.07],
+    ["M9", 313.16, 67.87], ["M9", 313.16, 71.47], ["M9", 313.16, 75.07],
+    ["M9", 10.76, 46.27], ["M9", 10.76, 49.87], ["M9", 10.76, 53.47],
+    ["M9", 32.36, 46.27], ["M9", 32.36, 49.87], ["M9", 32.36, 53.47],
+    ["M9", 53.96, 46.27], ["M9", 53.96, 49.87], ["M9", 53.96, 53.47],
+    ["M9", 75.56, 46.27], ["M9", 75.56, 49.87], ["M9", 75.56, 53.47],
+    ["M9", 97.16, 46.27], ["M9", 97.16, 49.87], ["M9", 97.16, 53.47],
+    ["M9", 118.76, 46.27], ["M9", 118.76, 49.87], ["M9", 118.76, 53.47],
+    ["M9", 140.36, 46.27], ["M9", 140.36, 49.87], ["M9", 140.36, 53.47],
+    ["M9", 161.96, 46.27], ["M9", 161.96, 49.87], ["M9", 161.96, 53.47],
+    ["M9", 183.56, 46.27], ["M9", 183.56, 49.87], ["M9", 183.56, 53.47],
+    ["M9", 205.16, 46.27], ["M9", 205.16, 49.87], ["M9", 205.16, 53.47],
+    ["M9", 226.76, 46.27], ["M9", 226.76, 49.87], ["M9", 226.76, 53.47],
+    ["M9", 248.36, 46.27], ["M9", 248.36, 49.87], ["M9", 248.36, 53.47],
+    ["M9", 269.96, 46.27], ["M9", 269.96, 49.87], ["M9", 269.96, 53.47],
+    ["M9", 291.56, 46.27], ["M9", 291.56, 49.87], ["M9", 291.56, 53.47],
+    ["M9", 313.16, 46.27], ["M9", 313.16, 49.87], ["M9", 313.16, 53.47],
+    ["M9", 10.76, 24.67], ["M9", 10.76, 28.27], ["M9", 10.76, 31.87],
+    ["M9", 32.36, 24.67], ["M9", 32.36, 28.27], ["M9", 32.36, 31.87],
+    ["M9", 53.96, 24.67], ["M9", 53.96, 28.27], ["M9", 53.96, 31.87],
+    ["M9", 75.56, 24.67], ["M9", 75.56, 28.27], ["M9", 75.56, 31.87],
+    ["M9", 97.16, 24.67], ["M9", 97.16, 28.27], ["M9", 97.16, 31.87],
+    ["M9", 118.76, 24.67], ["M9", 118.76, 28.27], ["M9", 118.76, 31.87],
+    ["M9", 140.36, 24.67], ["M9", 140.36, 28.27], ["M9", 140.36, 31.87],
+    ["M9", 161.96, 24.67], ["M9", 161.96, 28.27], ["M9", 161.96, 31.87],
+    ["M9", 183.56, 24.67], ["M9", 183.56, 28.27], ["M9", 183.56, 31.87],
+    ["M9", 205.16, 24.67], ["M9", 205.16, 28.27], ["M9", 205.16, 31.87],
+    ["M9", 226.76, 24.67], ["M9", 226.76, 28.27], ["M9", 226.76, 31.87],
+    ["M9", 248.36, 24.67], ["M9", 248.36, 28.27], ["M9", 248.36, 31.87],
+    ["M9", 269.96, 24.67], ["M9", 269.96, 28.27], ["M9", 269.96, 31.87],
+    ["M9", 291.56, 24.67], ["M9", 291.56, 28.27], ["M9", 291.56, 31.87],
+    ["M9", 313.16, 24.67], ["M9", 313.16, 28.27], ["M9", 313.16, 31.87],
+    ["M9", 10.76, 3.07], ["M9", 10.76, 6.67], ["M9", 10.76, 10.27],
+    ["M9", 32.36, 3.07], ["M9", 32.36, 6.67], ["M9", 32.36, 10.27],
+    ["M9", 53.96, 3.07], ["M9", 53.96, 6.67], ["M9", 53.96, 10.27],
+    ["M9", 75.56, 3.07], ["M9", 75.56, 6.67], ["M9", 75.56, 10.27],
+    ["M9", 97.16, 3.07], ["M9", 97.16, 6.67], ["M9", 97.16, 10.27],
+    ["M9", 118.76, 3.07], ["M9", 118.76, 6.67], ["M9", 118.76, 10.27],
+    ["M9", 140.36, 3.07], ["M9", 140.36, 6.67], ["M9", 140.36, 10.27],
+    ["M9", 161.96, 3.07], ["M9", 161.96, 6.67], ["M9", 161.96, 10.27],
+    ["M9", 183.56, 3.07], ["M9", 183.56, 6.67], ["M9", 183.56, 10.27],
+    ["M9", 205.16, 3.07], ["M9", 205.16, 6.67], ["M9", 205.16, 10.27],
+    ["M9", 226.76, 3.07], ["M9", 226.76, 6.67], ["M9", 226.76, 10.27],
+    ["M9", 248.36, 3.07], ["M9", 248.36, 6.67], ["M9", 248.36, 10.27],
+    ["M9", 269.96, 3.07], ["M9", 269.96, 6.67], ["M9", 269.96, 10.27],
+    ["M9", 291.56, 3.07], ["M9", 291.56, 6.67], ["M9", 291.56, 10.27],
+    ["M9", 313.16, 3.07], ["M9", 313.16, 6.67], ["M9", 313.16, 10.27],
 ]
 sources.VSS = [
-    ["M9", 29.76, 42.16], ["M9", 29.76, 45.76], ["M9", 29.76, 49.36], ["M9", 29.76, 52.96], ["M9", 29.76, 56.56],
-    ["M9", 72.96, 42.16], ["M9", 72.96, 45.76], ["M9", 72.96, 49.36], ["M9", 72.96, 52.96], ["M9", 72.96, 56.56],
-    ["M9", 116.16, 42.16], ["M9", 116.16, 45.76], ["M9", 116.16, 49.36], ["M9", 116.16, 52.96], ["M9", 116.16, 56.56],
-    ["M9", 159.36, 42.16], ["M9", 159.36, 45.76], ["M9", 159.36, 49.36], ["M9", 159.36, 52.96], ["M9", 159.36, 56.56],
-    ["M9", 202.56, 42.16], ["M9", 202.56, 45.76], ["M9", 202.56, 49.36], ["M9", 202.56, 52.96], ["M9", 202.56, 56.56],
-    ["M9", 245.76, 42.16], ["M9", 245.76, 45.76], ["M9", 245.76, 49.36], ["M9", 245.76, 52.96], ["M9", 245.76, 56.56],
-    ["M9", 288.96, 42.16], ["M9", 288.96, 45.76], ["M9", 288.96, 49.36], ["M9", 288.96, 52.96], ["M9", 288.96, 56.56],
-    ["M9", 332.16, 42.16], ["M9", 332.16, 45.76], ["M9", 332.16, 49.36], ["M9", 332.16, 52.96], ["M9", 332.16, 56.56],
-    ["M9", 29.76, 85.36], ["M9", 29.76, 88.96], ["M9", 29.76, 92.56], ["M9", 29.76, 96.16], ["M9", 29.76, 99.76],
-    ["M9", 72.96, 85.36], ["M9", 72.96, 88.96], ["M9", 72.96, 92.56], ["M9", 72.96, 96.16], ["M9", 72.96, 99.76],
-    ["M9", 116.16, 85.36], ["M9", 116.16, 88.96], ["M9", 116.16, 92.56], ["M9", 116.16, 96.16], ["M9", 116.16, 99.76],
-    ["M9", 159.36, 85.36], ["M9", 159.36, 88.96], ["M9", 159.36, 92.56], ["M9", 159.36, 96.16], ["M9", 159.36, 99.76],
-    ["M9", 202.56, 85.36], ["M9", 202.56, 88.96], ["M9", 202.56, 92.56], ["M9", 202.56, 96.16], ["M9", 202.56, 99.76],
-    ["M9", 245.76, 85.36], ["M9", 245.76, 88.96], ["M9", 245.76, 92.56], ["M9", 245.76, 96.16], ["M9", 245.76, 99.76],
-    ["M9", 288.96, 85.36], ["M9", 288.96, 88.96], ["M9", 288.96, 92.56], ["M9", 288.96, 96.16], ["M9", 288.96, 99.76],
-    ["M9", 332.16, 85.36], ["M9", 332.16, 88.96], ["M9", 332.16, 92.56], ["M9", 332.16, 96.16], ["M9", 332.16, 99.76],
-    ["M9", 29.76, 128.56], ["M9", 29.76, 132.16], ["M9", 29.76, 135.76], ["M9", 29.76, 139.36], ["M9", 29.76, 142.96],
-    ["M9", 72.96, 128.56], ["M9", 72.96, 132.16], ["M9", 72.96, 135.76], ["M9", 72.96, 139.36], ["M9", 72.96, 142.96],
-    ["M9", 116.16, 128.56], ["M9", 116.16, 132.16], ["M9", 116.16, 135.76], ["M9", 116.16, 139.36], ["M9", 116.16, 142.96],
-    ["M9", 159.36, 128.56], ["M9", 159.36, 132.16], ["M9", 159.36, 135.76], ["M9", 159.36, 139.36], ["M9", 159.36, 142.96],
-    ["M9", 202.56, 128.56], ["M9", 202.56, 132.16], ["M9", 202.56, 135.76], ["M9", 202.56, 139.36], ["M9", 202.56, 142.96],
-    ["M9", 245.76, 128.56], ["M9", 245.76, 132.16], ["M9", 245.76, 135.76], ["M9", 245.76, 139.36], ["M9", 245.76, 142.96],
-    ["M9", 288.96, 128.56], ["M9", 288.96, 132.16], ["M9", 288.96, 135.76], ["M9", 288.96, 139.36], ["M9", 288.96, 142.96],
-    ["M9", 332.16, 128.56], ["M9", 332.16, 132.16], ["M9", 332.16, 135.76], ["M9", 332.16, 139.36], ["M9", 332.16, 142.96],
-    ["M9", 29.76, 171.76], ["M9", 29.76, 175.36], ["M9", 29.76, 178.96], ["M9", 29.76, 182.56], ["M9", 29.76, 186.16],
-    ["M9", 72.96, 171.76], ["M9", 72.96, 175.36], ["M9", 72.96, 178.96], ["M9", 72.96, 182.56], ["M9", 72.96, 186.16],
-    ["M9", 116.16, 171.76], ["M9", 116.16, 175.36], ["M9", 116.16, 178.96], ["M9", 116.16, 182.56], ["M9", 116.16, 186.16],
-    ["M9", 159.36, 171.76], ["M9", 159.36, 175.36], ["M9", 159.36, 178.96], ["M9", 159.36, 182.56], ["M9", 159.36, 186.16],
-    ["M9", 202.56, 171.76], ["M9", 202.56, 175.36], ["M9", 202.56, 178.96], ["M9", 202.56, 182.56], ["M9", 202.56, 186.16],
-    ["M9", 245.76, 171.76], ["M9", 245.76, 175.36], ["M9", 245.76, 178.96], ["M9", 245.76, 182.56], ["M9", 245.76, 186.16],
-    ["M9", 288.96, 171.76], ["M9", 288.96, 175.36], ["M9", 288.96, 178.96], ["M9", 288.96, 182.56], ["M9", 288.96, 186.16],
-    ["M9", 332.16, 171.76], ["M9", 332.16, 175.36], ["M9", 332.16, 178.96], ["M9", 332.16, 182.56], ["M9", 332.16, 186.16],
+    ["M9", 18.96, 175.87], ["M9", 18.96, 179.47], ["M9", 18.96, 183.07],
+    ["M9", 40.56, 175.87], ["M9", 40.56, 179.47], ["M9", 40.56, 183.07],
+    ["M9", 62.16, 175.87], ["M9", 62.16, 179.47], ["M9", 62.16, 183.07],
+    ["M9", 83.76, 175.87], ["M9", 83.76, 179.47], ["M9", 83.76, 183.07],
+    ["M9", 105.36, 175.87], ["M9", 105.36, 179.47], ["M9", 105.36, 183.07],
+    ["M9", 126.96, 175.87], ["M9", 126.96, 179.47], ["M9", 126.96, 183.07],
+    ["M9", 148.56, 175.87], ["M9", 148.56, 179.47], ["M9", 148.56, 183.07],
+    ["M9", 170.16, 175.87], ["M9", 170.16, 179.47], ["M9", 170.16, 183.07],
+    ["M9", 191.76, 175.87], ["M9", 191.76, 179.47], ["M9", 191.76, 183.07],
+    ["M9", 213.36, 175.87], ["M9", 213.36, 179.47], ["M9", 213.36, 183.07],
+    ["M9", 234.96, 175.87], ["M9", 234.96, 179.47], ["M9", 234.96, 183.07],
+    ["M9", 256.56, 175.87], ["M9", 256.56, 179.47], ["M9", 256.56, 183.07],
+    ["M9", 278.16, 175.87], ["M9", 278.16, 179.47], ["M9", 278.16, 183.07],
+    ["M9", 299.76, 175.87], ["M9", 299.76, 179.47], ["M9", 299.76, 183.07],
+    ["M9", 18.96, 154.27], ["M9", 18.96, 157.87], ["M9", 18.96, 161.47],
+    ["M9", 40.56, 154.27], ["M9", 40.56, 157.87], ["M9", 40.56, 161.47],
+    ["M9", 62.16, 154.27], ["M9", 62.16, 157.87], ["M9", 62.16, 161.47],
+    ["M9", 83.76, 154.27], ["M9", 83.76, 157.87], ["M9", 83.76, 161.47],
+    ["M9", 105.36, 154.27], ["M9", 105.36, 157.87], ["M9", 105.36, 161.47],
+    ["M9", 126.96, 154.27], ["M9", 126.96, 157.87], ["M9", 126.96, 161.47],
+    ["M9", 148.56, 154.27], ["M9", 148.56, 157.87], ["M9", 148.56, 161.47],
+    ["M9", 170.16, 154.27], ["M9", 170.16, 157.87], ["M9", 170.16, 161.47],
+    ["M9", 191.76, 154.27], ["M9", 191.76, 157.87], ["M9", 191.76, 161.47],
+    ["M9", 213.36, 154.27], ["M9", 213.36, 157.87], ["M9", 213.36, 161.47],
+    ["M9", 234.96, 154.27], ["M9", 234.96, 157.87], ["M9", 234.96, 161.47],
+    ["M9", 256.56, 154.27], ["M9", 256.56, 157.87], ["M9", 256.56, 161.47],
+    ["M9", 278.16, 154.27], ["M9", 278.16, 157.87], ["M9", 278.16, 161.47],
+    ["M9", 299.76, 154.27], ["M9", 299.76, 157.87], ["M9", 299.76, 161.47],
+    ["M9", 18.96, 132.67], ["M9", 18.96, 136.27], ["M9", 18.96, 139.87],
+    ["M9", 40.56, 132.67], ["M9", 40.56, 136.27], ["M9", 40.56, 139.87],
+    ["M9", 62.16, 132.67], ["M9", 62.16, 136.27], ["M9", 62.16, 139.87],
+    ["M9", 83.76, 132.67], ["M9", 83.76, 136.27], ["M9", 83.76, 139.87],
+    ["M9", 105.36, 132.67], ["M9", 105.36, 136.27], ["M9", 105.36, 139.87],
+    ["M9", 126.96, 132.67], ["M9", 126.96, 136.27], ["M9", 126.96, 139.87],
+    ["M9", 148.56, 132.67], ["M9", 148.56, 136.27], ["M9", 148.56, 139.87],
+    ["M9", 170.16, 132.67], ["M9", 170.16, 136.27], ["M9", 170.16, 139.87],
+    ["M9", 191.76, 132.67], ["M9", 191.76, 136.27], ["M9", 191.76, 139.87],
+    ["M9", 213.36, 132.67], ["M9", 213.36, 136.27], ["M9", 213.36, 139.87],
+    ["M9", 234.96, 132.67], ["M9", 234.96, 136.27], ["M9", 234.96, 139.87],
+    ["M9", 256.56, 132.67], ["M9", 256.56, 136.27], ["M9", 256.56, 139.87],
+    ["M9", 278.16, 132.67], ["M9", 278.16, 136.27], ["M9", 278.16, 139.87],
+    ["M9", 299.76, 132.67], ["M9", 299.76, 136.27], ["M9", 299.76, 139.87],
+    ["M9", 18.96, 111.07], ["M9", 18.96, 114.67], ["M9", 18.96, 118.27],
+    ["M9", 40.56, 111.07], ["M9", 40.56, 114.67], ["M9", 40.56, 118.27],
+    ["M9", 62.16, 111.07], ["M9", 62.16, 114.67], ["M9", 62.16, 118.27],
+    ["M9", 83.76, 111.07], ["M9", 83.76, 114.67], ["M9", 83.76, 118.27],
+    ["M9", 105.36, 111.07], ["M9", 105.36, 114.67], ["M9", 105.36, 118.27],
+    ["M9", 126.96, 111.07], ["M9", 126.96, 114.67], ["M9", 126.96, 118.27],
+    ["M9", 148.56, 111.07], ["M9", 148.56, 114.67], ["M9", 148.56, 118.27],
+    ["M9", 170.16, 111.07], ["M9", 170.16, 114.67], ["M9", 170.16, 118.27],
+    ["M9", 191.76, 111.07], ["M9", 191.76, 114.67], ["M9", 191.76, 118.27],
+    ["M9", 213.36, 111.07], ["M9", 213.36, 114.67], ["M9", 213.36, 118.27],
+    ["M9", 234.96, 111.07], ["M9", 234.96, 114.67], ["M9", 234.96, 118.27],
+    ["M9", 256.56, 111.07], ["M9", 256.56, 114.67], ["M9", 256.56, 118.27],
+    ["M9", 278.16, 111.07], ["M9", 278.16, 114.67], ["M9", 278.16, 118.27],
+    ["M9", 299.76, 111.07], ["M9", 299.76, 114.67], ["M9", 299.76, 118.27],
+    ["M9", 18.96, 89.47], ["M9", 18.96, 93.07], ["M9", 18.96, 96.67],
+    ["M9", 40.56, 89.47], ["M9", 40.56, 93.07], ["M9", 40.56, 96.67],
+    ["M9", 62.16, 89.47], ["M9", 62.16, 93.07], ["M9", 62.16, 96.67],
+    ["M9", 83.76, 89.47], ["M9", 83.76, 93.07], ["M9", 83.76, 96.67],
+    ["M9", 105.36, 89.47], ["M9", 105.36, 93.07], ["M9", 105.36, 96.67],
+    ["M9", 126.96, 89.47], ["M9", 126.96, 93.07], ["M9", 126.96, 96.67],
+    ["M9", 148.56, 89.47], ["M9", 148.56, 93.07], ["M9", 148.56, 96.67],
+    ["M9", 170.16, 89.47], ["M9", 170.16, 93.07], ["M9", 170.16, 96.67],
+    ["M9", 191.76, 89.47], ["M9", 191.76, 93.07], ["M9", 191.76, 96.67],
+    ["M9", 213.36, 89.47], ["M9", 213.36, 93.07], ["M9", 213.36, 96.67],
+    ["M9", 234.96, 89.47], ["M9", 234.96, 93.07], ["M9", 234.96, 96.67],
+    ["M9", 256.56, 89.47], ["M9", 256.56, 93.07], ["M9", 256.56, 96.67],
+    ["M9", 278.16, 89.47], ["M9", 278.16, 93.07], ["M9", 278.16, 96.67],
+    ["M9", 299.76, 89.47], ["M9", 299.76, 93.07], ["M9", 299.76, 96.67],
+    ["M9", 18.96, 67.87], ["M9", 18.96, 71.47], ["M9", 18.96, 75.07],
+    ["M9", 40.56, 67.87], ["M9", 40.56, 71.47], ["M9", 40.56, 75.07],
+    ["M9", 62.16, 67.87], ["M9", 62.16, 71.47], ["M9", 62.16, 75.07],
+    ["M9", 83.76, 67.87], ["M9", 83.76, 71.47], ["M9", 83.76, 75.07],
+    ["M9", 105.36, 67.87], ["M9", 105.36, 71.47], ["M9", 105.36, 75.07],
+    ["M9", 126.96, 67.87], ["M9", 126.96, 71.47], ["M9", 126.96, 75.07],
+    ["M9", 148.56, 67.87], ["M9", 148.56, 71.47], ["M9", 148.56, 75.07],
+    ["M9", 170.16, 67.87], ["M9", 170.16, 71.47], ["M9", 170.16, 75.07],
+    ["M9", 191.76, 67.87], ["M9", 191.76, 71.47], ["M9", 191.76, 75.07],
+    ["M9", 213.36, 67.87], ["M9", 213.36, 71.47], ["M9", 213.36, 75.07],
+    ["M9", 234.96, 67.87], ["M9", 234.96, 71.47], ["M9", 234.96, 75.07],
+    ["M9", 256.56, 67.87], ["M9", 256.56, 71.47], ["M9", 256.56, 75.07],
+    ["M9", 278.16, 67.87], ["M9", 278.16, 71.47], ["M9", 278.16, 75.07],
+    ["M9", 299.76, 67.87], ["M9", 299.76, 71.47], ["M9", 299.76, 75.07],
+    ["M9", 18.96, 46.27], ["M9", 18.96, 49.87], ["M9", 18.96, 53.47],
+    ["M9", 40.56, 46.27], ["M9", 40.56, 49.87], ["M9", 40.56, 53.47],
+    ["M9", 62.16, 46.27], ["M9", 62.16, 49.87], ["M9", 62.16, 53.47],
+    ["M9", 83.76, 46.27], ["M9", 83.76, 49.87], ["M9", 83.76, 53.47],
+    ["M9", 105.36, 46.27], ["M9", 105.36, 49.87], ["M9", 105.36, 53.47],
+    ["M9", 126.96, 46.27], ["M9", 126.96, 49.87], ["M9", 126.96, 53.47],
+    ["M9", 148.56, 46.27], ["M9", 148.56, 49.87], ["M9", 148.56, 53.47],
+    ["M9", 170.16, 46.27], ["M9", 170.16, 49.87], ["M9", 170.16, 53.47],
+    ["M9", 191.76, 46.27], ["M9", 191.76, 49.87], ["M9", 191.76, 53.47],
+    ["M9", 213.36, 46.27], ["M9", 213.36, 49.87], ["M9", 213.36, 53.47],
+    ["M9", 234.96, 46.27], ["M9", 234.96, 49.87], ["M9", 234.96, 53.47],
+    ["M9", 256.56, 46.27], ["M9", 256.56, 49.87], ["M9", 256.56, 53.47],
+    ["M9", 278.16, 46.27], ["M9", 278.16, 49.87], ["M9", 278.16, 53.47],
+    ["M9", 299.76, 46.27], ["M9", 299.76, 49.87], ["M9", 299.76, 53.47],
+    ["M9", 18.96, 24.67], ["M9", 18.96, 28.27], ["M9", 18.96, 31.87],
+    ["M9", 40.56, 24.67], ["M9", 40.56, 28.27], ["M9", 40.56, 31.87],
+    ["M9", 62.16, 24.67], ["M9", 62.16, 28.27], ["M9", 62.16, 31.87],
+    ["M9", 83.76, 24.67], ["M9", 83.76, 28.27], ["M9", 83.76, 31.87],
+    ["M9", 105.36, 24.67], ["M9", 105.36, 28.27], ["M9", 105.36, 31.87],
+    ["M9", 126.96, 24.67], ["M9", 126.96, 28.27], ["M9", 126.96, 31.87],
+    ["M9", 148.56, 24.67], ["M9", 148.56, 28.27], ["M9", 148.56, 31.87],
+    ["M9", 170.16, 24.67], ["M9", 170.16, 28.27], ["M9", 170.16, 31.87],
+    ["M9", 191.76, 24.67], ["M9", 191.76, 28.27], ["M9", 191.76, 31.87],
+    ["M9", 213.36, 24.67], ["M9", 213.36, 28.27], ["M9", 213.36, 31.87],
+    ["M9", 234.96, 24.67], ["M9", 234.96, 28.27], ["M9", 234.96, 31.87],
+    ["M9", 256.56, 24.67], ["M9", 256.56, 28.27], ["M9", 256.56, 31.87],
+    ["M9", 278.16, 24.67], ["M9", 278.16, 28.27], ["M9", 278.16, 31.87],
+    ["M9", 299.76, 24.67], ["M9", 299.76, 28.27], ["M9", 299.76, 31.87],
+    ["M9", 18.96, 3.07], ["M9", 18.96, 6.67], ["M9", 18.96, 10.27],
+    ["M9", 40.56, 3.07], ["M9", 40.56, 6.67], ["M9", 40.56, 10.27],
+    ["M9", 62.16, 3.07], ["M9", 62.16, 6.67], ["M9", 62.16, 10.27],
+    ["M9", 83.76, 3.07], ["M9", 83.76, 6.67], ["M9", 83.76, 10.27],
+    ["M9", 105.36, 3.07], ["M9", 105.36, 6.67], ["M9", 105.36, 10.27],
+    ["M9", 126.96, 3.07], ["M9", 126.96, 6.67], ["M9", 126.96, 10.27],
+    ["M9", 148.56, 3.07], ["M9", 148.56, 6.67], ["M9", 148.56, 10.27],
+    ["M9", 170.16, 3.07], ["M9", 170.16, 6.67], ["M9", 170.16, 10.27],
+    ["M9", 191.76, 3.07], ["M9", 191.76, 6.67], ["M9", 191.76, 10.27],
+    ["M9", 213.36, 3.07], ["M9", 213.36, 6.67], ["M9", 213.36, 10.27],
+    ["M9", 234.96, 3.07], ["M9", 234.96, 6.67], ["M9", 234.96, 10.27],
+    ["M9", 256.56, 3.07], ["M9", 256.56, 6.67], ["M9", 256.56, 10.27],
+    ["M9", 278.16, 3.07], ["M9", 278.16, 6.67], ["M9", 278.16, 10.27],
+    ["M9", 299.76, 3.07], ["M9", 299.76, 6.67], ["M9", 299.76, 10.27],
 ]
 
 [[macro]]
