@@ -443,9 +443,48 @@ SRAM wrappers), so the draw differs in a few places.
      - survived
      - equivalent
 
+With two lanes (run l2ci1, RTL of commit ``0882e6a``) the same draw caught
+29 of 30 mutants over all modules and 18 of 20 in control logic. The three
+survivors are three of the four above: the stage-3 pass counter, the load
+enable of ``d1_row`` and bit 3 of the next ``line_count`` (now at
+``hdrm_level2.v`` line 273 and ``hdrm_row_buffer.v`` line 240). The
+tap-2 normalizer bit was not drawn.
+
 The four survivors are taken as equivalent mutants on the arguments below.
-They are reasoning, not proofs: no formal check of a mutated netlist was
-run, so each stays a listed weakness until one is.
+They are reasoning, not proofs, and each stays a listed weakness.
+
+We ran the equivalence checker on each two-lane survivor, written as a
+small source change that reproduces the mutated netlist, against the
+unmutated RTL at the block's ports, with a wall budget of 20 minutes on four
+threads. None of the three was proven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reset left free
+     - ``rst_n`` and ``ring_rst_n`` low for 24 cycles
+   * - stage-3 pass counter
+     - no answer
+     - no answer
+   * - ``d1_row`` load enable
+     - differs at a data pin of ``u_col`` after 350 cycles
+     - no answer
+   * - ``line_count`` bit 3
+     - no answer
+     - no answer
+   * - ``d2_q`` load enable (caught by the bench, as a check)
+     - differs at a data pin of ``u_row_l0`` after 242 cycles
+     - not run
+
+For the pass counter and ``line_count`` the checker found no relation
+between the registers of the two designs and named the mutated bit as the
+only one that differs. The SRAM macros are compared at their pins, so a
+change that only moves words or rewrites words that are never read counts
+as a difference. The ``line_count`` mutant is of that kind by the argument
+below, where every access moves by 4 words, and the ``d1_row`` difference
+without a reset does not show that a port differs. The survivors therefore
+stay equivalent by reasoning only.
 
 - Tap-2 normalizer. The rounding adds 2048 to the product and keeps bits 12
   and up. Forcing bit 9 adds 512 only where bit 9 is 0, and a new carry into
