@@ -131,6 +131,26 @@ hides the restart, so k = 7 is meant for frames merged as one stripe.
 
 .. include:: overlap_table.rst
 
+What a striped frame can expect follows from the filter's time constant of
+2^k quads. Without a cap the restart fades as ``(1 - 2^-k)^n``, and a
+difference of the whole weight range falls below half a count of w after
+about ``2^k ln 256 = 5.5 x 2^k`` quads: 44, 89, 177, 355 and 710 quads for
+k = 3 to 7. The pyramid's support adds about 8 quads (the k = 0 row). A
+256-quad stripe can carry at most 124 quads of overlap on an inner edge,
+which leaves a kept region of 8 quads. So:
+
+- k = 0 to 4: the uncapped bound fits in the overlap, and the table's O_k
+  hold for any scene up to the pyramid's support.
+- k = 5 and 6: the uncapped bound does not fit, and the table's O_k rest on
+  the cap, which makes two runs of the filter equal wherever both meet a
+  score that caps them. The test frame meets such scores often. A scene with
+  no low score for more than O_k quads past a stripe edge can show a seam.
+- k = 7: no overlap that a stripe can carry hides the restart. In the model's
+  stripe test, 5,413 samples of the frame differ from the whole-frame merge
+  at an overlap of 124 quads, by at most 5 codes of the 16-bit output. This
+  setting is meant for frames merged as one stripe (W of 256 quads or less),
+  and the test stays in as a listed miss (``model-stripe``).
+
 Stripe starts must lie on multiples of 4 quads in the frame. Otherwise the
 level-2 sampling grid of two overlapping stripes differs, and the same quad
 merges differently in each, however wide the overlap.
