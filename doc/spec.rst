@@ -139,8 +139,10 @@ k = 3 to 7. The pyramid's support adds about 8 quads (the k = 0 row). A
 256-quad stripe can carry at most 124 quads of overlap on an inner edge,
 which leaves a kept region of 8 quads. So:
 
-- k = 0 to 4: the uncapped bound fits in the overlap, and the table's O_k
-  hold for any scene up to the pyramid's support.
+- k = 0 to 4: the uncapped bound and the pyramid's support (at most about
+  97 quads, at k = 4) fit in the overlap that a stripe can carry, so an
+  overlap of that size holds for any scene. The table's smaller O_k for
+  k = 3 and 4 rest on the cap, as below.
 - k = 5 and 6: the uncapped bound does not fit, and the table's O_k rest on
   the cap, which makes two runs of the filter equal wherever both meet a
   score that caps them. The test frame meets such scores often. A scene with
