@@ -12,6 +12,7 @@
 #
 # Usage: scripts/power_sources.py BLOCK.def > section.toml
 
+import math
 import re
 import sys
 
@@ -52,7 +53,7 @@ def points(net, straps):
     top = min(high for _, _, high in straps[net])
     columns = {round(x, 2) for x, _, _ in straps[net]}
     result = []
-    y = round(top + PAD_POINTS[0], 2)
+    y = math.floor((top - PAD_POINTS[-1]) * 100) / 100
     while y + PAD_POINTS[0] >= bottom:
         x = FIRST_COLUMN[net]
         while x <= max(columns):
