@@ -130,8 +130,9 @@ the case. A row whose test has not run yet says so.
      - Two lanes, the setting nearest the planned size that the requirements
        allow after trial synthesis, with the throughput goal halved to 0.47.
        Three lanes would need a gearbox at every per-quad step.
-     - Cell counts at two lanes in ``runs/lanes.rst``: 76,854 cells after
-       synthesis and 92,187 placed, 1.84 times the planned size.
+     - Cell counts at two lanes in ``runs/lanes.rst``: 76,248 cells after
+       synthesis and 88,816 placed in the signed layout, 1.78 times the
+       planned size.
    * - L-1
      - high
      - With the weight record in ``u_row_l1``, its write in the lane-0 cycle
@@ -179,9 +180,10 @@ the case. A row whose test has not run yet says so.
        least 9,481 um2 of cells, so a smaller two-lane netlist may not hold
        the row as planned.
      - The outline is derived again from the two-lane synthesis.
-     - Floorplan of the two-lane design (``runs/lanes_layout.rst``): the
-       outline derived from the two-lane synthesis is 333.504 x 185.220 um
-       and holds the row with channels of 19.08 to 27.07 um.
+     - Floorplans of the two-lane design (``runs/lanes_layout.rst``): the
+       outline derived from the two-lane synthesis is 333.072 x 184.950 um
+       in the signed layout and holds the row with channels of 18.95 to
+       26.95 um.
    * - L-6
      - low
      - Traffic counts and wording still of four lanes (``u_lvl1`` in passes

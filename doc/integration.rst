@@ -8,11 +8,9 @@ edge. These notes give what the chip team needs to place, connect,
 constrain, clock, feed and program it. Ports and registers are described in
 ``doc/interface.rst``.
 
-The RTL is moving from four lanes to two, and the two-lane layout does not
-exist yet. Every physical figure below comes from the four-lane layout that
-was signed off, layout route15 built from commit ``90bebf2``
-(``runs/signoff_release.rst``), and is marked "route15" where it is given.
-We refresh those figures from the two-lane layout once it is signed off.
+Every physical figure below comes from the two-lane layout that was signed
+off, layout lanes2 built from commit ``7e529a3``
+(``runs/signoff_lanes.rst``), and is marked "lanes2" where it is given.
 
 Hand-off views
 --------------
@@ -118,7 +116,7 @@ The north edge, under the SRAM row, has none.
    * - edge and group
      - pitch (um)
      - pins, in order
-     - span (route15)
+     - span (lanes2)
    * - south, west part
      - 0.864
      - ``in_data[0]`` to ``in_data[143]``, west to east
@@ -127,11 +125,11 @@ The north edge, under the SRAM row, has none.
      - 0.96
      - ``in_valid in_sof in_eol in_eos in_ready out_ready out_valid out_sof
        out_eol out_eos``
-     - x = 170.65 to 179.29 um
+     - x = 162.20 to 170.84 um
    * - south, east part
      - 0.864
      - ``out_data[0]`` to ``out_data[63]``
-     - x = 291.37 to 345.80 um
+     - x = 274.48 to 328.91 um
    * - west, south end
      - 0.96
      - south to north: ``scan_in[n] scan_out[n]`` for n = 0 to 6, ``scan_en
@@ -141,10 +139,10 @@ The north edge, under the SRAM row, has none.
    * - west, middle
      -
      - ``clk``
-     - y = 97.21 um
+     - y = 92.46 um
 
 The bus bits follow the neighbors' order (bracket, channel, bit, LSB
-westmost). The die is 349.974 x 194.400 um (route15).
+westmost). The die is 333.072 x 184.950 um (lanes2).
 
 Clocks and port budgets
 -----------------------
@@ -198,9 +196,9 @@ the period that lies outside the macro.
      -
 
 Every port was signed off with a 4 fF load and every input driven by a
-``BUFx4``. Hold at ``scan_in[6]`` was the thinnest margin of the macro,
-+2.7 ps at FF (route15), so a parent should not eat into the zero minimum
-there.
+``BUFx4``. The thinnest hold margin of the macro is +5.3 ps at FF, on a
+scan input inside it (lanes2), so the macro's own hold margins are thin and
+a parent should not eat into the zero minimum at the ports.
 
 Resets
 ------
@@ -296,28 +294,31 @@ stripe, so that gain is for frames merged as one stripe.
 Power
 -----
 
-The macro's static drop of 2.47% on VDD and 2.34% on VSS (17.3 and 16.4 mV
-of 0.7 V, route15) holds only for the feeds it was measured with. The parent
+The macro's static drop of 2.66% on VDD and 2.77% on VSS (18.6 and 19.4 mV
+of 0.7 V, lanes2) holds only for the feeds it was measured with. The parent
 must feed both rails in that pattern:
 
-- Feeds on the macro's vertical M9 straps, one every 43.2 um along x and y
-  for each net, with VDD and VSS feeds offset by 21.6 um both ways. That is
-  8 columns by 4 rows for each net, starting at (10.76, 30.36) um for VDD and
-  (29.76, 49.36) um for VSS in macro coordinates.
-- Each feed a 16 um pad centred on its M9 strap where that strap crosses an
-  M8 strap of the same net, joining the strap along 14.4 um.
+- Feeds on the macro's vertical M9 straps on a 21.6 um grid for each net,
+  VDD columns from x = 10.76 um and VSS columns from x = 18.96 um, rows
+  from the north end of the straps (y = 179.19 um) down to y = 6.39 um, in
+  macro coordinates. That is 15 VDD and 14 VSS columns by 9 rows.
+- Each feed an 8 um pad centred on its M9 strap, joining the strap along
+  7.2 um.
 
-``scripts/power_sources.py`` writes these points, and they are the
-``[power]`` sources of ``signoff/reef_hdrm.toml``. The drop was computed with
-ideal supplies at the feeds. The macro drew 112.2 mW on the workload at TT
-(0.7 V) in the whole sign-off run on commit ``90bebf2``, that is 160 mA on
-each rail, or about 5 mA a feed (route15). The SRAMs were counted at 2.5 mW
-(256x128) and 4 mW (256x256), because their views have no power, so the
-current is an estimate.
+``scripts/power_sources.py`` writes these points from the macro's DEF, and
+they are the ``[power]`` sources of ``signoff/reef_hdrm.toml``. The drop was
+computed with ideal supplies at the feeds. The worst drop lies at the top of
+the channel between ``u_row_r0`` and ``u_row_r1``, where the interface flops
+and the SRAM clock gates are densest, so the top row matters most
+(``runs/lanes_layout.rst``). The macro drew 103.6 mW on the workload at TT
+(0.7 V) in the whole sign-off run on commit ``7e529a3``, that is 148 mA on
+each rail, or about 1.1 mA a feed (lanes2). The SRAMs were counted at
+2.5 mW (256x128) and 4 mW (256x256), because their views have no power, so
+the current is an estimate.
 
 The 3% limit per rail is shared with the top level, since the drops add.
 With the macro's figures, the parent's grid must hold the feeds within
-3.7 mV (0.53%) of VDD and 4.6 mV (0.66%) of VSS at that current. A parent
+2.4 mV (0.34%) of VDD and 1.6 mV (0.23%) of VSS at that current. A parent
 that feeds more sparsely, on another layer or at other points must measure
 the macro's drop again.
 
@@ -328,12 +329,12 @@ Inside the macro each SRAM clock pin is hung on the register tree so that
 it sees the clock ahead of its interface flops, which covers the SRAMs'
 50 ps hold without hold buffers. Each SRAM has its own clock gate beside its
 pin, and feed wires longer than 150 um are cut by repeaters. The offsets at
-FF range from 53.9 ps (``u_row_l0``) to 137.9 ps (``u_row_s1``), against a
-40 ps minimum (route15, ``runs/sram_clock.rst``). The parent must not
+FF range from 57.8 ps (``u_row_l0``) to 96.6 ps (``u_lvl2``), against a
+40 ps minimum (lanes2, ``runs/signoff_lanes.rst``). The parent must not
 balance or buffer these pins, which lie wholly inside the macro.
 
 The parent's tree sees the following at the clock pins of the macro, from
-``make clock-report`` on the extracted design (route15). Registers and the
+``make clock-report`` on the extracted design (lanes2). Registers and the
 ten SRAM pins are counted together, so the minimum and the skew of ``clk``
 are those of the early SRAM pins.
 
@@ -346,22 +347,22 @@ are those of the early SRAM pins.
      - skew (ps)
    * - ``clk``
      - FF
-     - 114.4 / 264.0 / 282.2
-     - 167.8
+     - 152.0 / 258.4 / 275.5
+     - 123.5
    * - ``clk``
      - SS
-     - 202.8 / 475.0 / 494.9
-     - 292.1
+     - 269.7 / 462.7 / 484.9
+     - 215.1
    * - ``ring_clk``
      - FF
-     - 102.5 / 104.5 / 106.9
-     - 4.4
+     - 110.0 / 113.4 / 116.3
+     - 6.3
    * - ``ring_clk``
      - SS
-     - 194.5 / 199.6 / 202.9
-     - 8.4
+     - 204.2 / 210.4 / 214.1
+     - 9.9
 
-Over the registers alone the tree builder reported 403.2 to 423.5 ps of
-latency and 20.3 ps of skew on ``clk`` (route15). The parent should balance
+Over the registers alone the tree builder reported 403.1 to 426.8 ps of
+latency and 23.7 ps of skew on ``clk`` at SS (lanes2). The parent should balance
 ``clk`` at the macro against the mean register arrival, which is also the
 reference of the port budgets.

@@ -442,19 +442,19 @@ shared channel that holds the interface registers:
      - 2 x 522
 
 The macros take 7 x 16.72 + 3 x 33.25 = 216.8 um of width and the
-nominal channels 76 um, 292.8 um in all. The plan's estimate of 7,500 um2 of
-cells would have given a core of about 295 x 164 um. Synthesis gives about
-108,000 cells and 15,172 um2 of cells (LEF sizes), and the scan swap adds
-1,513 um2. With the 18,210 um2 of macros, 53% needs a core of 65,839 um2.
+nominal channels 76 um, 292.8 um in all. With two lanes synthesis gives
+76,248 cells and 11,664 um2 of cells (LEF sizes), and the scan swap adds
+1,618 um2. With the 18,210 um2 of macros, 53% needs a core of 59,418 um2.
 With a 2.16 um margin from die to core, ``(1.8 h - 4.32)(h - 4.32)`` equal to
-the core area gives a die of 350.30 x 194.67 um (68,193 um2) and a core of
-345.98 x 190.35 um (65,858 um2). The macro row then leaves 129.2 um for the
-five channels, which share it evenly: 22.59 um between two 256x128 macros and
-30.58 um where a 256x256 faces another macro, wider than the 12 and 20 um
-that the nets need. A 2.16 um keep-out beside the macros leaves rows of at
-least 18 um in every channel, above the 14 um that taps need, so the
-interface registers sit in the channels. The keep-out under the macros is
-1.08 um, and the logic band below them is about 104 um tall.
+the core area gives a die of 333.072 x 184.950 um (61,602 um2) and a core of
+328.752 x 180.630 um (59,382 um2) on the site and row grid. The four-lane
+design needed 349.974 x 194.400 um. The macro row leaves 111.96 um for the
+five channels, which share it evenly: 18.95 um between two 256x128 macros
+and 26.95 um where a 256x256 faces another macro, wider than the 12 and
+20 um that the nets need. A 2.16 um keep-out beside the macros leaves rows of
+at least 14.6 um in every channel, enough for taps, so the interface
+registers sit in the channels. The keep-out under the macros is 1.08 um,
+and the logic band below them is about 95 um tall.
 
 The logic band below the macros runs from the input pins in the south-west
 to the output pins in the south-east. Both pixel buses are on the south edge
@@ -469,8 +469,13 @@ block's supply pins. Straps over the macros join their M4 supply pins and
 leave room for signal exits on M5 and M7. M5, M7, M8 and M9 straps stand
 10.8 um apart for each net. The static drop stays within 3% of the supply on
 each rail with the SRAMs at 2.5 mW (256x128) and 4 mW (256x256), fed from
-16 um pads on the M9 straps, 43.2 um apart for each net, where an M9 strap
-crosses an M8 strap of the same net (``scripts/power_sources.py``).
+8 um pads on the M9 straps on a 21.6 um grid for each net, with the top row
+at the north end of the straps (``scripts/power_sources.py``). The densest
+current is in the channels under the macro row, where the interface flops
+and the SRAM clock gates sit, so the grid reaches the north edge. The feeds
+are a requirement on the parent (``doc/integration.rst``, Power). They are
+written from the DEF, and must be written again whenever the outline
+changes.
 
 Clocking
 --------

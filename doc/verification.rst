@@ -267,7 +267,8 @@ Results
 -------
 
 Every run ran on the two-lane RTL of commit ``0882e6a`` with the bench of
-commit ``93650e3``, built by Verilator with the RTL, the SRAM models of
+commit ``93650e3``, and again with the same lines and figures on the RTL of
+``44e8000``, which drops the output skid entry, built by Verilator with the RTL, the SRAM models of
 ``tb/models`` and the kit's cell models. All twelve runs pass. The four-state
 simulator printed the same lines for every run. Cycles count ``clk`` cycles,
 and seconds are the run alone, without the build.

@@ -278,3 +278,14 @@ is in the file named in the last column.
      - as lanes1
      - as lanes1
      - ``lanes_layout.rst``
+   * - lanes2
+     - ``44e8000``
+     - GDS, views, clock report; whole sign-off with ``--record`` on commit
+       ``7e529a3``
+     - +28.1 (sign-off)
+     - 0 (sign-off)
+     - +5.3 at FF (sign-off)
+     - not counted
+     - 0
+     - die 61,602, core 59,382, cells 14,237
+     - ``signoff_lanes.rst``

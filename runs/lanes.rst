@@ -31,19 +31,26 @@ Whole design
      - 22,265
      - 14,685 placed
      - 92,187
-     - synthesis and layout of commit ``0882e6a`` (run lanes1, ``runs/lanes2_layout.rst``)
+     - first layout, commit ``0882e6a`` (run lanes1, ``runs/lanes_layout.rst``)
+   * - 2
+     - 76,248
+     - 22,197
+     - 14,237 placed
+     - 88,816
+     - whole sign-off run on commit ``7e529a3`` (layout lanes2), RTL of
+       ``44e8000`` without the output skid entry
 
 Cells after synthesis leave out the ten macros. The two-lane synthesis area
-is 11,417 um2 of cells (29,627 um2 with the macros), against 14,691 um2 with
-four lanes.
+of commit ``0882e6a`` is 11,417 um2 of cells (29,627 um2 with the macros),
+against 14,691 um2 with four lanes.
 
-Two lanes save 26% of the cells after synthesis and none of the registers.
+Two lanes save 27% of the cells after synthesis and none of the registers.
 A lane register is two registers of half the width, so every per-channel
 buffer keeps its bits, and the two lanes add the lane-0 luma sums, the
 weight record capture, the G2 read captures, the ``u_col`` write hold and
 the output join (``doc/memory_map.rst``, Flops), about 630 bits. The saving
-is all in the arithmetic that works per channel. The placed design is
-84% over the planned 50,000 placed cells (92,187, 1.84 times). No logic was added or
+is all in the arithmetic that works per channel. The signed
+design is 78% over the planned 50,000 placed cells (88,816, 1.78 times). No logic was added or
 removed to move that figure.
 
 Where the cells are

@@ -1,19 +1,21 @@
 name,figure,value
 reef_hdrm,bench_stall_cycles,1
-reef_hdrm,bench_stripe_throughput,0.7965
-reef_hdrm,bench_throughput,1
-reef_hdrm,bench_throughput_w16,1
-reef_hdrm,bench_throughput_w64,1
-reef_hdrm,cell_area_um2,17962.2
-reef_hdrm,core_area_um2,65701.9
-reef_hdrm,die_area_um2,68034.9
+reef_hdrm,bench_stripe_throughput,0.3984
+reef_hdrm,bench_stripe_throughput_tall,0.4846
+reef_hdrm,bench_throughput,0.5
+reef_hdrm,bench_throughput_tall,0.5
+reef_hdrm,bench_throughput_w16,0.501
+reef_hdrm,bench_throughput_w64,0.5001
+reef_hdrm,cell_area_um2,14237.3
+reef_hdrm,core_area_um2,59382.5
+reef_hdrm,die_area_um2,61601.7
 reef_hdrm,excepted_endpoints,1292
 reef_hdrm,exceptions,16
-reef_hdrm,hold_slack_ns,0.002668
+reef_hdrm,hold_slack_ns,0.005252
 reef_hdrm,max_delays_ns,7.943
 reef_hdrm,period_ns,0.943
-reef_hdrm,power_mw,112.17
-reef_hdrm,setup_slack_ns,0.018598
-reef_hdrm,synth_cells,104014
-reef_hdrm,timed_endpoints,91580
-reef_hdrm,wire_length_um,959515
+reef_hdrm,power_mw,103.564
+reef_hdrm,setup_slack_ns,0.028093
+reef_hdrm,synth_cells,76248
+reef_hdrm,timed_endpoints,92330
+reef_hdrm,wire_length_um,663334

@@ -6,66 +6,78 @@ linear Bayer quads, rejects ghosts where a bracket disagrees with the
 reference, blends the brackets in a three-level Laplacian pyramid under
 per-quad weights, and returns one 16-bit linear quad stream to the tone
 mapper. It is one flat ASAP7 hard macro, `reef_hdrm`, with ten kit SRAMs,
-timed at 943 ps (1.06 GHz) at SS with 5% OCV.
+timed at 943 ps (1.06 GHz) at SS with 5% OCV. It works on two color lanes,
+so it takes one quad every two cycles.
 
-![Routed reef_hdrm, run route15](runs/layout.png)
+![Layout of reef_hdrm, run lanes2](runs/layout.png)
 
-The routed design of run route15 (`runs/sram_clock.rst`): the ten SRAMs in
-the north row, mirrored in pairs around their pin channels, and the logic
-band below. Drawn by `make layout-picture` and reduced to 64 colours.
+The layout of run lanes2 as a plan (`make layout-picture`): the ten SRAMs in
+the north row (dark), mirrored in pairs around their pin channels, the M9
+supply straps (brown lines), the signal pins on the south and west edges
+(red), and the logic band with its registers coloured by unit (input and
+normalization orange, weights red, row buffer blue, level 0 green, level 1
+purple, level 2 cyan, collapse light orange, output pink; other registers
+dark grey, logic cells light grey).
 
 ## Targets and results
 
-Figures come from the whole sign-off run on commit `90bebf2`
-(`runs/signoff_release.rst`), which judged the layout of route15 as `make
-signoff SIGNOFF_FLAGS=--record` rebuilt it from that commit, and from the
-own checks that the same target ran after it. The SRAM views are typical
-only, so slacks at SRAM pins are estimates.
+Figures come from the whole sign-off run on commit `7e529a3`
+(`runs/signoff_lanes.rst`), which judged the layout of run lanes2 as `make
+signoff SIGNOFF_FLAGS=--record` built it from that commit, and from the own
+checks that the same target ran after it. The SRAM views are typical only,
+so slacks at SRAM pins are estimates.
 
 | target | goal | measured | source |
 | --- | --- | --- | --- |
 | verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | whole run |
-| setup, `clk` | 943 ps at SS, 5% OCV | +18.6 ps at SS (+151.7 TT, +221.0 FF) | whole run, slack |
-| hold and removal | met at every corner and mode | hold +2.7 ps at FF (`scan_in[6]` into a scan input), removal +18.0 ps at FF in shift mode | whole run, slack |
-| sustained throughput, W = 256 | at least 0.94 quads a cycle | 1.0000 (whole stripe with fill and flush 0.7965) | whole run, bench |
-| sustained throughput, W = 16 and 64 | at least 0.94 | 1.0000 and 1.0000 | whole run, bench |
+| setup, `clk` | 943 ps at SS, 5% OCV, 30 ps uncertainty | +28.1 ps at SS (+215.8 TT, +276.5 FF) | whole run, slack |
+| hold and removal | met at every corner and mode | hold +5.3 ps at FF (a scan input), removal +14.5 ps at FF in shift mode | whole run, slack |
+| sustained throughput, W = 256 | at least 0.47 quads a cycle (0.94 at four lanes, scaled to two) | 0.5000 | whole run, bench |
+| sustained throughput, W = 16 and 64 | at least 0.47 | 0.5010 and 0.5001 | whole run, bench |
+| whole stripe, first input to last output | none; formula in `doc/spec.rst` | 0.3984 at 32 rows, 0.4846 at 256 rows | whole run, bench |
 | stall bound | `in_ready` low at most 3 cycles after `out_ready` | 1 cycle | whole run, bench |
-| static IR drop | 3% per rail, SRAMs at 2.5 and 4 mW | 2.47% VDD, 2.34% VSS | whole run, ir |
+| static IR drop | 3% per rail, SRAMs at 2.5 and 4 mW | 2.66% VDD, 2.77% VSS, with the feed grid of `doc/integration.rst` | whole run, ir |
 | routing, DRC, LVS | clean | 0 router and 0 DRC violations; LVS passed | whole run |
 | equivalence | netlists equal to the RTL | routed netlist equal to the synthesized one and to the RTL | whole run, equiv and rtl |
 | gate-level bench | every run passes | 24 of 24 | whole run, gatesim |
-| outline | 1.8:1, 53% at start | die 349.974 x 194.400 um (68,035 um2), core 345.654 x 190.080 um (65,702 um2); 53.02% at the start | whole run, `check_floorplan.py` |
-| SRAM clock offset | at least 40 ps ahead of the interface flops at FF | 53.9 ps smallest (`u_row_l0`) | `make clock-report` |
-| clock skew | | 20.3 ps over the registers of `clk` (tree builder), 4.4 ps `ring_clk` at FF | route15 |
+| coverage and mutants | | 99.6% of lines, 99.4% of branches; 29 of 30 and 18 of 20 mutants caught | whole run, coverage and mutants |
+| outline | 1.8:1, 53% at start | die 333.072 x 184.950 um (61,602 um2), core 328.752 x 180.630 um (59,382 um2); 53.04% at the start | whole run, `check_floorplan.py` |
+| SRAM clock offset | at least 40 ps ahead of the interface flops at FF | 57.8 ps smallest (`u_row_l0`) | `make clock-report` |
+| clock skew | | 23.7 ps over the registers of `clk` (tree builder, SS), 6.3 ps `ring_clk` at FF | lanes2 |
 | SLVT share | at most 35% of cells | 0% | `check_slvt.py` |
-| scan | 8 chains, shift through all | 8 chains, 22,004 flops, every flop in place | `make scan-shift` |
-| cells | planned 100,000 | 104,014 after synthesis, 121,650 placed | whole run |
-| power | | 112.2 mW on the workload | whole run, power |
+| scan | 8 chains, shift through all | 8 chains, 22,188 flops, every flop in place | `make scan-shift` |
+| cells | about 50,000 placed (100,000 in the limits) | 76,248 after synthesis, 88,816 placed (1.78 times the plan) | whole run |
+| power | | 103.6 mW on the workload at TT | whole run, power |
 
 ## State
 
-RTL freeze: the RTL is frozen at commit `5dd511d`. Every later commit leaves
-`rtl/` unchanged, and a change to it now needs a reason from a report, a
-review or a failing test.
+RTL freeze: the RTL is frozen again at commit `44e8000`, the two-lane RTL
+that this layout was built from. A change to `rtl/` now needs a reason from a
+report, a review or a failing test.
 
 Closed:
 
-- Signed off: the whole sign-off run on commit `90bebf2` gave SIGNOFF PASS
-  (`runs/signoff_release.rst`), and the own checks passed after it.
-  `runs/signoff.csv` holds its figures.
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), memory
-  map of all ten SRAMs (`doc/memory_map.rst`), integration notes and the
-  review table (`doc/design_review.rst`).
+- Signed off at two lanes: the whole sign-off run on commit `7e529a3` gave
+  SIGNOFF PASS (`runs/signoff_lanes.rst`), and the own checks passed after
+  it. `runs/signoff.csv` holds its figures. The four-lane layout signed off
+  before on commit `90bebf2` (`runs/signoff_release.rst`) is superseded.
+- Two lanes: the plan was reviewed before the RTL (`doc/design_review.rst`,
+  L-0 to L-6), and the RTL keeps every unit and all ten SRAMs at their sizes
+  (`doc/spec.rst`, Lanes; `doc/memory_map.rst`). `LANES` other than 2 stops
+  elaboration. Cell counts beside the four-lane ones are in `runs/lanes.rst`.
+- Specification, interface, memory map, integration notes with the hand-off
+  views (`make views`: GDS, LEF, SS and FF Liberty each from its own corner's
+  SPEF, netlist, SDC, pin file), review table, verification plan.
 - Bit-exact C model, vector generator and model tests (`make model-test`).
-- Full RTL at `LANES` = 4 with all ten SRAMs, bit-exact on every bench run.
-- Self-checking testbench with twelve runs; coverage (100% of lines, 99.8%
-  of branches) and mutants pass in CI.
-- Constraints by mode, synthesis, floorplan, pins, power grid, scan chains,
+- Self-checking testbench with twelve runs, including stalls in both cycles
+  of a slot at every column, each reset alone in either cycle of a slot and
+  a 256-row stripe. Coverage and mutants pass in CI.
+- Constraints by mode, synthesis, floorplan derived from the synthesized
+  area, pins, power grid and supply feeds written from the DEF, scan chains,
   placement, clock tree with the SRAM clocks hung ahead of their flops,
-  routing, fill, GDS and hand-off views (GDS, LEF, SS and FF Liberty each
-  written in its own session, netlist, SPEF, SDC). CI holds the placed
-  design to its targets, runs `signoff run --early` and proves the placed
-  netlist equal to the RTL.
+  routing, fill, GDS and hand-off views. CI holds the placed design to its
+  targets, runs `signoff run --early` and proves the placed netlist equal to
+  the RTL.
 - Own checks beside sign-off, each seen to fail once: scan shift through all
   eight chains on the routed netlist, four-state reset simulation, clock
   skew, insertion delay and SRAM clock offsets, floorplan and pin order,
@@ -73,14 +85,28 @@ Closed:
 
 Open:
 
-- The stripe overlap test of the model misses at `filter_k` = 7
-  (`model-stripe` in `signoff/pending`).
-- `LANES` = 2 is not built (`runs/lanes.rst`).
-- Four mutants survive; `doc/verification.rst` argues each equivalent by
-  reasoning, not by a formal check.
-- Margins are thin in places: hold +2.7 ps at FF on a scan input from a
-  port, removal +18.0 ps in shift mode, setup +18.6 ps at SS. The SRAM
-  views are typical only, so every slack at an SRAM pin is an estimate.
+- Size: the planned size is about 50,000 placed cells, and two lanes give
+  88,816 (1.78 times). Two lanes are the fewest that the requirements allow,
+  and nothing was added or cut to move the figure (`runs/lanes.rst`).
+- Stripe seams: at `filter_k` = 7 no overlap that a stripe can carry hides
+  the row filter's restart. In the model's stripe test 5,413 samples differ
+  from the whole-frame merge by up to 5 codes at 124 quads of overlap
+  (`model-stripe` in `signoff/pending`). At k = 5 and 6 the specified
+  overlaps hold for the test frame only, because they rest on the filter's
+  cap; a scene with no low score past a stripe edge can show a seam there
+  (`doc/spec.rst`, Stripes and overlap). k = 0 to 4 hold for any scene with
+  the overlaps given there.
+- Three mutants survive. The equivalence checker proved none of them equal
+  (two without an answer, one different at an SRAM pin without a reset), so
+  each stays equivalent by reasoning only (`doc/verification.rst`).
+- Thin margins: static drop 0.23% under the limit on VSS, and only with the
+  parent's feed grid of `doc/integration.rst`; hold +5.3 ps at FF; the SRAM
+  views are typical only, so every slack at an SRAM pin and the SRAM power
+  are estimates.
+- The new stall runs found a fault of the four-lane RTL (a stripe run twice
+  back to back), which is no longer built, so it was not pursued
+  (`doc/verification.rst`).
+- Release 1.0 has not been built yet.
 
 The level is flat and the only one, so there is no flat timing across a
 hierarchy to join.
@@ -94,10 +120,10 @@ hierarchy to join.
 | `model/` | bit-exact C model |
 | `tests/` | vector generator, generated vectors (`tests/cases/`), model tests |
 | `flow/` | constraints by mode, layout settings and scripts, pin file |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `scripts/` | own checks that stand beside sign-off |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
+| `scripts/` | own checks that stand beside sign-off, supply feeds, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, memory map, review table, verification plan |
+| `doc/` | specification, interface, memory map, review table, verification plan, integration notes |
 | `runs/` | run table and records of runs that decided something |
 
 ## Building and testing
@@ -115,11 +141,13 @@ netlist equal to the RTL.
 `make signoff` rebuilds the design from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off and then the own checks;
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
-`runs/signoff.csv`. Each stage depends on a digest of the committed files
-that it reads, so a stage is redone when their content changes, not their
-dates.
+`runs/signoff.csv`. `make views` writes the hand-off views alone
+(`doc/integration.rst`). Each stage depends on a digest of the committed
+files that it reads, so a stage is redone when their content changes, not
+their dates.
 
 The project needs the sign-off command `signoff`, which is the project's
 sign-off and judges every check that it makes, the tools named in
 `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7
-platform, Verilator and a C compiler.
+platform, Verilator, KLayout's Python module (for the picture) and a C
+compiler.
