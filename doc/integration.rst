@@ -288,8 +288,13 @@ merge of the whole frame.
      - 120
      - none
 
-At ``filter_k`` = 7 no overlap hides the filter's restart inside a 256-quad
-stripe, so that gain is for frames merged as one stripe.
+The ``O_k`` hold for the model's test frame. They rest on the row filter's
+cap from k = 3 up, and a scene with no low score past a stripe edge needs
+more: up to about 97 quads at k = 4, which a stripe can still carry, while
+at k = 5 and 6 such a scene can show a seam (``doc/spec.rst``, Stripes and
+overlap). At ``filter_k`` = 7 no overlap hides the filter's restart inside a
+256-quad stripe: the model's test frame shows seams of up to 5 codes at
+124 quads of overlap, so that gain is for frames merged as one stripe.
 
 Power
 -----
