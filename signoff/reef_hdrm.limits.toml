@@ -71,5 +71,20 @@ figure = "bench_throughput"
 min = 0.47
 
 [[goal]]
+figure = "bench_throughput_w64"
+min = 0.47
+
+[[goal]]
+figure = "bench_throughput_w16"
+min = 0.47
+
+[[goal]]
 figure = "bench_max_stall_cycles"
 max = 3
+
+# OUTLINE AT RTL FREEZE
+# 333.072 x 184.950 um: the two-lane synthesized area at 53% starting
+# utilization and 1.8:1, frozen with the RTL at two lanes.
+[[goal]]
+figure = "die_area_um2"
+max = 61602
