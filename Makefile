@@ -56,6 +56,8 @@ FINAL_SPEF_FF := $(FINAL_DIR)/$(TOP)_ff.spef
 FINAL_SPEF := $(FINAL_SPEF_SS)
 FINAL_SDC := $(FINAL_DIR)/$(TOP).sdc
 FINAL_VIEW_SDC := $(FINAL_DIR)/$(TOP)_view.sdc
+FINAL_SHIFT_SDC := $(FINAL_DIR)/$(TOP)_shift.sdc
+FINAL_SCAN_CHAINS := $(FINAL_DIR)/$(TOP)_scan_chains.txt
 FINAL_LEF := $(FINAL_DIR)/$(TOP).lef
 FINAL_LIBS := $(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_DIR)/$(TOP)_ff.lib
 # Max RC goes with SS and min RC with FF. The platform's rules hold a single
@@ -64,6 +66,7 @@ FINAL_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 FINAL_RC_MODEL_MAX := 0
 FINAL_RC_MODEL_MIN := 0
 SIGNOFF_JOBS ?= 4
+SCAN_CHAINS := $(shell sed -n "s/^export REEF_SCAN_CHAINS *= *//p" flow/config.mk)
 # --record for the run that stands as the reference, --release for the bars of a release.
 SIGNOFF_FLAGS ?=
 PLACED_DEF := $(PLACE_DIR)/$(TOP).def
@@ -73,7 +76,7 @@ EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
 CHECK_SDC_DIR ?= flow
 # Hooks of the stages after placement restart the flow only from their own stage.
 ROUTE_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/write_views.tcl \
-    flow/write_final.tcl flow/picture.tcl
+    flow/write_final.tcl flow/picture.tcl flow/write_mode_sdc.tcl flow/write_scan_chains.tcl
 FLOW_SOURCES := flow/config.mk flow/reef_hdrm.pins flow/reef_hdrm_func.sdc \
     $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 
@@ -110,6 +113,10 @@ $(DIGESTS)/write_views: flow/write_views.tcl FORCE
 	$(write_digest)
 $(DIGESTS)/view_sdc: flow/reef_hdrm_func.sdc FORCE
 	$(write_digest)
+$(DIGESTS)/shift_sdc: flow/write_mode_sdc.tcl flow/reef_hdrm_shift.sdc FORCE
+	$(write_digest)
+$(DIGESTS)/scan_chains: flow/write_scan_chains.tcl flow/scan_flops.tcl FORCE
+	$(write_digest)
 
 include tools/tools.mk
 include tools/checks.mk
@@ -128,7 +135,7 @@ clock-tree: $(CLOCK_TREE)
 global-route: $(GLOBAL_ROUTED)
 route: $(DETAIL_ROUTED)
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC)
-views: final $(FINAL_LEF) $(FINAL_LIBS)
+views: final $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_SHIFT_SDC) $(FINAL_SCAN_CHAINS)
 layout-picture: $(FINAL_DIR)/layout.png
 
 # PICTURE

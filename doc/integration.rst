@@ -61,7 +61,15 @@ carries no slow delays.
      - ``reef_hdrm.v``
      - routed netlist, taps, filler and decap cells left out
      - Supply pins or connections. Scan order from the RTL, since the chains
-       are stitched by location in layout.
+       are stitched by location in layout: the order is in the scan chain
+       description below.
+   * - scan chains
+     - ``views``
+     - ``reef_hdrm_scan_chains.txt``
+     - shift mode, walked from the final database
+     - Flop names or order from any other netlist, or a chain that keeps
+       the polarity of its input: each link leaves a flop on ``QN`` and so
+       inverts (see below).
    * - parasitics, slow
      - ``final``
      - ``reef_hdrm_ss.spef``
@@ -78,9 +86,19 @@ carries no slow delays.
      - ``final``
      - ``reef_hdrm.sdc``
      - functional mode, port budgets resolved on the extracted SS clock tree
-     - Shift mode, which is not handed off. The budgets name a register
-       inside the macro as their reference, so the file serves flat timing
-       with the macro's netlist.
+     - That it constrains shift mode, which has a file of its own. The
+       budgets name a register inside the macro as their reference, so the
+       file serves flat timing with the macro's netlist.
+   * - constraints, shift
+     - ``views``
+     - ``reef_hdrm_shift.sdc``
+     - shift mode, port budgets resolved on the extracted SS clock tree
+     - A shift clock faster than its 10 ns, or timing arcs in the Liberty
+       views: both views are functional only, so shift mode is timed flat
+       with the netlist and this file. Like the functional file, it names
+       registers inside the macro as the budgets' reference and holds
+       ``scan_en`` and ``test_mode`` at 1 by case analysis, so the capture
+       cycles of a test are not constrained by it.
    * - pin plan
      - none (committed)
      - ``flow/reef_hdrm.pins``
@@ -103,6 +121,32 @@ must not assume the following of them:
   the macro and were met at sign-off.
 - A typical corner. Power and clock slew were judged at TT, but no TT view
   is written.
+
+Scan chains
+-----------
+
+Shift mode holds ``scan_en`` and ``test_mode`` at 1: every scan flop takes
+its chain input, every clock gate is open and both reset synchronizers are
+bypassed, so ``rst_n`` and ``ring_rst_n`` reach their domains directly.
+There are eight chains. Chains 0 to 6 hold the ``clk`` flops, in bands
+from south to north, and chain 7 the ``ring_clk`` flops; both ends of each
+chain lie near the west edge, next to its ports. Each chain's last flop
+leaves through an AND with ``scan_en``, so ``scan_out`` is low in
+functional mode.
+
+``make views`` writes ``reef_hdrm_scan_chains.txt`` from the final database
+(``flow/write_scan_chains.tcl``). For each chain it gives ``scan_in``,
+``scan_out``, the shift enable, the clock, the length and whether
+``scan_out`` is the inverse of ``scan_in``, then every flop from
+``scan_in`` to ``scan_out`` with its position, whether its stored state is
+the inverse of the bit shifted in (``si_inv``), its origin, cell and
+instance name as in the DEF. The walk fails on a chain that stops, forks,
+loops, ends at another chain's output or mixes clocks, and on a scan flop on
+no chain. On lanes2 it finds chains 0 to 5 of 3,116 flops, chain 6 of 3,117
+and chain 7 of 375, 22,188 flops in all; chains 6 and 7 have an odd length
+and so an inverted ``scan_out``. The shift test of ``make signoff``
+(``tests/scan/scan_chains.py`` and ``tests/scan/scan_shift_tb.sv``) walks the
+routed netlist on its own and shifts every chain at the same lengths.
 
 Pins
 ----
