@@ -104,6 +104,25 @@ $(FINAL_DIR)/$(TOP)_ff.lib: $(FINAL_DB) $(FINAL_SPEF_FF) $(FINAL_VIEW_SDC) $(DIG
 	    $(LAYOUT_TOOL) -exit flow/write_views.tcl > $(FINAL_DIR)/views_ff.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/views_ff.log; exit 1; }
 
+# SHIFT MODE AND SCAN CHAINS
+# The shift-mode SDC is resolved like the functional one, on the SS
+# parasitics in a session of its own. The scan chain description is walked
+# from the final database.
+$(FINAL_SHIFT_SDC): $(FINAL_DB) $(FINAL_SPEF_SS) $(DIGESTS)/shift_sdc
+	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF_SS) REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	REEF_MODE_SDC=flow/reef_hdrm_shift.sdc REEF_SDC=$@ \
+	    $(LAYOUT_TOOL) -exit flow/write_mode_sdc.tcl > $(FINAL_DIR)/shift_sdc.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/shift_sdc.log; exit 1; }
+	grep "^mode sdc:" $(FINAL_DIR)/shift_sdc.log
+
+$(FINAL_SCAN_CHAINS): $(FINAL_DB) $(DIGESTS)/scan_chains
+	REEF_DB=$(FINAL_DB) REEF_SCAN_CHAINS=$(SCAN_CHAINS) REEF_SCAN_CHAINS_FILE=$@.tmp \
+	    $(LAYOUT_TOOL) -exit flow/write_scan_chains.tcl > $(FINAL_DIR)/scan_chains.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/scan_chains.log; exit 1; }
+	grep -q "^scan chains: " $(FINAL_DIR)/scan_chains.log || { tail -20 $(FINAL_DIR)/scan_chains.log; exit 1; }
+	grep "^scan chain" $(FINAL_DIR)/scan_chains.log
+	mv $@.tmp $@
+
 # CLOCK REPORT
 # Skew, insertion delay and SRAM clock offsets on the extracted parasitics,
 # at FF, where the offset is judged, and at SS for the record.
