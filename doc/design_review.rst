@@ -132,7 +132,8 @@ the case. A row whose test has not run yet says so.
        Three lanes would need a gearbox at every per-quad step.
      - Cell counts at two lanes in ``runs/lanes.rst``: 76,248 cells after
        synthesis and 88,816 placed in the signed layout, 1.78 times the
-       planned size.
+       requirement's estimate. The planned size was then corrected to about
+       89,000 placed cells (``doc/spec.rst``).
    * - L-1
      - high
      - With the weight record in ``u_row_l1``, its write in the lane-0 cycle

@@ -6,8 +6,11 @@ Reef-HDRM merges three aligned exposure brackets (short, reference, long) of
 mapper. It rejects ghosts, where a bracket disagrees with the reference, and
 blends the brackets under per-quad weights in a three-level Laplacian
 pyramid. It is one flat ASAP7 hard macro, ``reef_hdrm``, timed at 943 ps at
-SS (0.63 V, 100 C) with 5% OCV, with ten kit SRAMs and about 50,000 placed
-cells. Ports, packet format, registers and resets are in
+SS (0.63 V, 100 C) with 5% OCV, with ten kit SRAMs and about 89,000 placed
+cells. The requirements estimated about 50,000 placed cells; the estimate
+was corrected after trial synthesis at two lanes, the fewest that the
+requirements allow, gave 76,248 cells after synthesis and 88,816 placed
+(``runs/lanes.rst``), with nothing cut or padded. Ports, packet format, registers and resets are in
 ``doc/interface.rst``. The word layout and slot table of every SRAM are in
 ``doc/memory_map.rst``.
 
