@@ -1,7 +1,9 @@
 TOP := reef_hdrm
 BUILD ?= build
 FLOW_BUILD ?= $(BUILD)/$(TOP)
-THREADS ?= 4
+# The layout repeats exactly only at the same thread count, and the signed
+# layout was built with 8.
+THREADS ?= 8
 PYTHON ?= python3
 
 RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
