@@ -72,6 +72,10 @@ SCAN_CHAINS := $(shell sed -n "s/^export REEF_SCAN_CHAINS *= *//p" flow/config.m
 # --record for the run that stands as the reference, --release for the bars of a release.
 SIGNOFF_FLAGS ?=
 PLACED_DEF := $(PLACE_DIR)/$(TOP).def
+# CI judges the placement check and the goals on the detailed placement: its
+# DEF stands where a final DEF would, in a build folder of its own.
+CI_SIGNOFF_BUILD := $(FLOW_BUILD)/ci
+CI_DEF := $(CI_SIGNOFF_BUILD)/final/$(TOP).def
 FLOORPLAN_DEF := $(PLACE_DIR)/$(TOP)_floorplan.def
 PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
@@ -168,8 +172,8 @@ early: $(PLACED_DEF)
 
 ci-flow: check-placed check-floorplan early equivalence
 
-ci-signoff:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage
+ci-signoff: $(CI_DEF)
+	signoff run signoff/$(TOP).toml -D build=$(CI_SIGNOFF_BUILD) --only lock,design,bench,mutants,coverage,placement,goals
 
 # The model tests run one by one, so that a miss listed in signoff/pending
 # is reported without stopping the others.
@@ -180,7 +184,7 @@ ci-model: $(addprefix $(MODEL_BUILD)/test_,$(MODEL_TESTS))
 	$(MODEL_BUILD)/test_stripe_grid
 	$(PYTHON) scripts/run_listed.py model-stripe -- $(MODEL_BUILD)/test_stripe
 
-ci: ci-model ci-signoff ci-flow
+ci: ci-model ci-flow ci-signoff
 
 # SIGN-OFF
 # Every stage is rebuilt from the RTL. The sign-off command judges the result,

@@ -134,11 +134,13 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It builds and runs the model tests, runs `signoff run signoff/reef_hdrm.toml
---only lock,design,bench,mutants,coverage`, synthesizes the design, takes it
+It builds and runs the model tests, synthesizes the design, takes it
 through global placement, holds the placed design to the floorplan and scan
-targets, runs `signoff run --early` on the placed DEF and proves the placed
-netlist equal to the RTL.
+targets, runs `signoff run --early` on the placed DEF, proves the placed
+netlist equal to the RTL, and then runs `signoff run signoff/reef_hdrm.toml
+--only lock,design,bench,mutants,coverage,placement,goals` with the DEF of
+the detailed placement in place of the final one, so that the outline goal
+and the throughput goals are judged at every landing.
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off and then the own checks;
