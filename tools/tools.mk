@@ -45,6 +45,12 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(GLOBAL_PLACED) $(DIGESTS)/write_placed
 $(DETAIL_PLACED): $(GLOBAL_PLACED)
 	$(LAYOUT_MAKE) $(DETAIL_PLACED)
 
+$(CI_DEF): $(DETAIL_PLACED) $(DIGESTS)/write_placed
+	mkdir -p $(@D)
+	REEF_DB=$(DETAIL_PLACED) REEF_DEF=$@ \
+	    $(LAYOUT_TOOL) -exit flow/write_placed.tcl > $(@D)/write_placed.log 2>&1 \
+	    || { tail -20 $(@D)/write_placed.log; exit 1; }
+
 $(CLOCK_TREE): $(DETAIL_PLACED) $(DIGESTS)/clock_tree
 	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
 	$(LAYOUT_MAKE) $(CLOCK_TREE)
