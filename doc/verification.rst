@@ -526,7 +526,11 @@ Not covered
   (``tests/scan/scan_chains.py``) follows each chain from ``scan_in[n]``
   through SI and QN, buffers and inverters, and the AND with ``scan_en`` that
   the layout puts before ``scan_out[n]``, and fails on a fork, a loop, a
-  wrong end or a scan flop left off every chain.
+  wrong end or a scan flop left off every chain. The scan chain description
+  of the hand-off views (``flow/write_scan_chains.tcl``) walks the final
+  database on its own in the same way, and was seen to fail once: on a copy
+  of the lanes2 database with the ``SI`` pin of one flop cut, it stopped
+  with "scan chain 6 stops after 1532 flops" and a non-zero exit.
 - a compute reset in the same cycle as a shadow copy, a status clear in the
   same cycle as a new error, and a packet that starts at the edge that ends
   a ring reset, which the bench cannot time from the ports
