@@ -11,6 +11,8 @@ constrain, clock, feed and program it. Ports and registers are described in
 Every physical figure below comes from the two-lane layout that was signed
 off, layout lanes2 built from commit ``7e529a3``
 (``runs/signoff_lanes.rst``), and is marked "lanes2" where it is given.
+Release 1.0 (commit ``2789a80``) rebuilds that layout exactly from a clean
+checkout, and its release run gave the same figures (``runs/release.rst``).
 
 Hand-off views
 --------------

@@ -289,3 +289,14 @@ is in the file named in the last column.
      - 0
      - die 61,602, core 59,382, cells 14,237
      - ``signoff_lanes.rst``
+   * - release1
+     - ``44e8000``
+     - layout lanes2 rebuilt from a clean checkout of release 1.0
+       (``2789a80``), views; whole sign-off with ``--release``: SIGNOFF PASS
+     - +28.1 (sign-off)
+     - 0 (sign-off)
+     - +5.3 at FF (sign-off)
+     - not counted
+     - 0
+     - die 61,602, core 59,382, cells 14,237
+     - ``release.rst``
