@@ -300,3 +300,36 @@ is in the file named in the last column.
      - 0
      - die 61,602, core 59,382, cells 14,237
      - ``release.rst``
+   * - hold1
+     - ``44e8000``
+     - layout with uncommitted scripts on ``8bdc231``: ECO at a 10 ps hold
+       margin; sign-off ``--only slack,routing,electrical``
+     - +27.7 (sign-off)
+     - 0 (sign-off)
+     - +7.3 at FF (sign-off)
+     - not counted
+     - 0
+     - die 61,602
+     - ``release.rst``
+   * - hold2
+     - ``44e8000``
+     - as hold1, the ECO timing its own SPEF one corner at a time; the
+       sign-off call was cut off
+     - +26.7 (ECO log)
+     - not judged
+     - +12.5 at FF (ECO log)
+     - not counted
+     - not judged
+     - die 61,602
+     - ``release.rst``
+   * - grid1
+     - ``44e8000``
+     - layout with uncommitted scripts on ``8bdc231``: M5 and M6 straps at
+       5.4 um; sign-off ``--only ir,routing,slack``
+     - +20.6 (sign-off)
+     - 0 (sign-off)
+     - +3.9 at FF (sign-off)
+     - 0
+     - 0
+     - die 61,602
+     - ``release.rst``

@@ -262,6 +262,45 @@ either change rebuilds the layout that was signed. For a later release:
   the order of the 256x128 pairs, would come after, since it changes the
   floorplan.
 
+Trials after the release
+------------------------
+
+Three trials tried the steps above on the release's RTL (``44e8000``), each
+with uncommitted changes to the layout scripts of ``8bdc231``. None of them
+is in the repository: ``main`` keeps the scripts that release 1.0 was signed
+with. Each was judged by sign-off calls with ``--only``, not by a whole
+sign-off.
+
+- hold1: ``flow/eco.tcl`` with a hold margin of 10 ps. Sign-off
+  (``--only slack,routing,electrical``): hold +7.3 ps at FF
+  (``r2_expand_q``, a scan input), setup +27.7 ps at SS, routing and
+  electrical passed. Eleven endpoints were still under 10 ps.
+  The cause: the ECO extracts the wires in a session with both corners
+  loaded, and its fast-corner timing is not sign-off's. On the release
+  layout, that session read the worst hold as -13.4 ps, and the link into
+  ``shadow[147]`` as +17.5 ps; the SPEF it wrote, read again with
+  ``read_spef -corner slow`` and ``read_spef -corner fast``, gave +5.47 and
+  +9.02 ps, as sign-off did (+5.25 and +8.3 ps). The ECO stage therefore
+  repairs paths that don't fail and leaves some that do, and on the release
+  layout it found nothing to repair only because no path there read below
+  zero.
+- hold2: as hold1, with the ECO writing its SPEF and reading it back for
+  each corner, before and after its repair. Its log read worst hold 7.4 ps
+  before and 12.5 ps after the repair, with 7,512 nets routed again and
+  setup at 26.7 ps. Its sign-off call was cut off when the machine stopped,
+  so it was not judged.
+- grid1: the M5 and M6 straps at a 5.4 um pitch, from 10.8 um
+  (``flow/pdn.tcl``). Sign-off (``--only ir,routing,slack``): static drop
+  0.93% on VDD (6.53 mV) and 1.09% on VSS (7.64 mV), from 2.66% and 2.77%;
+  routing passed with no violation and no overflow, pins on plan; setup
+  +20.6 ps, hold +3.9 ps at FF (``scan_in[2]`` to ``raw_first[3]``, a scan
+  input); 669,036 um of wire. Denser feed points had taken only 2 mV off
+  the channel spot (``runs/lanes_layout.rst``); the straps between the M7
+  grid and the rails, at half the pitch over the whole core, took about
+  12 mV off each rail, with no change confined to the channels. Hold then
+  moved by 1.4 ps the wrong way, so this grid needs the ECO of hold2 beside
+  it.
+
 Notes of the run
 ----------------
 

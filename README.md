@@ -121,7 +121,11 @@ Open:
   link; the SRAM views are typical only, so every slack at an SRAM pin and
   the SRAM power are estimates. The five worst setup and hold paths and what
   would be tried next for the hold and VSS margins are in
-  `runs/release.rst`.
+  `runs/release.rst`, with trials made after the release and not taken in:
+  the routed ECO times hold with both corners loaded and so misjudges the
+  fast corner (it needs to time its own SPEF one corner at a time), and M5
+  and M6 straps at half the pitch took the static drop to 0.93% on VDD and
+  1.09% on VSS, at 1.4 ps of hold.
 - The new stall runs found a fault of the four-lane RTL (a stripe run twice
   back to back), which is no longer built, so it was not pursued
   (`doc/verification.rst`).
