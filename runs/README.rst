@@ -329,7 +329,18 @@ is in the file named in the last column.
      - +20.6 (sign-off)
      - 0 (sign-off)
      - +3.9 at FF (sign-off)
+     - not counted
      - 0
+     - die 61,602
+     - ``release.rst``
+   * - next1
+     - ``44e8000``
+     - layout with the scripts of grid1 and hold2 together; sign-off
+       ``--only slack,routing,ir,electrical``
+     - +22.5 (sign-off)
+     - 0 (sign-off)
+     - +13.0 at FF (sign-off)
+     - 4
      - 0
      - die 61,602
      - ``release.rst``

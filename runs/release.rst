@@ -265,7 +265,7 @@ either change rebuilds the layout that was signed. For a later release:
 Trials after the release
 ------------------------
 
-Three trials tried the steps above on the release's RTL (``44e8000``), each
+Four trials tried the steps above on the release's RTL (``44e8000``), each
 with uncommitted changes to the layout scripts of ``8bdc231``. None of them
 is in the repository: ``main`` keeps the scripts that release 1.0 was signed
 with. Each was judged by sign-off calls with ``--only``, not by a whole
@@ -292,7 +292,7 @@ sign-off.
 - grid1: the M5 and M6 straps at a 5.4 um pitch, from 10.8 um
   (``flow/pdn.tcl``). Sign-off (``--only ir,routing,slack``): static drop
   0.93% on VDD (6.53 mV) and 1.09% on VSS (7.64 mV), from 2.66% and 2.77%;
-  routing passed with no violation and no overflow, pins on plan; setup
+  routing passed with no violation, pins on plan; setup
   +20.6 ps, hold +3.9 ps at FF (``scan_in[2]`` to ``raw_first[3]``, a scan
   input); 669,036 um of wire. Denser feed points had taken only 2 mV off
   the channel spot (``runs/lanes_layout.rst``); the straps between the M7
@@ -300,6 +300,21 @@ sign-off.
   12 mV off each rail, with no change confined to the channels. Hold then
   moved by 1.4 ps the wrong way, so this grid needs the ECO of hold2 beside
   it.
+- next1: grid1's straps and hold2's ECO together. The ECO read worst hold
+  -0.9 ps before its repair and 13.1 ps after, with 7,217 nets routed
+  again, and setup at 12.6 ps. Sign-off
+  (``--only slack,routing,ir,electrical``) passed all four: setup +22.5 ps
+  at SS, hold +13.0 ps at FF (``u_normalize_tap1.level[3]`` to the scan
+  input of ``level[6]``), equal to the ECO's own
+  figure to 0.1 ps; static drop 1.03% on VDD (7.18 mV) and 1.09% on VSS
+  (7.66 mV), both worst at a clock buffer at (87.5, 168.5) um in the same
+  channel; routing 0 violations, 0 opens and 0 shorts on 98,114 nets, after
+  a global route that left 4 gcell edges over by one track each;
+  669,160 um of wire. Both margins widen (hold from +5.3 to +13.0 ps, VSS
+  from 0.23% to 1.91% of the supply under the limit) for 5.6 ps of setup.
+  The checks it did not run (among them drc, lvs, grid, gatesim, equiv and
+  the record, whose bands the changed figures would leave) come with a
+  whole sign-off of a next release.
 
 Notes of the run
 ----------------

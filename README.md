@@ -125,7 +125,9 @@ Open:
   the routed ECO times hold with both corners loaded and so misjudges the
   fast corner (it needs to time its own SPEF one corner at a time), and M5
   and M6 straps at half the pitch took the static drop to 0.93% on VDD and
-  1.09% on VSS, at 1.4 ps of hold.
+  1.09% on VSS, at 1.4 ps of hold. Both together (run next1, judged by
+  sign-off's slack, routing, ir and electrical checks only) gave hold
+  +13.0 ps at FF, setup +22.5 ps at SS and drop 1.03% and 1.09%.
 - The new stall runs found a fault of the four-lane RTL (a stripe run twice
   back to back), which is no longer built, so it was not pursued
   (`doc/verification.rst`).
