@@ -130,7 +130,7 @@ include model/model.mk
 
 .PHONY: synth place-global placed check-placed check-floorplan early equivalence \
         timing-placed congestion picture clock-tree global-route route final views layout-picture \
-        clock-report signoff ci-flow ci-signoff ci-model ci clean-flow
+        clock-report signoff ci-flow ci-signoff ci-model ci clean-flow release-1.0 hold-buffers
 
 synth: $(SYNTH_NETLIST)
 place-global: $(GLOBAL_PLACED)
@@ -194,6 +194,29 @@ SIGNOFF_FAILED = $(FINAL_DIR)/signoff.failed
 OWN_CHECK = $(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_BUILD) SCAN_NETLIST=$(abspath $(FINAL_NETLIST)) \
     XPROP_NETLIST=$(abspath $(FINAL_NETLIST))
 
+# RELEASE 1.0
+# The previous release, built from its own commit in a folder of its own with
+# the settings of that commit, for the comparisons of release 1.1. Its layout
+# repeats exactly, so its netlist is that of release 1.0.
+RELEASE_1_0 := 2789a80
+RELEASE_1_0_DIR := $(BUILD)/release_1_0
+RELEASE_1_0_NETLIST := $(RELEASE_1_0_DIR)/build/$(TOP)/final/$(TOP).v
+
+$(RELEASE_1_0_NETLIST):
+	rm -rf $(RELEASE_1_0_DIR)
+	mkdir -p $(RELEASE_1_0_DIR)/src
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_DIR)/src
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_DIR)/src BUILD=$(abspath $(RELEASE_1_0_DIR)/build) \
+	    FLOW_BUILD=$(abspath $(RELEASE_1_0_DIR)/build)/$(TOP) final
+
+release-1.0: $(RELEASE_1_0_NETLIST)
+
+# HOLD BUFFERS
+# Hold buffers of release 1.0 and of this layout by what they drive; those on
+# scan links are held to half of release 1.0's.
+hold-buffers: $(RELEASE_1_0_NETLIST) $(FINAL_NETLIST) scripts/hold_buffers.py
+	$(PYTHON) scripts/hold_buffers.py --before $(RELEASE_1_0_NETLIST) --after $(FINAL_NETLIST)
+
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/$(TOP).toml -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
@@ -202,6 +225,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	$(OWN_CHECK) clock-report || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) check-floorplan || touch $(SIGNOFF_FAILED)
 	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST) || touch $(SIGNOFF_FAILED)
+	$(OWN_CHECK) hold-buffers || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
 clean-flow:
