@@ -198,3 +198,16 @@ equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	    --wall $(EQUIVALENCE_WALL) --threads $(THREADS) > $(EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
 	    status=$$?; tail -15 equivalence.log; exit $$status
+
+# SCAN LINKS
+# Every scan link of the final layout at FF, on the fast SPEF in a session of
+# its own: clock nets and arrivals of both flops, distance, hold buffers and
+# hold slack at SI, summed by class.
+.PHONY: scan-links
+scan-links: $(FINAL_DB) $(FINAL_SPEF_FF) $(FINAL_SDC)
+	REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_DB=$(FINAL_DB) REEF_SDC=$(FINAL_SDC) REEF_SPEF=$(FINAL_SPEF_FF) \
+	REEF_TABLE=$(FINAL_DIR)/scan_links_ff.tsv \
+	    $(LAYOUT_TOOL) -exit scripts/scan_links.tcl > $(FINAL_DIR)/scan_links.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/scan_links.log; exit 1; }
+	grep "^scan links:" $(FINAL_DIR)/scan_links.log
+	$(PYTHON) scripts/scan_links_summary.py $(FINAL_DIR)/scan_links_ff.tsv
