@@ -63,8 +63,8 @@ carries no slow delays.
      - ``reef_hdrm.v``
      - routed netlist, taps, filler and decap cells left out
      - Supply pins or connections. Scan order from the RTL, since the chains
-       are stitched by location in layout: the order is in the scan chain
-       description below.
+       are stitched in layout, in the clock tree's order: the order is in the
+       scan chain description below.
    * - scan chains
      - ``views``
      - ``reef_hdrm_scan_chains.txt``
@@ -130,11 +130,15 @@ Scan chains
 Shift mode holds ``scan_en`` and ``test_mode`` at 1: every scan flop takes
 its chain input, every clock gate is open and both reset synchronizers are
 bypassed, so ``rst_n`` and ``ring_rst_n`` reach their domains directly.
-There are eight chains. Chains 0 to 6 hold the ``clk`` flops, in bands
-from south to north, and chain 7 the ``ring_clk`` flops; both ends of each
-chain lie near the west edge, next to its ports. Each chain's last flop
-leaves through an AND with ``scan_en``, so ``scan_out`` is low in
-functional mode.
+There are eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
+the ``ring_clk`` flops. Since release 1.1 the chains follow the clock tree:
+after the tree is built they are stitched again in the order of a walk down
+the tree from each clock port, so that the flops of one leaf buffer follow
+one another side by side, and the ``clk`` flops in that order are cut into
+seven chains of equal length (``doc/spec.rst``, Scan). A chain therefore
+covers one region of the tree, not a band of the die, and its ends need not
+lie near its ports. Each chain's last flop leaves through an AND with
+``scan_en``, so ``scan_out`` is low in functional mode.
 
 ``make views`` writes ``reef_hdrm_scan_chains.txt`` from the final database
 (``flow/write_scan_chains.tcl``). For each chain it gives ``scan_in``,
@@ -144,8 +148,8 @@ functional mode.
 the inverse of the bit shifted in (``si_inv``), its origin, cell and
 instance name as in the DEF. The walk fails on a chain that stops, forks,
 loops, ends at another chain's output or mixes clocks, and on a scan flop on
-no chain. On lanes2 it finds chains 0 to 5 of 3,116 flops, chain 6 of 3,117
-and chain 7 of 375, 22,188 flops in all; chains 6 and 7 have an odd length
+no chain. On lanes2 and on release 1.1 it finds chains 0 to 5 of 3,116
+flops, chain 6 of 3,117 and chain 7 of 375, 22,188 flops in all; chains 6 and 7 have an odd length
 and so an inverted ``scan_out``. The shift test of ``make signoff``
 (``tests/scan/scan_chains.py`` and ``tests/scan/scan_shift_tb.sv``) walks the
 routed netlist on its own and shifts every chain at the same lengths.

@@ -496,8 +496,21 @@ its edge stays sharp. An offset is taken as the earliest late arrival at an
 interface flop less the late arrival at the SRAM clock pin, at FF. ``ring_clk`` feeds a small tree
 at the west edge. The clock gates have their test enable on ``scan_en``.
 
-Scan uses eight chains stitched by location, seven on ``clk`` and one on
-``ring_clk``. No chain ends on a synchronizer's first stage.
+Scan uses eight chains, seven on ``clk`` and one on ``ring_clk``. They are
+first stitched by location after global placement, in bands from south to
+north, and stitched again once the clock tree is built
+(``flow/scan_restitch.tcl``), before any hold repair: a walk from each clock
+port down the tree's buffers, inverters and clock gates takes the flops of
+one leaf net one after the other as a path of nearest neighbours, and at each
+node visits the branches from the latest clock arrival at FF to the
+earliest, so that a link between two branches has its capture clock no
+later than its launch clock where they allow it. The ``clk`` flops in that
+order are cut into seven chains of equal length. A link within one leaf net
+shares the whole clock path of its two flops, so it has no skew and no
+derate between them; on release 1.0, stitched by location, 12,909 of 22,095
+links crossed leaves and 6,056 of those carried hold buffers, against one of
+the 9,186 links within a leaf (run next1, ``runs/release_1_1.rst``). No
+chain ends on a synchronizer's first stage: those flops have no scan twin.
 
 Timing budget
 ~~~~~~~~~~~~~

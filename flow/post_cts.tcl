@@ -333,6 +333,11 @@ foreach item $::sram_clocks {
 # The moved gates and new buffers join the supply nets by the grid's own rules.
 global_connect
 
+# SCAN CHAINS BY CLOCK LEAF
+# With every sink on the tree, the chains are stitched again in the tree's
+# order, before any hold repair (scan_restitch.tcl).
+source $::env(REEF_FLOW_DIR)/scan_restitch.tcl
+
 # TIMING BEHIND THE TREE
 # Port budgets count from the mean clock arrival once the tree is built, so the
 # constraints are read again now that every sink is on it.
