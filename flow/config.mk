@@ -68,6 +68,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export REEF_SRAM_CLOCK_AHEAD = 65
 # Hold is repaired 10 ps past zero, for the step from estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 10
+# The routed ECO repairs hold to this margin at FF, and setup to its own
+# margin at SS, on its own SPEF read for each corner (flow/eco.tcl); sign-off
+# holds the layout to 10 ps of hold and 20 ps of setup.
+export REEF_ECO_HOLD_MARGIN = 12
+export REEF_ECO_SETUP_MARGIN = 25
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

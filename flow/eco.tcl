@@ -1,14 +1,37 @@
 # ECO AFTER ROUTING
-# Setup and hold are timed on the extracted wires of the routed design. Where
-# an end still fails, the failing paths are repaired, the touched nets lose
-# their wires and are routed again, and the rows are filled again before the
-# router runs, as in detail_route.tcl.
+# Setup and hold are timed on the extracted wires of the routed design, each
+# corner on its own SPEF as sign-off times it. The session holds both corners,
+# and extraction alone leaves the fast corner with delays that are not the
+# ones sign-off reads: on release 1.0 it put the worst hold at -13.4 ps where
+# sign-off measured +5.25 ps. So the wires are extracted once, written to a
+# SPEF, and that file is read back for the slow and for the fast corner in
+# turn (the platform's rules hold a single RC model, so both corners read the
+# same file, as the hand-off views do). Where an end has less setup slack
+# than REEF_ECO_SETUP_MARGIN at the slow corner or less hold slack than
+# REEF_ECO_HOLD_MARGIN at the fast corner, those paths are repaired, the touched nets lose their wires and are routed again, and the
+# rows are filled again before the router runs, as in detail_route.tcl. The
+# routed result is extracted and timed again the same way.
+set eco_spef $::env(RESULTS_DIR)/5_eco.spef
+set hold_margin $::env(REEF_ECO_HOLD_MARGIN)
+set setup_margin $::env(REEF_ECO_SETUP_MARGIN)
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps on extracted wires" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+
+proc eco_time {spef label} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps %s, each corner on %s" \
+        $setup $hold $label [file tail $spef]]
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+    return [list $setup $hold]
+}
+
+lassign [eco_time $eco_spef "before the repair"] setup_slack hold_slack
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     puts "ECO: nothing to repair"
     return
 }
@@ -21,7 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-repair_timing -setup_margin 0 -hold_margin 0 -verbose
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 detailed_placement
 
 # Every net on a new, resized or moved cell is routed again.
@@ -51,6 +74,4 @@ source $::env(REEF_FLOW_DIR)/detail_route.tcl
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps after the repair" \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
+eco_time $eco_spef "after the repair"
