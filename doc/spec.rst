@@ -469,16 +469,89 @@ resets, ring and scan pins are on the west edge, ``clk`` at its middle.
 
 Signals use M1 to M7. M8 and M9 carry the power mesh, whose straps are the
 block's supply pins. Straps over the macros join their M4 supply pins and
-leave room for signal exits on M5 and M7. M5, M7, M8 and M9 straps stand
-10.8 um apart for each net. The static drop stays within 3% of the supply on
-each rail with the SRAMs at 2.5 mW (256x128) and 4 mW (256x256), fed from
-8 um pads on the M9 straps on a 21.6 um grid for each net, with the top row
-at the north end of the straps (``scripts/power_sources.py``). The densest
-current is in the channels under the macro row, where the interface flops
-and the SRAM clock gates sit, so the grid reaches the north edge. The feeds
-are a requirement on the parent (``doc/integration.rst``, Power). They are
-written from the DEF, and must be written again whenever the outline
+leave room for signal exits on M5 and M7. M5 and M6 straps stand 5.4 um
+apart for each net, M7, M8 and M9 straps 10.8 um (Supply grid below). The
+static drop stays within 2.5% of the supply on each rail, the target of
+release 1.1 under the 3% limit, with the SRAMs at 2.5 mW (256x128) and
+4 mW (256x256), fed from 8 um pads on the M9 straps on a 43.2 um grid for
+each net, with the top row at the north end of the straps
+(``scripts/power_sources.py``). The densest current is in the channels
+under the macro row, where the interface flops, the SRAM clock gates and
+trunk buffers of the clock tree sit, so the grid reaches the north edge. The
+feeds are a requirement on the parent (``doc/integration.rst``, Power). They
+are written from the DEF, and must be written again whenever the outline
 changes.
+
+Supply grid
+~~~~~~~~~~~
+
+The drop peaks in the channel between ``u_row_r0`` and ``u_row_r1``
+(x = 71.5 to 90.5 um), at the clock tree's trunk buffers there. On run r11a
+(``runs/release_1_1.rst``) the worst point was a ``BUFx16f`` trunk buffer at
+(87.5, 168.5) um drawing 25.6 uW on the workload at TT, 37 uA on each rail;
+the 5.4 um square around it drew 80 uW, 2.75 uW/um2 or 3.9 uA/um2, against
+1.45 uW/um2 over the logic band, and the SRAMs on either side add 2.5 mW
+each through the M5 straps that cross them. That current reaches the mesh
+in three steps, each longer with a wider strap pitch:
+
+- along the M1 and M2 rails (18 nm, 70.4 and 46.2 ohm/um, 27.9 ohm/um
+  together) to the nearest M5 strap of its net, at most half the M5 pitch
+  p5 away: a cell of current I midway drops I r p5 / 4, and the row's own
+  current J h (h = 0.54 um of rows to a rail) another J h r p5^2 / 8. At
+  p5 = 10.8 um that is 2.8 + 0.9 mV at the trunk buffer, at 5.4 um
+  1.4 + 0.2 mV;
+- along the M5 straps (0.12 um, 3.86 ohm/um), each collecting J p5 per um,
+  to the nearest M6 strap, at most half the M6 pitch p6 away:
+  J p5 r5 p6^2 / 8, 2.4 mV at 10.8 and 10.8 um and 0.3 mV at 5.4 and
+  5.4 um; over an SRAM the M5 straps also carry the macro's current, which
+  a 16.72 um wide macro shares among one or two straps of each net at
+  10.8 um and among three at 5.4 um;
+- along the M6 straps (0.288 um, 1.32 ohm/um) to the M7 straps 10.8 um
+  apart: J p6 r6 (10.8)^2 / 8, 0.8 mV at p6 = 10.8 and 0.4 mV at 5.4 um.
+
+So the rail and M5 steps grow with the square of the M5 pitch at a point
+load, and the grid's share of the drop falls about fourfold when both
+pitches halve. The measured drops bear this out and set the pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5, M6 pitch
+     - feeds
+     - VDD, VSS drop
+     - run
+   * - 10.8, 10.8 um
+     - 21.6 um grid
+     - 2.66%, 2.77%
+     - release 1.0
+   * - 5.4, 5.4 um
+     - 21.6 um grid
+     - 0.93%, 1.09%
+     - grid1 (after release 1.0)
+   * - 5.4, 5.4 um
+     - 43.2 um grid
+     - 1.37%, 1.40%
+     - r11a
+   * - 10.8, 5.4 um
+     - 43.2 um grid
+     - 2.38%, 2.57%
+     - r11c
+   * - 5.4, 10.8 um
+     - 43.2 um grid
+     - 1.86%, 1.91%
+     - r11f
+
+Halving both pitches took 11.8 mV off VSS at the same feeds. If the grid's
+share below M7 scales with the square of the pitch, as above, that is three
+quarters of a 15.7 mV share at 10.8 um, and the rest of r11a's 9.8 mV, with
+the feeds a quarter as dense, is the upper mesh and its feeds (about 6 mV). With
+M5 at 10.8 um the rails and the M5 straps over the SRAMs overrun the 2.5%
+target even with M6 at 5.4 um, and with M6 at 10.8 um the drop keeps 0.6%
+of margin but gains no power (102.6 against 102.5 mW, runs r11f and r11d).
+5.4 um is half of the M7 pitch, so the M5 and M6 straps keep their crossings
+with M7 on one grid; a 2.7 um pitch would take another 5.8% of the M5 and
+12.4% of the M6 tracks for under 2 mV. Both straps therefore stand 5.4 um
+apart. The straps take 0.31 um of each 5.4 um on M5 and 0.67 um on M6.
 
 Clocking
 --------
