@@ -73,7 +73,10 @@ SCAN_CHAINS := $(shell sed -n "s/^export REEF_SCAN_CHAINS *= *//p" flow/config.m
 SIGNOFF_FLAGS ?=
 PLACED_DEF := $(PLACE_DIR)/$(TOP).def
 # CI judges the placement check and the goals on the detailed placement: its
-# DEF stands where a final DEF would, in a build folder of its own.
+# DEF stands where a final DEF would, in a build folder of its own. The layout
+# targets (signoff/targets_layout.toml) need routes and parasitics, so CI reads
+# signoff/targets_placement.toml in their place and judges the goals of the
+# locked limits only.
 CI_SIGNOFF_BUILD := $(FLOW_BUILD)/ci
 CI_DEF := $(CI_SIGNOFF_BUILD)/final/$(TOP).def
 FLOORPLAN_DEF := $(PLACE_DIR)/$(TOP)_floorplan.def
@@ -173,7 +176,7 @@ early: $(PLACED_DEF)
 ci-flow: check-placed check-floorplan early equivalence
 
 ci-signoff: $(CI_DEF)
-	signoff run signoff/$(TOP).toml -D build=$(CI_SIGNOFF_BUILD) --only lock,design,bench,mutants,coverage,placement,goals
+	signoff run signoff/$(TOP).toml -D build=$(CI_SIGNOFF_BUILD) -D targets=placement --only lock,design,bench,mutants,coverage,placement,goals
 
 # The model tests run one by one, so that a miss listed in signoff/pending
 # is reported without stopping the others.

@@ -1,9 +1,11 @@
-include = "signoff/reef_hdrm.limits.toml"
+include = ["signoff/reef_hdrm.limits.toml", "signoff/targets_$targets.toml"]
 design = "design.json"
 patience = 2
 
 [vars]
 build = "build/reef_hdrm"
+# layout: the routed design and its targets; placement: the CI run on a detailed placement
+targets = "layout"
 
 [files]
 synth = "$build/synth/reef_hdrm.v"
