@@ -61,6 +61,17 @@ export REEF_SCAN_CHAINS = 8
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# The leaves aim at a 65 ps clock slew at SS, not the 37.5 ps that the tree
+# builder takes from the libraries. The scan flops' clock-pin energy is flat
+# from 10 to 80 ps of slew (0.505 and 0.499 fJ a falling edge at TT), so the
+# sharper edge bought nothing at the registers while it cost leaf buffers:
+# 681 against 950, and the tree's power on the workload fell from 11.3 to
+# 9.9 mW (runs r11a and r11d). The skew is held to 20 ps, which balances the
+# tree: left free, the builder spent 33 ps of skew on setup, and hold repair
+# then took 5,008 buffers and the design 86,189 cells (run r11b) against
+# 2,519 and 83,959 with the bound. The clock-pin slew at TT, which sign-off
+# holds to 60 ps, was 42.6 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 65 -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # SRAM clocks are hung 40 ps ahead of their interface flops at FF, plus the
