@@ -156,6 +156,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # scan_en reaches every scan flop and clock gate. Its loads are split by
 # location into clusters of at most 24, each behind a buffer at its centre,
 # and the buffers are clustered again until the port drives at most 24.
+# Each buffer's output net takes the buffer's name with _net after it, since
+# a netlist can't name a cell and a wire alike.
 proc stitch_clusters {items size} {
     if {[llength $items] <= $size} {
         return [list $items]
@@ -200,7 +202,7 @@ while {[llength $loads] > 24} {
         set buffer [odb::dbInst_create $block $buffer_master $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block "${name}_net"]
         [$buffer findITerm Y] connect $net
         foreach item $cluster {
             set iterm [lindex $item 0]
