@@ -1,4 +1,8 @@
 include = ["signoff/reef_hdrm.limits.toml", "signoff/targets_$targets.toml"]
+# Each set of targets is a variant of its own (reef_hdrm-layout, reef_hdrm-placement),
+# so that a pending row for a layout target does not stand over the CI run,
+# which has no such figure.
+name = "reef_hdrm-$targets"
 design = "design.json"
 patience = 2
 
