@@ -543,3 +543,29 @@ Not covered
   netlists
 - the stripe overlap against whole-frame results, which the model tests
   cover
+
+Layout counts of release 1.1
+----------------------------
+
+Three scripts count what the layout of release 1.1 changed. Each fails on
+input it cannot read, and each was seen to fail once:
+
+- ``scripts/hold_buffers.py`` counts the hold buffers of a netlist by what
+  each drives (a scan input, another hold buffer, a data input) and those on
+  scan links, where every path through hold buffers ends at ``SI`` pins.
+  ``make hold-buffers``, one of the own checks of ``make signoff``, holds the
+  final netlist's scan-link count to half of release 1.0's, which
+  ``make release-1.0`` builds from its commit. It failed with the two
+  netlists swapped ("5416 on scan links after, against 121 before") and on
+  a netlist with a broken instance name ("unparsed statement").
+- ``scripts/scan_links_summary.py`` sums the link table of
+  ``make scan-links`` (``scripts/scan_links.tcl``) by class; it fails on a
+  table without links or with a row that does not read, and failed on a
+  table with a header and no links ("no links in ...").
+- ``scripts/power_groups.py`` sums sign-off's instance power table by the
+  flow's groups of cells; it failed on a folder without the table.
+
+The chain order itself is checked as before: the scan shift test walks the
+routed netlist and shifts every chain, and the scan chain description walks
+the final database (``doc/integration.rst``, Scan chains). A mutation of
+the chain order is no fault that these catch unless it breaks a chain.
