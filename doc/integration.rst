@@ -349,31 +349,34 @@ overlap). At ``filter_k`` = 7 no overlap hides the filter's restart inside a
 Power
 -----
 
-The macro's static drop of 2.66% on VDD and 2.77% on VSS (18.6 and 19.4 mV
-of 0.7 V, lanes2) holds only for the feeds it was measured with. The parent
-must feed both rails in that pattern:
+Since release 1.1 the macro needs a quarter of the feed points of
+release 1.0. Its static drop (1.28% on VDD and 1.55% on VSS, 8.9 and
+10.8 mV of 0.7 V, release 1.1) holds only for the feeds it was measured
+with, and the parent must feed both rails in that pattern:
 
-- Feeds on the macro's vertical M9 straps on a 21.6 um grid for each net,
-  VDD columns from x = 10.76 um and VSS columns from x = 18.96 um, rows
-  from the north end of the straps (y = 179.19 um) down to y = 6.39 um, in
-  macro coordinates. That is 15 VDD and 14 VSS columns by 9 rows.
+- Feeds on the macro's vertical M9 straps on a 43.2 um grid for each net,
+  no denser in either direction: VDD columns from x = 10.76 um and VSS
+  columns from x = 18.96 um, rows from the north end of the straps
+  (y = 179.19 um) down to y = 6.39 um, in macro coordinates. That is 8 VDD
+  and 8 VSS columns by 5 rows, 40 feeds of each net (release 1.0 had 135
+  and 126 on a 21.6 um grid).
 - Each feed an 8 um pad centred on its M9 strap, joining the strap along
   7.2 um.
 
 ``scripts/power_sources.py`` writes these points from the macro's DEF, and
 they are the ``[power]`` sources of ``signoff/reef_hdrm.toml``. The drop was
-computed with ideal supplies at the feeds. The worst drop lies at the top of
-the channel between ``u_row_r0`` and ``u_row_r1``, where the interface flops
-and the SRAM clock gates are densest, so the top row matters most
-(``runs/lanes_layout.rst``). The macro drew 103.6 mW on the workload at TT
-(0.7 V) in the whole sign-off run on commit ``7e529a3``, that is 148 mA on
-each rail, or about 1.1 mA a feed (lanes2). The SRAMs were counted at
-2.5 mW (256x128) and 4 mW (256x256), because their views have no power, so
-the current is an estimate.
+computed with ideal supplies at the feeds. The M5 and M6 straps inside the
+macro stand 5.4 um apart, which is what lets the feeds thin out
+(``doc/spec.rst``, Supply grid). The worst drop lies in the channel between
+``u_row_r0`` and ``u_row_r1``, at trunk buffers of the clock tree
+(``runs/release_1_1.rst``). The macro drew 102.5 mW on the workload at
+TT (0.7 V), 146 mA on each rail, or about 3.7 mA a feed.
+The SRAMs were counted at 2.5 mW (256x128) and 4 mW (256x256), because
+their views have no power, so the current is an estimate.
 
 The 3% limit per rail is shared with the top level, since the drops add.
 With the macro's figures, the parent's grid must hold the feeds within
-2.4 mV (0.34%) of VDD and 1.6 mV (0.23%) of VSS at that current. A parent
+12.1 mV (1.72%) of VDD and 10.2 mV (1.45%) of VSS at that current. A parent
 that feeds more sparsely, on another layer or at other points must measure
 the macro's drop again.
 
@@ -384,12 +387,13 @@ Inside the macro each SRAM clock pin is hung on the register tree so that
 it sees the clock ahead of its interface flops, which covers the SRAMs'
 50 ps hold without hold buffers. Each SRAM has its own clock gate beside its
 pin, and feed wires longer than 150 um are cut by repeaters. The offsets at
-FF range from 57.8 ps (``u_row_l0``) to 96.6 ps (``u_lvl2``), against a
-40 ps minimum (lanes2, ``runs/signoff_lanes.rst``). The parent must not
+FF range from 50.0 ps (``u_row_l1``) to 146.0 ps (``u_row_s1``), against a
+40 ps minimum (release 1.1, ``runs/release_1_1.rst``; 57.8 to 96.6 ps on
+release 1.0). The parent must not
 balance or buffer these pins, which lie wholly inside the macro.
 
 The parent's tree sees the following at the clock pins of the macro, from
-``make clock-report`` on the extracted design (lanes2). Registers and the
+``make clock-report`` on the extracted design (release 1.1). Registers and the
 ten SRAM pins are counted together, so the minimum and the skew of ``clk``
 are those of the early SRAM pins.
 
@@ -402,22 +406,26 @@ are those of the early SRAM pins.
      - skew (ps)
    * - ``clk``
      - FF
-     - 152.0 / 258.4 / 275.5
-     - 123.5
+     - 110.8 / 268.6 / 290.2
+     - 179.4
    * - ``clk``
      - SS
-     - 269.7 / 462.7 / 484.9
-     - 215.1
+     - 204.9 / 491.0 / 513.3
+     - 308.4
    * - ``ring_clk``
      - FF
-     - 110.0 / 113.4 / 116.3
-     - 6.3
+     - 117.3 / 123.1 / 125.3
+     - 8.0
    * - ``ring_clk``
      - SS
-     - 204.2 / 210.4 / 214.1
-     - 9.9
+     - 221.6 / 231.8 / 234.3
+     - 12.7
 
-Over the registers alone the tree builder reported 403.1 to 426.8 ps of
-latency and 23.7 ps of skew on ``clk`` at SS (lanes2). The parent should balance
+Over the registers alone the tree builder reported 431.9 to 446.0 ps of
+latency and 14.1 ps of skew on ``clk`` at SS (release 1.1; 403.1 to
+426.8 ps and 23.7 ps on release 1.0). The tree is balanced on purpose, with
+its skew held to 20 ps, and its leaves aim at a 65 ps clock slew at SS
+(42.6 ps at TT at the clock pins); the mean insertion at FF is 10 ps
+longer than release 1.0's. The parent should balance
 ``clk`` at the macro against the mean register arrival, which is also the
 reference of the port budgets.

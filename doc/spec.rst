@@ -488,7 +488,9 @@ Supply grid
 The drop peaks in the channel between ``u_row_r0`` and ``u_row_r1``
 (x = 71.5 to 90.5 um), at the clock tree's trunk buffers there. On run r11a
 (``runs/release_1_1.rst``) the worst point was a ``BUFx16f`` trunk buffer at
-(87.5, 168.5) um drawing 25.6 uW on the workload at TT, 37 uA on each rail;
+(87.5, 168.5) um drawing 25.6 uW on the workload at TT, 37 uA on each rail
+(on release 1.1 it is the root buffer of a gated tree at the foot of the
+same channel, at (86.5, 98.8) um);
 the 5.4 um square around it drew 80 uW, 2.75 uW/um2 or 3.9 uA/um2, against
 1.45 uW/um2 over the logic band, and the SRAMs on either side add 2.5 mW
 each through the M5 straps that cross them. That current reaches the mesh
@@ -540,6 +542,10 @@ pitches halve. The measured drops bear this out and set the pitch:
      - 43.2 um grid
      - 1.86%, 1.91%
      - r11f
+   * - 5.4, 5.4 um, balanced clock tree
+     - 43.2 um grid
+     - 1.28%, 1.55%
+     - r11d, release 1.1
 
 Halving both pitches took 11.8 mV off VSS at the same feeds. If the grid's
 share below M7 scales with the square of the pitch, as above, that is three
