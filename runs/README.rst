@@ -344,3 +344,85 @@ is in the file named in the last column.
      - 0
      - die 61,602
      - ``release.rst``
+   * - r11a
+     - ``44e8000``
+     - layout with the chains by clock leaf, the per-corner ECO, M5/M6 straps at 5.4 um and feeds on a 43.2 um grid (the scripts of ``1b2ef66`` less the ECO's setup margin); sign-off ``--only placement,slack,electrical,routing,ir,power,goals``
+     - +24.9 (sign-off)
+     - 0 (sign-off)
+     - +14.1 at FF (sign-off)
+     - not counted
+     - 0 (router)
+     - cells 84,860 placed; 104.13 mW
+     - ``release_1_1.rst``
+   * - r11b
+     - ``44e8000``
+     - r11a with leaves at a 65 ps clock slew and a 25 ps ECO setup margin; sign-off ``--only placement,power,clocks``
+     - +25.4 (ECO log)
+     - not judged
+     - +14.4 (ECO log)
+     - not counted
+     - not judged
+     - cells 86,179 placed; 102.15 mW
+     - ``release_1_1.rst``
+   * - r11c
+     - ``44e8000``
+     - r11b with M5 straps at 10.8 um; sign-off ``--only placement,power,ir,clocks``
+     - +25.0 (ECO log)
+     - not judged
+     - +14.7 (ECO log)
+     - not counted
+     - not judged
+     - cells 85,716 placed; 101.84 mW; drop 2.57%
+     - ``release_1_1.rst``
+   * - r11d
+     - ``44e8000``
+     - r11b with the tree's skew held to 20 ps (commit ``9707e54``); sign-off ``--only placement,power,clocks,slack,electrical,ir,routing,goals``
+     - +41.1 (sign-off)
+     - 0 (sign-off)
+     - +12.0 at FF (sign-off)
+     - 4
+     - 0 (router)
+     - cells 83,959 placed; 102.51 mW; drop 1.55%
+     - ``release_1_1.rst``
+   * - r11f
+     - ``44e8000``
+     - r11d with M6 straps at 10.8 um; sign-off ``--only placement,power,ir``
+     - +25.3 (ECO log)
+     - not judged
+     - +14.3 (ECO log)
+     - not counted
+     - not judged
+     - cells 85,100 placed; 102.61 mW; drop 1.91%
+     - ``release_1_1.rst``
+   * - r11g
+     - ``44e8000``
+     - r11b with the placer's timing repair kept out; not judged
+     - +26.4 (ECO log)
+     - not judged
+     - +14.3 (ECO log)
+     - not counted
+     - not judged
+     - cells 86,427 in the netlist
+     - ``release_1_1.rst``
+   * - r11h
+     - ``44e8000``
+     - r11d with the placer's timing repair kept out; sign-off ``--only placement,power``
+     - +27.6 (ECO log)
+     - not judged
+     - +14.3 (ECO log)
+     - not counted
+     - not judged
+     - cells 83,279 placed; 102.69 mW
+     - ``release_1_1.rst``
+   * - rel11
+     - ``44e8000``
+     - the candidate of release 1.1, commit ``028f8aa`` from a clean clone,
+       equal byte for byte to r11d; whole sign-off with ``--record``:
+       SIGNOFF OPEN (27 passed, the listed power goal open)
+     - +41.1 (sign-off)
+     - 0 (sign-off)
+     - +12.0 at FF (sign-off)
+     - 4
+     - 0 (router and deck)
+     - cells 83,959 placed, 14,054 um2; 102.51 mW; drop 1.55%
+     - ``release_1_1.rst``

@@ -19,3 +19,23 @@ reef_hdrm,setup_slack_ns,0.028093
 reef_hdrm,synth_cells,76248
 reef_hdrm,timed_endpoints,92330
 reef_hdrm,wire_length_um,663334
+reef_hdrm-layout,bench_stall_cycles,1
+reef_hdrm-layout,bench_stripe_throughput,0.3984
+reef_hdrm-layout,bench_stripe_throughput_tall,0.4846
+reef_hdrm-layout,bench_throughput,0.5
+reef_hdrm-layout,bench_throughput_tall,0.5
+reef_hdrm-layout,bench_throughput_w16,0.501
+reef_hdrm-layout,bench_throughput_w64,0.5001
+reef_hdrm-layout,cell_area_um2,14053.5
+reef_hdrm-layout,core_area_um2,59382.5
+reef_hdrm-layout,die_area_um2,61601.7
+reef_hdrm-layout,excepted_endpoints,1292
+reef_hdrm-layout,exceptions,16
+reef_hdrm-layout,hold_slack_ns,0.012041
+reef_hdrm-layout,max_delays_ns,7.943
+reef_hdrm-layout,period_ns,0.943
+reef_hdrm-layout,power_mw,102.507
+reef_hdrm-layout,setup_slack_ns,0.041053
+reef_hdrm-layout,synth_cells,76248
+reef_hdrm-layout,timed_endpoints,92330
+reef_hdrm-layout,wire_length_um,639077

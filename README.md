@@ -9,73 +9,106 @@ mapper. It is one flat ASAP7 hard macro, `reef_hdrm`, with ten kit SRAMs,
 timed at 943 ps (1.06 GHz) at SS with 5% OCV. It works on two color lanes,
 so it takes one quad every two cycles.
 
-![Layout of reef_hdrm, run lanes2](runs/layout.png)
+![Layout of reef_hdrm, release 1.1 candidate](runs/layout.png)
 
-The layout of run lanes2, which release 1.0 rebuilds exactly, as a plan
-(`make layout-picture`): the ten SRAMs in
-the north row (dark), mirrored in pairs around their pin channels, the M9
-supply straps (brown lines), the signal pins on the south and west edges
-(red), and the logic band with its registers coloured by unit (input and
-normalization orange, weights red, row buffer blue, level 0 green, level 1
-purple, level 2 cyan, collapse light orange, output pink; other registers
-dark grey, logic cells light grey).
+The layout of release 1.1's candidate (run rel11, commit `028f8aa`), as a
+plan (`make layout-picture`): the ten SRAMs in the north row (dark),
+mirrored in pairs around their pin channels, the M9 supply straps (brown
+lines), the signal pins on the south and west edges (red), and the logic
+band with its registers coloured by unit (input and normalization orange,
+weights red, row buffer blue, level 0 green, level 1 purple, level 2 cyan,
+collapse light orange, output pink; other registers dark grey, logic cells
+light grey).
+
+## Release 1.1
+
+Release 1.1 is the RTL of release 1.0 laid out again, to give back area and
+power and to widen the hold and static-drop margins (`runs/release_1_1.rst`).
+Only layout settings and scripts, the supply feeds and the project's own
+configuration changed:
+
+- the scan chains are stitched again after the clock tree, in the tree's
+  order, so that 96.9% of the links join flops of one clock leaf
+  (`flow/scan_restitch.tcl`); hold buffers on scan links fell from 5,416 to
+  16;
+- the routed ECO times each corner on its own SPEF, as sign-off does, and
+  its hold figure matched sign-off's to 0.1 ps;
+- the M5 and M6 supply straps stand 5.4 um apart, derived in
+  `doc/spec.rst` (Supply grid), and the parent feeds the M9 straps on a
+  43.2 um grid, a quarter of release 1.0's points (`doc/integration.rst`,
+  Power);
+- the clock tree's leaves aim at a 65 ps slew with the skew held to 20 ps.
+
+The candidate is commit `028f8aa` (layout rel11, equal byte for byte to
+trial r11d). `make signoff SIGNOFF_FLAGS=--record` in a clean clone of it built every
+stage from the RTL to the hand-off views and gave **SIGNOFF OPEN
+reef_hdrm-layout**: 27 checks passed, the goals check is open on the one
+listed item, the power target, and frozen, antenna, rebuilt, levels, faults
+and record had nothing to judge (record wrote `runs/signoff.csv`). The own
+checks passed after it, among them the hold buffers on scan links against
+release 1.0. Its figures are those of `runs/release_1_1.rst`.
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of the release commit, has not been made yet, so release 1.1 is not
+released. The power target is missed and listed (below, Open), and
+`--release` admits no open item.
 
 ## Release 1.0
 
-Release 1.0 is commit `2789a80`. `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of it built every stage from the RTL to the hand-off
-views and gave **SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt,
-levels and faults not applicable, each with nothing to judge), and the own
-checks passed after it (`runs/release.rst`). Nothing was open in that run.
-It rebuilt the signed layout lanes2 exactly: DEF, netlist, SDC, SPEF,
-Liberty and LEF are equal byte for byte to those of the run on `7e529a3`,
-and no sign-off figure moved. The project's own listed item, the model's
-stripe test at `filter_k` = 7 (below, Open), is not a check of the sign-off
-command and did not keep the release from passing; it stays listed.
+The previous release, 1.0, is commit `2789a80`. `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it built every stage from
+the RTL to the hand-off views and gave **SIGNOFF PASS** (29 checks passed;
+frozen, antenna, rebuilt, levels and faults not applicable), and the own
+checks passed after it (`runs/release.rst`). It stays buildable from its
+commit: `git checkout 2789a80` and `make signoff SIGNOFF_FLAGS=--release`
+repeat that run; `make release-1.0` on a later commit builds its layout alone
+in `build/release_1_0` with that commit's scripts (its DEF and netlist came
+out equal byte for byte), for the comparisons of `make hold-buffers`.
 
 ## Targets and results
 
-Figures come from the release run on commit `2789a80` (`runs/release.rst`)
-and from the own checks that the same `make signoff` ran after it. The SRAM
-views are typical only, so slacks at SRAM pins are estimates.
+Release 1.1 figures come from the whole sign-off run on the candidate
+(`runs/release_1_1.rst`) and the own checks that the same `make signoff`
+ran after it; release 1.0 figures from its release run. The SRAM views are
+typical only, so slacks at SRAM pins and the SRAM power are estimates.
 
-| target | goal | measured | source |
-| --- | --- | --- | --- |
-| verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks passed, nothing open | release run |
-| setup, `clk` | 943 ps at SS, 5% OCV, 30 ps uncertainty | +28.1 ps at SS (+215.8 TT, +276.5 FF) | release run, slack |
-| hold and removal | met at every corner and mode | hold +5.3 ps at FF (a scan input), removal +14.5 ps at FF in shift mode | release run, slack |
-| sustained throughput, W = 256 | at least 0.47 quads a cycle (0.94 at four lanes, scaled to two) | 0.5000 | release run, bench |
-| sustained throughput, W = 16 and 64 | at least 0.47 (goals) | 0.5010 and 0.5001 | release run, bench |
-| whole stripe, first input to last output | none; formula in `doc/spec.rst` | 0.3984 at 32 rows, 0.4846 at 256 rows | release run, bench |
-| stall bound | `in_ready` low at most 3 cycles after `out_ready` | 1 cycle | release run, bench |
-| static IR drop | 3% per rail, SRAMs at 2.5 and 4 mW | 2.66% VDD, 2.77% VSS, with the feed grid of `doc/integration.rst` | release run, ir |
-| routing, DRC, LVS | clean | 0 router and 0 DRC violations; LVS passed | release run |
-| equivalence | netlists equal to the RTL | routed netlist equal to the synthesized one and to the RTL | release run, equiv and rtl |
-| gate-level bench | every run passes | 24 of 24 | release run, gatesim |
-| coverage and mutants | | 99.6% of lines, 99.4% of branches; 29 of 30 and 18 of 20 mutants caught | release run, coverage and mutants |
-| outline | 1.8:1, 53% at start; die at most 61,602 um2 (goal) | die 333.072 x 184.950 um (61,602 um2), core 328.752 x 180.630 um (59,382 um2); 53.04% at the start | release run, goals, `check_floorplan.py` |
-| SRAM clock offset | at least 40 ps ahead of the interface flops at FF | 57.8 ps smallest (`u_row_l0`) | `make clock-report` |
-| clock skew | | 23.7 ps over the registers of `clk` (tree builder, SS), 6.3 ps `ring_clk` at FF | lanes2, `make clock-report` |
-| SLVT share | at most 35% of cells | 0% | `check_slvt.py` |
-| scan | 8 chains, shift through all | 8 chains, 22,188 flops, every flop in place | `make scan-shift` |
-| cells | about 89,000 placed, corrected from the requirement's estimate of 50,000 after trial synthesis at two lanes (`runs/lanes.rst`); 100,000 in the limits | 76,248 after synthesis, 88,816 placed | release run |
-| power | | 103.6 mW on the workload at TT | release run, power |
+| target | goal | release 1.1 | release 1.0 | source (1.1) |
+| --- | --- | --- | --- | --- |
+| verdict | SIGNOFF PASS with `--release` | SIGNOFF OPEN: 27 checks passed, the power goal open and listed | SIGNOFF PASS, 29 checks | whole run on rel11 |
+| setup, `clk` | 943 ps at SS, 5% OCV, 30 ps uncertainty; at least +20 ps (goal) | +41.1 ps at SS | +28.1 ps | whole run, slack |
+| hold and removal | met at every corner and mode; hold at least +10 ps at FF in both modes (goal) | hold +12.0 ps at FF in both modes (a scan link); the ECO's own log +12.1 ps | +5.3 ps | whole run, slack |
+| placed cells | at most 85,000 (goal); about 89,000 planned, 100,000 in the limits | 83,959 (76,248 after synthesis) | 88,816 | whole run, placement |
+| hold buffers on scan links | at most half of 1.0's | 16 of 2,519 hold buffers | 5,416 of 7,629 | `make hold-buffers` |
+| power on the workload at TT | at most 101 mW (goal) | 102.51 mW, missed and listed | 103.56 mW | whole run, power |
+| static IR drop | 3% per rail (limit), 2.5% (goal), feeds no denser than 43.2 um | 1.28% VDD, 1.55% VSS, 120 feed points a net | 2.66%, 2.77% with 405 and 378 points | whole run, ir |
+| sustained throughput, W = 256, 64, 16 | at least 0.47 quads a cycle (goals) | 0.5000, 0.5001, 0.5010 | the same | whole run, bench |
+| whole stripe, first input to last output | none; formula in `doc/spec.rst` | 0.3984 at 32 rows, 0.4846 at 256 rows | the same | whole run, bench |
+| stall bound | `in_ready` low at most 3 cycles after `out_ready` | 1 cycle | 1 cycle | whole run, bench |
+| routing, DRC, LVS | clean | 0 router violations, no open or short on 89,994 nets; DRC deck clean in the judged rules; LVS passed | clean | whole run |
+| equivalence | netlists equal to the RTL | routed netlist equal to the synthesized one and to the RTL | equal | whole run, equiv and rtl |
+| gate-level bench | every run passes | 24 of 24 | 24 of 24 | whole run, gatesim |
+| coverage and mutants | | 100% of lines, 99.8% of branches; 29 of 30 and 18 of 20 mutants caught | 99.6% / 99.4%; 29 of 30, 18 of 20 | whole run |
+| outline | die at most 61,602 um2 (goal) | die 333.072 x 184.950 um (61,602 um2), core 328.752 x 180.630 um | the same | whole run, goals |
+| SRAM clock offset | at least 40 ps ahead of the interface flops at FF | 50.0 ps smallest (`u_row_l1`) | 57.8 ps | `make clock-report` |
+| clock tree | clock-pin slew at TT at most 60 ps | skew 14.1 ps over the registers of `clk` (builder, SS); slew 42.6 ps at TT | 23.7 ps | builder log, whole run clocks |
+| SLVT share | at most 35% of cells | 0% (RVT 86.1%, LVT 13.9%) | 0% | `check_slvt.py` |
+| scan | 8 chains, shift through all | 8 chains (3,116 x 6, 3,117, 375), 22,188 flops, every flop in place | 8 chains, 22,188 flops | `make scan-shift` |
+| wire length | | 639,077 um | 663,334 um | whole run, routing |
 
 ## State
 
-RTL freeze: the RTL is frozen again at commit `44e8000`, the two-lane RTL
-that this layout was built from. A change to `rtl/` now needs a reason from a
+RTL freeze: the RTL is frozen at commit `44e8000`, the two-lane RTL that
+both releases were built from. A change to `rtl/` needs a reason from a
 report, a review or a failing test.
 
 Closed:
 
+- Release 1.1 targets met on the candidate: placed cells, hold in both
+  modes, static drop with a quarter of the feeds, setup, and hold buffers on
+  scan links (each in the table above), each judged by sign-off's goals
+  check or by `make hold-buffers`.
 - Release 1.0 (`2789a80`): SIGNOFF PASS with `--release` from a clean
   checkout, own checks passed (`runs/release.rst`).
-- Signed off at two lanes: the whole sign-off run on commit `7e529a3` gave
-  SIGNOFF PASS (`runs/signoff_lanes.rst`), and the own checks passed after
-  it. `runs/signoff.csv` holds its figures, which the release run matched.
-  The four-lane layout signed off before on commit `90bebf2`
-  (`runs/signoff_release.rst`) is superseded.
 - Two lanes: the plan was reviewed before the RTL (`doc/design_review.rst`,
   L-0 to L-6), and the RTL keeps every unit and all ten SRAMs at their sizes
   (`doc/spec.rst`, Lanes; `doc/memory_map.rst`). `LANES` other than 2 stops
@@ -87,24 +120,36 @@ Closed:
 - Size: the planned size was corrected to about 89,000 placed cells after
   trial synthesis at two lanes, the fewest that the requirements allow; the
   requirement's estimate was 50,000, and nothing was added or cut to move
-  the figure (`runs/lanes.rst`, `doc/spec.rst`).
+  the figure (`runs/lanes.rst`, `doc/spec.rst`). Release 1.1 places 83,959.
 - Bit-exact C model, vector generator and model tests (`make model-test`).
-- Self-checking testbench with twelve runs, including stalls in both cycles
-  of a slot at every column, each reset alone in either cycle of a slot and
-  a 256-row stripe. Coverage and mutants pass in CI.
+- Self-checking testbench with twelve runs, now locked with the SRAM models,
+  including stalls in both cycles of a slot at every column, each reset
+  alone in either cycle of a slot and a 256-row stripe. Coverage and mutants
+  pass in CI.
 - Constraints by mode, synthesis, floorplan derived from the synthesized
-  area, pins, power grid and supply feeds written from the DEF, scan chains,
-  placement, clock tree with the SRAM clocks hung ahead of their flops,
-  routing, fill, GDS and hand-off views. CI holds the placed design to its
-  targets, runs `signoff run --early`, proves the placed netlist equal to
-  the RTL and judges the outline and throughput goals.
+  area, pins, power grid and supply feeds written from the DEF, scan chains
+  stitched by location and again by clock leaf, placement, clock tree with
+  the SRAM clocks hung ahead of their flops, routing, a routed ECO on
+  per-corner parasitics, fill, GDS and hand-off views. CI holds the placed
+  design to its targets, runs `signoff run --early`, proves the placed
+  netlist equal to the RTL and judges the outline and throughput goals.
 - Own checks beside sign-off, each seen to fail once: scan shift through all
   eight chains on the routed netlist, four-state reset simulation, clock
   skew, insertion delay and SRAM clock offsets, floorplan and pin order,
-  SLVT share.
+  SLVT share, hold buffers on scan links against release 1.0
+  (`doc/verification.rst`).
 
 Open:
 
+- Power on the workload: 102.51 mW against the 101 mW target of release 1.1
+  (103.56 mW on 1.0), after three attempts (chains by clock leaf, a softer
+  clock edge, the M5 or M6 straps back at 10.8 um or the placer's repair
+  left out). It stands in `signoff/pending` with its cause: 17,866 inverters
+  behind the scan flops' only output QN draw 2.72 mW, because the registers
+  keep their own polarity for the register-level checks, and the denser
+  M5/M6 grid that the drop target needs cost about 1 mW of timing repair.
+  Absorbing those inverters is synthesis work for a later release.
+- The release run of 1.1 (above).
 - Stripe seams: at `filter_k` = 7 no overlap that a stripe can carry hides
   the row filter's restart. In the model's stripe test 5,413 samples differ
   from the whole-frame merge by up to 5 codes at 124 quads of overlap
@@ -116,18 +161,9 @@ Open:
 - Three mutants survive. The equivalence checker proved none of them equal
   (two without an answer, one different at an SRAM pin without a reset), so
   each stays equivalent by reasoning only (`doc/verification.rst`).
-- Thin margins: static drop 0.23% under the limit on VSS, and only with the
-  parent's feed grid of `doc/integration.rst`; hold +5.3 ps at FF, on a scan
-  link; the SRAM views are typical only, so every slack at an SRAM pin and
-  the SRAM power are estimates. The five worst setup and hold paths and what
-  would be tried next for the hold and VSS margins are in
-  `runs/release.rst`, with trials made after the release and not taken in:
-  the routed ECO times hold with both corners loaded and so misjudges the
-  fast corner (it needs to time its own SPEF one corner at a time), and M5
-  and M6 straps at half the pitch took the static drop to 0.93% on VDD and
-  1.09% on VSS, at 1.4 ps of hold. Both together (run next1, judged by
-  sign-off's slack, routing, ir and electrical checks only) gave hold
-  +13.0 ps at FF, setup +22.5 ps at SS and drop 1.03% and 1.09%.
+- The SRAM views are typical only, so every slack at an SRAM pin and the
+  SRAM power are estimates; the drop is static with ideal supplies at the
+  feeds.
 - The new stall runs found a fault of the four-lane RTL (a stripe run twice
   back to back), which is no longer built, so it was not pursued
   (`doc/verification.rst`).
@@ -154,7 +190,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `tests/` | vector generator, generated vectors (`tests/cases/`), model tests |
 | `flow/` | constraints by mode, layout settings and scripts, pin file |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
-| `scripts/` | own checks that stand beside sign-off, supply feeds, layout picture |
+| `scripts/` | own checks that stand beside sign-off, counts of hold buffers, scan links and power by group, supply feeds, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, memory map, review table, verification plan, integration notes |
 | `runs/` | run table and records of runs that decided something |
@@ -169,12 +205,17 @@ It builds and runs the model tests, synthesizes the design, takes it
 through global placement, holds the placed design to the floorplan and scan
 targets, runs `signoff run --early` on the placed DEF, proves the placed
 netlist equal to the RTL, and then runs `signoff run signoff/reef_hdrm.toml
---only lock,design,bench,mutants,coverage,placement,goals` with the DEF of
-the detailed placement in place of the final one, so that the outline goal
-and the throughput goals are judged at every landing.
+-D targets=placement --only lock,design,bench,mutants,coverage,placement,goals`
+with the DEF of the detailed placement in place of the final one, so that the
+outline goal and the throughput goals of the locked limits are judged at
+every landing. The layout targets of release 1.1
+(`signoff/targets_layout.toml`) need routes and parasitics, so that variant
+of the configuration (`reef_hdrm-placement`) leaves them out.
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off and then the own checks;
+hand-off views, runs the whole sign-off (variant `reef_hdrm-layout`) and
+then the own checks, among them `make hold-buffers`, which builds release
+1.0 from its commit for the comparison;
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 `runs/signoff.csv`. `make views` writes the hand-off views alone
 (`doc/integration.rst`). Each stage depends on a digest of the committed
