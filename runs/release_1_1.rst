@@ -13,9 +13,11 @@ its whole sign-off run, and what failed or went unchecked.
 Whole sign-off run
 ------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``028f8aa``
-(layout rel11, built from the RTL at 8 threads; sign-off at ``-j 4``) ran
-77 minutes. The flow's results equal those of trial r11d byte for byte (DEF,
+``make views`` in a clean clone of ``f570ee9`` built layout rel11 from the
+RTL at 8 threads; the clone was then brought to ``028f8aa``, whose commits
+change only the sign-off configuration and the pending list, and
+``make signoff SIGNOFF_FLAGS=--record`` found nothing to rebuild and ran the
+whole sign-off (``-j 4``) and the own checks, in 77 minutes. The flow's results equal those of trial r11d byte for byte (DEF,
 netlist, SS SPEF and SDC), so the trial figures of r11d hold for it. The
 verdict::
 

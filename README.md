@@ -40,8 +40,8 @@ configuration changed:
 - the clock tree's leaves aim at a 65 ps slew with the skew held to 20 ps.
 
 The candidate is commit `028f8aa` (layout rel11, equal byte for byte to
-trial r11d). `make signoff SIGNOFF_FLAGS=--record` in a clean clone of it built every
-stage from the RTL to the hand-off views and gave **SIGNOFF OPEN
+trial r11d, built from the RTL in a clean clone). `make signoff
+SIGNOFF_FLAGS=--record` on it gave **SIGNOFF OPEN
 reef_hdrm-layout**: 27 checks passed, the goals check is open on the one
 listed item, the power target, and frozen, antenna, rebuilt, levels, faults
 and record had nothing to judge (record wrote `runs/signoff.csv`). The own
