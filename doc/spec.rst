@@ -550,14 +550,15 @@ pitches halve. The measured drops bear this out and set the pitch:
 Halving both pitches took 11.8 mV off VSS at the same feeds. If the grid's
 share below M7 scales with the square of the pitch, as above, that is three
 quarters of a 15.7 mV share at 10.8 um, and the rest of r11a's 9.8 mV, with
-the feeds a quarter as dense, is the upper mesh and its feeds (about 6 mV). With
-M5 at 10.8 um the rails and the M5 straps over the SRAMs overrun the 2.5%
+the feeds a quarter as dense, is the upper mesh and its feeds (about 6 mV).
+With M5 at 10.8 um the rails and the M5 straps over the SRAMs overrun the 2.5%
 target even with M6 at 5.4 um, and with M6 at 10.8 um the drop keeps 0.6%
 of margin but gains no power (102.6 against 102.5 mW, runs r11f and r11d).
 5.4 um is half of the M7 pitch, so the M5 and M6 straps keep their crossings
 with M7 on one grid; a 2.7 um pitch would take another 5.8% of the M5 and
-12.4% of the M6 tracks for under 2 mV. Both straps therefore stand 5.4 um
-apart. The straps take 0.31 um of each 5.4 um on M5 and 0.67 um on M6.
+12.4% of the M6 tracks for about 3 mV by the same scaling. Both straps
+therefore stand 5.4 um apart. The straps take 0.31 um of each 5.4 um on M5
+and 0.67 um on M6.
 
 Clocking
 --------
