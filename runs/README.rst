@@ -426,3 +426,15 @@ is in the file named in the last column.
      - 0 (router and deck)
      - cells 83,959 placed, 14,054 um2; 102.51 mW; drop 1.55%
      - ``release_1_1.rst``
+   * - release 1.1 run
+     - ``44e8000``
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+       ``57e3df7``, empty build; rebuilt rel11 byte for byte; SIGNOFF FAIL
+       on the listed power goal alone (28 passed, record 22 of 22)
+     - +41.1 (sign-off)
+     - 0 (sign-off)
+     - +12.0 at FF (sign-off)
+     - 4
+     - 0 (router and deck)
+     - cells 83,959 placed; 102.51 mW; drop 1.55%
+     - ``release_1_1.rst``

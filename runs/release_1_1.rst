@@ -80,6 +80,73 @@ both equivalence checks compare with ``scan_en`` at 0; three mutants
 survive (``doc/verification.rst``). Coverage: 100% of lines (1,133),
 99.8% of branches (519 of 520).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``57e3df7`` with an
+empty build folder built every stage from the RTL to the hand-off views at
+8 threads and ran the whole sign-off (``-j 4``) and the own checks, in 91
+minutes. Its DEF, netlist, both SPEF files, SDC, shift-mode SDC, both
+Liberty views, LEF and scan chain description are equal byte for byte to
+those of rel11. The verdict::
+
+    SIGNOFF FAIL reef_hdrm-layout (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  size         2 of 2 items passed, 80 s
+    PASS  structure    6 of 6 items passed, 104 s
+    PASS  placement    4 of 4 items passed, 140 s
+    PASS  equiv        6 of 6 items passed, 325 s
+    PASS  grid         7 of 7 items passed, 392 s
+    PASS  crossings    7 of 7 items passed, 554 s
+    PASS  lvs          7 of 7 items passed, 619 s
+    PASS  coverage     3 of 3 items passed, 1219 s
+    PASS  bench        16 of 16 items passed, 1489 s
+    PASS  parasitics   3 of 3 items passed, 1632 s
+    PASS  electrical   13 of 13 items passed, 1632 s
+    PASS  slack        45 of 45 items passed, 1638 s
+    PASS  corners      11 of 11 items passed, 1638 s
+    PASS  power        4 of 4 items passed, 1752 s
+    PASS  macros       11 of 11 items passed, 1898 s
+    PASS  rtl          7 of 7 items passed, 2043 s
+    PASS  ir           2 of 2 items passed, 2187 s
+    PASS  routing      5 of 5 items passed, 2438 s
+    PASS  exceptions   3 of 3 items passed, 2582 s
+    PASS  constrained  19 of 19 items passed, 2582 s
+    PASS  clocks       16 of 16 items passed, 2583 s
+    PASS  sdc          21 of 21 items passed, 2583 s
+    PASS  gatesim      24 of 24 items passed, 2866 s
+    PASS  mutants      2 of 2 items passed, 4332 s
+    PASS  drc          3 of 3 items passed, 4652 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        11 of 12 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    PASS scan shift: 8 chains, 22188 flops, longest 3117, 4804 bits out and every flop in place
+    PASS reset xprop: 14 control outputs known after reset, 702 clk and 64 ring_clk cycles
+    PASS clock report: smallest SRAM offset 50.0 ps at FF (limit 40 ps), clk skew 179.4 ps, ring_clk skew 8.0 ps
+    PASS slvt share: SLVT 0.0% (limit 35%), RVT 86.1%, LVT 13.9% of 83959 cells
+    PASS hold buffers: 16 on scan links after, against 5416 before (at most 2708, 50%)
+
+The goals check failed on ``power_mw`` alone (102.51, at most 101), the row
+of ``signoff/pending`` that ``--release`` does not admit; the record check
+passed all 22 figures. The own checks::
+
+    PASS scan shift: 8 chains, 22188 flops, longest 3117, 4804 bits out and every flop in place
+    PASS reset xprop: 14 control outputs known after reset, 702 clk and 64 ring_clk cycles
+    PASS clock report: smallest SRAM offset 50.0 ps at FF (limit 40 ps), clk skew 179.4 ps, ring_clk skew 8.0 ps
+    check_floorplan: all floorplan and scan targets met
+    PASS slvt share: SLVT 0.0% (limit 35%), RVT 86.1%, LVT 13.9% of 83959 cells
+    PASS hold buffers: 16 on scan links after, against 5416 before (at most 2708, 50%)
+
+``make signoff`` ended with ``make exit 2``.
+
 Cause of the hold buffers of 1.0
 --------------------------------
 
@@ -466,10 +533,9 @@ What failed or went unchecked
 -----------------------------
 
 - The power target (101 mW): 102.51 mW, listed in ``signoff/pending``.
-- The release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
-  checkout of the release commit) has not been
-  made; it is the next step, early in a session. With the power goal open,
-  ``--release``, which admits no open item, is expected to fail on it.
+- The release run (above) failed only on the power goal, which
+  ``--release`` does not admit as open; the record check passed 22 of 22
+  against the figures of the whole run, and the own checks passed.
 - The drop is static with ideal supplies at the 120 feed points of each net;
   the SRAMs are counted at 2.5 and 4 mW, their views being typical only, so
   slacks at SRAM pins and the SRAM power are estimates, as in 1.0.

@@ -48,10 +48,11 @@ and record had nothing to judge (record wrote `runs/signoff.csv`). The own
 checks passed after it, among them the hold buffers on scan links against
 release 1.0. Its figures are those of `runs/release_1_1.rst`.
 
-The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of the release commit, has not been made yet, so release 1.1 is not
-released. The power target is missed and listed (below, Open), and
-`--release` admits no open item.
+The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+`57e3df7` with an empty build folder, rebuilt layout rel11 byte for byte and gave
+**SIGNOFF FAIL reef_hdrm-layout: 28 passed; failed: goals** (`runs/release_1_1.rst`, Release run). The power target is missed
+and listed (below, Open), and `--release` admits no open item, so release
+1.1 is not signed off; every other check passed.
 
 ## Release 1.0
 
@@ -149,7 +150,7 @@ Open:
   keep their own polarity for the register-level checks, and the denser
   M5/M6 grid that the drop target needs cost about 1 mW of timing repair.
   Absorbing those inverters is synthesis work for a later release.
-- The release run of 1.1 (above).
+- The release run of 1.1 failed only on the listed power goal (above).
 - Stripe seams: at `filter_k` = 7 no overlap that a stripe can carry hides
   the row filter's restart. In the model's stripe test 5,413 samples differ
   from the whole-frame merge by up to 5 codes at 124 quads of overlap
