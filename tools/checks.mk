@@ -60,3 +60,34 @@ reset-xprop: $(XPROP_NETLIST) $(CELL_LIST) tests/xprop/reset_xprop_tb.sv
 	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(CELL_LIST) $(XPROP_NETLIST) tests/xprop/reset_xprop_tb.sv \
 	    --top reset_xprop_tb > $(CHECKS_DIR)/xprop/reset.log 2>&1; \
 	    $(call check_result,$(CHECKS_DIR)/xprop/reset.log,reset xprop)
+
+# FLOPS BY CLOCK GATE
+# The locked testbench's workload on the synthesized netlist, with a monitor
+# bound in that counts, for every flop, the cycles in which D differs from Q
+# and those in which Q changes, and for every clock gate its open cycles
+# (scripts/flop_table.py). The table adds the power of sign-off's power check
+# (FLOP_TABLE_POWER, the instance table of a whole or --only power run) and
+# the clock buffers of the final netlist under each gate.
+FLOP_TABLE_DIR ?= $(CHECKS_DIR)/flop_table
+FLOP_TABLE_NETLIST ?= $(SYNTH_NETLIST)
+FLOP_TABLE_FINAL ?= $(FINAL_NETLIST)
+FLOP_TABLE_POWER ?= $(BUILD)/signoff/reef_hdrm-layout/power/instances.tsv
+FLOP_TABLE_TITLE ?= Flops by clock gate
+FLOP_TABLE_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    --top-module reef_hdrm_tb -j $(THREADS) --output-split-cfuncs 1000
+
+.PHONY: flop-table
+flop-table: $(FLOP_TABLE_NETLIST) $(CELL_LIST) scripts/flop_table.py tb/reef_hdrm_tb.sv
+	rm -rf $(FLOP_TABLE_DIR)
+	mkdir -p $(FLOP_TABLE_DIR)
+	$(PYTHON) scripts/flop_table.py monitor --netlist $(FLOP_TABLE_NETLIST) --out $(FLOP_TABLE_DIR)
+	$(SIM_TOOL) verilate $(FLOP_TABLE_OPTIONS) --Mdir $(FLOP_TABLE_DIR)/obj -o bench -Itb \
+	    -f $(CELL_LIST) $(FLOP_TABLE_NETLIST) tb/reef_hdrm_tb.sv $(FLOP_TABLE_DIR)/flop_monitor.sv \
+	    > $(FLOP_TABLE_DIR)/build.log 2>&1 || { tail -30 $(FLOP_TABLE_DIR)/build.log; exit 1; }
+	$(FLOP_TABLE_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=0.943 \
+	    +flop_counts=$(FLOP_TABLE_DIR)/flop_counts.txt > $(FLOP_TABLE_DIR)/run.log 2>&1 \
+	    || { tail -30 $(FLOP_TABLE_DIR)/run.log; exit 1; }
+	$(PYTHON) scripts/flop_table.py table --dir $(FLOP_TABLE_DIR) --final $(FLOP_TABLE_FINAL) \
+	    --power $(FLOP_TABLE_POWER) --title "$(FLOP_TABLE_TITLE)" \
+	    --rst $(FLOP_TABLE_DIR)/flop_table.rst --tsv $(FLOP_TABLE_DIR)/flop_table.tsv
