@@ -288,9 +288,9 @@ def clock_buffers(path):
 
 
 def register_name(flop):
-    """A flop's register: its name without the cell suffix and the last index."""
+    """A flop's register: its name without the cell suffix and the indices after the last dot."""
     name = re.sub(r"\$.*$", "", flop)
-    return re.sub(r"\[\d+\]$", "", name)
+    return re.sub(r"(\[\d+\])+$", "", name)
 
 
 def classify(opens, changes):
