@@ -592,6 +592,88 @@ links crossed leaves and 6,056 of those carried hold buffers, against one of
 the 9,186 links within a leaf (run next1, ``runs/release_1_1.rst``). No
 chain ends on a synchronizer's first stage: those flops have no scan twin.
 
+Lane register banks
+~~~~~~~~~~~~~~~~~~~
+
+On release 1.1 the five engines' lane-rate gates (``run`` alone) clock
+16,752 of the 22,197 flops, which draw 30.2 mW of the flops' 33.5 mW, and
+8.0 mW of clock buffers hang under those gates (flop table of release 1.1,
+``runs/release_1_2.rst``). The gates are open in 97.8% of the cycles, while
+the flops change in 27 to 35% of them. Most of these flops are the two
+registers of a lane register. Both advance at every run edge and each holds
+the two lanes in turn, so a lane register takes two clock edges a slot for
+each value, and its bits toggle whenever the two lanes differ. A value that
+is held for several slots, or that waits in a delay line, still moves at the
+lane rate.
+
+From release 1.2 the longest lane registers are banked. A banked lane
+register has one bank a lane. Bank h is clocked only at the run edge that
+ends a lane-h cycle in which its load condition holds, behind a gate enabled
+by ``run``, ``lane`` = h and that condition. The logic behind it reads bank
+``lane`` where it read the second register, and bank ``!lane`` where it read
+the first. A delay line of k lane registers becomes k registers a bank in
+series, which shift together, and only its read taps get the lane select.
+
+The banks are exact. Take a lane register with first register F and second
+register S, load condition c and input n. At every run edge F takes
+c ? n : S and S takes F, and ``lane`` toggles. If S holds bank ``lane`` and F
+holds bank ``!lane`` before an edge of lane h, then after it F holds
+c ? n : S, which is the new bank h, and S holds the old F, which is bank
+!h, the unchanged bank of the lane that comes next. A stall (``run`` low)
+moves neither form. The correspondence therefore holds after every run edge
+once it holds, and both forms hold no reset value: every bank and every lane
+register is a data register that the pipeline writes before it reads it,
+which the gate-level runs from random starts (sign-off's gatesim check)
+exercise. During the synchronized compute reset every gate is open, as
+before, so registers with a reset value still take it, and the banks take
+whatever their inputs carry, as the lane registers did. With ``scan_en`` high
+every gate is open, so the chains shift through the banks. Stripe width,
+pass and frame affect only the load conditions, which are the lane
+register's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers banked
+     - depth
+     - load condition
+     - flops
+   * - ``hdrm_level0``
+     - ``norm_d`` (the live row's two-slot delay), ``g0_delay`` (G0 stages 3
+       to 7), ``l0`` stages 8 to 16
+     - 2, 5, 9
+     - none
+     - 3,180
+   * - ``hdrm_level1``
+     - ``tap2_delay`` (tap 2, stages 0 to 3), ``vertical_q``,
+       ``vertical_p1``, ``vertical_p2``
+     - 4, 3
+     - ``col4[0]``
+     - 1,416
+   * - ``hdrm_row_buffer``
+     - ``hold1``, ``hold2`` (the row SRAM words of taps 1 and 2)
+     - 1
+     - phase 2, phase 3
+     - 1,536
+
+Level 0 uses the quad gate for bank 1 and one new gate (``run`` and
+``!lane``) for bank 0. Stage 17 of ``l0`` stays a lane register, so the
+multipliers of the blend read a register and not a lane select. Each other
+unit gets two gates a load condition. Three registers of ``hdrm_level2`` that
+are loaded once a slot at most on the lane-rate gate (``early_capture`` and
+``late_capture``, phase 2 in lane 0, and ``copy_hold``, phase 0 in the lane
+that ``pass5[0]`` gives) get a gate enabled by ``run`` and their load
+condition, and keep that condition in their own logic, so the gate only
+takes away edges at which they hold.
+
+``run`` now reaches nine more gate enables. Each gate stands at the root of
+its branch, so its enable is timed at a clock that comes earlier than its
+flops' clock; the layout's timing reports carry these checks as clock-gating
+setup. The lane select costs one 2:1 multiplexer a bit at each read tap
+(about 1,400 bits, over half of them on ``hold1`` and ``hold2``), and ``lane`` fans out
+to them.
+
 Timing budget
 ~~~~~~~~~~~~~
 
