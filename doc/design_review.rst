@@ -7,8 +7,16 @@ operation, limits and mode changes, and the budgets. A second reading of the
 plan and the requirements later added the cases R2-1 to R2-4. The change to
 two lanes was reviewed in the same way, by working stalls, resets, the
 narrowest width, stripe edges and the SRAM traffic through the changed plan,
-which added the cases L-1 to L-6. Each row names the test or run that covers
-the case. A row whose test has not run yet says so.
+which added the cases L-1 to L-6. The lane register banks of release 1.2
+(``doc/spec.rst``, Lane register banks) were reviewed before the RTL was
+changed, by working a reset of each domain alone, the first cycle after each
+reset, scan shift, stalls in both lane cycles, a frame-boundary shadow load
+and stripes of W = 16 and 256 through the plan and the RTL, which added the
+cases P-1 to P-5. That review also ran a copy of the planned RTL in the
+locked testbench beside the RTL of release 1.1 and compared their outputs
+every cycle, in all twelve runs with three seeds each; that testbench is not
+kept. Each row names the test or run that covers the case. A row whose test
+has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +199,54 @@ the case. A row whose test has not run yet says so.
        4k + 4, one access a slot, words lasting a cycle).
      - Corrected in ``doc/memory_map.rst``.
      - None needed.
+   * - P-1
+     - low
+     - With ``copy_hold`` on a gate of its own and its load condition kept in
+       its logic as well, forcing that condition true left every output the
+       same, where on release 1.1 the same mutant failed five runs. A gate
+       enable and a condition that say the same make equivalent mutants.
+     - The load conditions of ``copy_hold``, ``early_capture`` and
+       ``late_capture`` stand in their gates alone. Forcing the copy gate
+       open is then caught (a stall reloads ``copy_hold`` before the copy
+       write uses it). Forcing the capture gate open is equivalent, as the
+       capture condition already was on release 1.1.
+     - Sign-off's mutants check on the whole run of release 1.2.
+   * - P-2
+     - low
+     - The argument for exact banks assumed the pair and the banks
+       correspond at every edge. During a compute reset every gate is open
+       and ``lane`` stays 0, so a lane register swaps its two registers at
+       each reset edge while both banks take the same input, and after the
+       reset they no longer correspond until each bank is loaded.
+     - The specification says so, and rests the equality at the outputs on
+       the pipeline writing every bank and lane register before reading it.
+     - The twelve runs of the locked testbench in four-state simulation from
+       unknown registers pass on the banked RTL (``runs/release_1_2.rst``).
+   * - P-3
+     - low
+     - The plan gave ``copy_hold``'s lane as the one that ``pass5[0]``
+       gives; the RTL loads it in lane ``!pass5[0]``. A gate built from the
+       plan's words fails the runs ``small``, ``stall_toggle`` and
+       ``stall_bursts``.
+     - The specification gives lane ``!pass5[0]``, as the RTL does.
+     - The locked testbench.
+   * - P-4
+     - low
+     - The timing budget still gave ``run`` a fan-out of about twenty gate
+       enables (30 on release 1.1, 39 with the banks), and the sections on
+       lanes described every lane register as a recirculating pair.
+     - Budget row and both sections updated. On release 1.1 every gate
+       enable that ``run`` drives had at least 165.8 ps of slack (run r11d).
+     - Sign-off's slack check, clock-gating setup at SS, on the layout of
+       release 1.2.
+   * - P-5
+     - low
+     - The single ``lane`` flop of ``hdrm_input`` drives every read tap's
+       select, about 5,300 ends against 3,600. Without wire delays the
+       slack into ``g2_live_first`` fell from 137.8 to 122.1 ps; on release
+       1.1 the ends behind the taps had 54.0 ps (``l0_first[8]``), 59.4 ps
+       (``l1_first``) and 72.5 ps (``g2_live_first``).
+     - None unless the layout misses: then local copies of ``lane`` for each
+       engine, on the engine's lane-rate gate and cleared by the reset.
+     - Timing after global placement and sign-off's slack check at SS on
+       release 1.2.

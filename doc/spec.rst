@@ -239,6 +239,8 @@ Two kinds of register carry the slot:
   two holds the value that the logic in front of it formed in this cycle, the
   second the value that the logic behind it uses. A lane register with a load
   condition recirculates its second register when the condition is false.
+  The longest lane registers are banked instead, one bank a lane, each
+  clocked only in its own lane's cycles (Lane register banks, below).
   The arithmetic between two lane registers is that of two channels and
   serves both lanes in turn.
 
@@ -287,8 +289,8 @@ Stall and lanes
 ~~~~~~~~~~~~~~~
 
 The stall register ``run`` gates the lane register, every lane register,
-every quad clock gate (enable ``run`` and ``lane``) and every macro clock gate
-in the next cycle. A stall that starts in the lane-0 cycle holds the slot
+every lane bank, every quad clock gate (enable ``run`` and ``lane``) and
+every macro clock gate in the next cycle. A stall that starts in the lane-0 cycle holds the slot
 half done: the lane registers keep lane 0 formed and lane 1 pending, the quad
 registers have not moved, and the resume edge completes lane 0 as if no
 stall had come. A stall in the lane-1 cycle holds the quad edge itself. The
@@ -621,12 +623,15 @@ holds bank ``!lane`` before an edge of lane h, then after it F holds
 c ? n : S, which is the new bank h, and S holds the old F, which is bank
 !h, the unchanged bank of the lane that comes next. A stall (``run`` low)
 moves neither form. The correspondence therefore holds after every run edge
-once it holds, and both forms hold no reset value: every bank and every lane
-register is a data register that the pipeline writes before it reads it,
-which the gate-level runs from random starts (sign-off's gatesim check)
-exercise. During the synchronized compute reset every gate is open, as
-before, so registers with a reset value still take it, and the banks take
-whatever their inputs carry, as the lane registers did. With ``scan_en`` high
+once it holds. It does not hold through a compute reset: every gate is open
+then and ``lane`` stays 0, so a lane register swaps F and S at each reset
+edge while both banks take the same input. It holds again once each bank
+has been loaded after the reset. The two forms still agree at the outputs,
+because no bank or lane register holds a reset value and the pipeline
+writes each of them before it reads it. The runs of the locked testbench in
+four-state simulation from unknown registers show that (``runs/release_1_2.rst``).
+Registers with a reset value still take it, since every gate is open during
+the reset, as before. With ``scan_en`` high
 every gate is open, so the chains shift through the banks. Stripe width,
 pass and frame affect only the load conditions, which are the lane
 register's own.
@@ -662,10 +667,10 @@ Level 0 uses the quad gate for bank 1 and one new gate (``run`` and
 multipliers of the blend read a register and not a lane select. Each other
 unit gets two gates a load condition. Three registers of ``hdrm_level2`` that
 are loaded once a slot at most on the lane-rate gate (``early_capture`` and
-``late_capture``, phase 2 in lane 0, and ``copy_hold``, phase 0 in the lane
-that ``pass5[0]`` gives) get a gate enabled by ``run`` and their load
-condition, and keep that condition in their own logic, so the gate only
-takes away edges at which they hold.
+``late_capture``, phase 2 in lane 0, and ``copy_hold``, phase 0 in lane
+``!pass5[0]``) get a gate enabled by ``run`` and their load condition, and
+load at every edge of that gate. Their conditions stand in the gate alone, so
+that a change to a condition changes what the registers hold.
 
 ``run`` now reaches nine more gate enables. Each gate stands at the root of
 its branch, so its enable is timed at a clock that comes earlier than its
@@ -691,6 +696,9 @@ Timing budget
    * - ``out_ready`` pin to the stall register
      - 943 - 470 ps
    * - stall register to the farthest clock-gate enable
-     - one cycle, a fanout of about twenty gates
+     - one cycle, a fanout of 39 gates (30 on release 1.1, each with at
+       least 165.8 ps of slack in run r11d)
+   * - ``lane`` to the read taps of the lane banks
+     - one cycle through a 2:1 select, about 5,300 ends
    * - bracket bus pins to the input register
      - 943 - 380 ps
