@@ -2,6 +2,7 @@
   "top": "reef_hdrm",
   "files": [
     "rtl/hdrm_clock_gate.v",
+    "rtl/hdrm_lane_bank.v",
     "rtl/hdrm_sync.v",
     "rtl/hdrm_reset_sync.v",
     "rtl/hdrm_sram_256x128.v",

@@ -28,6 +28,7 @@ module hdrm_level0 #(
 
     wire gclk;
     wire quad_clk;
+    wire lane0_clk;
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
@@ -43,6 +44,15 @@ module hdrm_level0 #(
         .force_on    (reset),
         .test_enable (scan_en),
         .gclk        (quad_clk)
+    );
+
+    // The lane banks of lane 1 share the quad gate.
+    hdrm_clock_gate u_lane0_gate (
+        .clk         (clk),
+        .enable      (run && !lane),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (lane0_clk)
     );
 
     // TIMEBASE
@@ -80,20 +90,21 @@ module hdrm_level0 #(
 
     // ROWS
     // Tap 2 stands for row -1 in pass 1, so it takes tap 1 (row 0) there.
-    reg  [95:0] norm_d1_first;
-    reg  [95:0] norm_d1;
-    reg  [95:0] norm_d2_first;
-    reg  [95:0] norm_d2;
-    wire [95:0] live;
-    wire [95:0] upper;
+    wire [191:0] norm_delay;
+    wire [95:0]  norm_d2;
+    wire [95:0]  live;
+    wire [95:0]  upper;
 
-    always @(posedge gclk) begin
-        norm_d1_first <= norm;
-        norm_d1       <= norm_d1_first;
-        norm_d2_first <= norm_d1;
-        norm_d2       <= norm_d2_first;
-    end
+    hdrm_lane_bank #(.WIDTH(96), .DEPTH(2)) u_norm_bank (
+        .clk_lane0 (lane0_clk),
+        .clk_lane1 (quad_clk),
+        .lane      (lane),
+        .d         (norm),
+        .current   (norm_delay),
+        .other     ()
+    );
 
+    assign norm_d2 = norm_delay[96 +: 96];
     assign live  = (kind2 == 2'd1) ? norm_d2 : tap1_norm;
     assign upper = row_one2 ? tap1_norm : tap2_norm;
 
@@ -188,35 +199,50 @@ module hdrm_level0 #(
     wire signed [17:0] expand_near [0:5];
     wire signed [17:0] expand_far [0:5];
     wire signed [19:0] l0_sum [0:5];
-    reg  [95:0]        g0_delay_first [3:7];
-    reg  [95:0]        g0_delay [3:7];
-    reg  signed [16:0] l0_first [8:17][0:5];
-    reg  signed [16:0] l0 [8:17][0:5];
+    wire [479:0]       g0_delay;
+    wire [95:0]        g0_far;
+    wire [101:0]       l0_next;
+    wire [917:0]       l0_delay;
+    wire signed [16:0] l0_sixteen [0:5];
+    reg  signed [16:0] l0_last_first [0:5];
+    reg  signed [16:0] l0_last [0:5];
 
     generate
         for (p = 0; p < 6; p = p + 1) begin : g_horizontal_expand
             assign expand_near[p] = pick_p7[p] ? expand_p[p] : expand_q[p];
             assign expand_far[p]  = far_p7[p] ? expand_p[p] : expand_q[p];
-            assign l0_sum[p]      = $signed({2'b00, g0_delay[7][16*p +: 16], 2'b01}) - expand_near[p] - expand_far[p];
+            assign l0_sum[p]      = $signed({2'b00, g0_far[16*p +: 16], 2'b01}) - expand_near[p] - expand_far[p];
+            assign l0_next[17*p +: 17] = l0_sum[p][18:2];
+            assign l0_sixteen[p]  = l0_delay[102*8 + 17*p +: 17];
         end
     endgenerate
 
+    // G0 stages 3 to 7 and L0 stages 8 to 16 are delay lines; stage 17 of L0
+    // stays a lane register, so the blend multipliers read a register.
+    hdrm_lane_bank #(.WIDTH(96), .DEPTH(5)) u_g0_bank (
+        .clk_lane0 (lane0_clk),
+        .clk_lane1 (quad_clk),
+        .lane      (lane),
+        .d         (tap2_norm),
+        .current   (g0_delay),
+        .other     ()
+    );
+
+    assign g0_far = g0_delay[96*4 +: 96];
+
+    hdrm_lane_bank #(.WIDTH(102), .DEPTH(9)) u_l0_bank (
+        .clk_lane0 (lane0_clk),
+        .clk_lane1 (quad_clk),
+        .lane      (lane),
+        .d         (l0_next),
+        .current   (l0_delay),
+        .other     ()
+    );
+
     always @(posedge gclk) begin
-        g0_delay_first[3] <= tap2_norm;
-        for (s = 4; s <= 7; s = s + 1) begin
-            g0_delay_first[s] <= g0_delay[s - 1];
-        end
-        for (s = 3; s <= 7; s = s + 1) begin
-            g0_delay[s] <= g0_delay_first[s];
-        end
         for (n = 0; n < 6; n = n + 1) begin
-            l0_first[8][n] <= l0_sum[n][18:2];
-            for (s = 9; s <= 17; s = s + 1) begin
-                l0_first[s][n] <= l0[s - 1][n];
-            end
-            for (s = 8; s <= 17; s = s + 1) begin
-                l0[s][n] <= l0_first[s][n];
-            end
+            l0_last_first[n] <= l0_sixteen[n];
+            l0_last[n]       <= l0_last_first[n];
         end
     end
 
@@ -265,13 +291,13 @@ module hdrm_level0 #(
 
     always @(posedge gclk) begin
         for (n = 0; n < 6; n = n + 1) begin
-            l0_triple_first[n] <= $signed({l0[16][n], 1'b0}) + l0[16][n];
+            l0_triple_first[n] <= $signed({l0_sixteen[n], 1'b0}) + l0_sixteen[n];
             l0_triple[n]       <= l0_triple_first[n];
         end
         for (k = 0; k < 2; k = k + 1) begin
-            product_first[k]     <= scale({1'b0, weight_s[k]}, l0[17][k], l0_triple[k]);
-            product_first[2 + k] <= scale(weight_r[k], l0[17][2 + k], l0_triple[2 + k]);
-            product_first[4 + k] <= scale({1'b0, weight_l[k]}, l0[17][4 + k], l0_triple[4 + k]);
+            product_first[k]     <= scale({1'b0, weight_s[k]}, l0_last[k], l0_triple[k]);
+            product_first[2 + k] <= scale(weight_r[k], l0_last[2 + k], l0_triple[2 + k]);
+            product_first[4 + k] <= scale({1'b0, weight_l[k]}, l0_last[4 + k], l0_triple[4 + k]);
         end
         for (n = 0; n < 6; n = n + 1) begin
             product[n] <= product_first[n];

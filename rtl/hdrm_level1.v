@@ -42,6 +42,7 @@ module hdrm_level1 #(
 
     wire gclk;
     wire quad_clk;
+    wire column_clk [0:1];
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
@@ -96,6 +97,20 @@ module hdrm_level1 #(
     assign col20  = stage_col[8*20 +: 8];
     assign pass24 = stage_pass[13*24 +: 13];
     assign phase  = col1[1:0] + 2'd1;
+
+    // Lane banks that move once a level-1 column, at col4[0].
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_column_gate
+            hdrm_clock_gate u_column_gate (
+                .clk         (clk),
+                .enable      (run && lane == h && col4[0]),
+                .force_on    (reset),
+                .test_enable (scan_en),
+                .gclk        (column_clk[h])
+            );
+        end
+    endgenerate
 
     // The stage-1 column is copied here from stage 0 as the timebase forms
     // it, so that the macro controls start at registers of their own.
@@ -236,12 +251,11 @@ module hdrm_level1 #(
     // Tap 2 stands for G1 row -1 in pass 3, so it takes tap 1 there.
     wire [95:0]  upper;
     wire [17:0]  vertical [0:5];
-    reg  [17:0]  vertical_q_first  [0:5];
-    reg  [17:0]  vertical_q        [0:5];
-    reg  [17:0]  vertical_p1_first [0:5];
-    reg  [17:0]  vertical_p1       [0:5];
-    reg  [17:0]  vertical_p2_first [0:5];
-    reg  [17:0]  vertical_p2       [0:5];
+    wire [107:0] vertical_next;
+    wire [323:0] vertical_delay;
+    wire [17:0]  vertical_q        [0:5];
+    wire [17:0]  vertical_p1       [0:5];
+    wire [17:0]  vertical_p2       [0:5];
     wire [19:0]  horizontal [0:5];
     wire [19:0]  horizontal_round [0:5];
     reg  [95:0]  g2_live_first;
@@ -265,18 +279,25 @@ module hdrm_level1 #(
                 .sum     (horizontal[p])
             );
             assign horizontal_round[p] = horizontal[p] + 20'd8;
+            assign vertical_next[18*p +: 18] = vertical[p];
+            assign vertical_q[p]  = vertical_delay[18*p +: 18];
+            assign vertical_p1[p] = vertical_delay[108 + 18*p +: 18];
+            assign vertical_p2[p] = vertical_delay[216 + 18*p +: 18];
         end
     endgenerate
 
+    hdrm_lane_bank #(.WIDTH(108), .DEPTH(3)) u_vertical_bank (
+        .clk_lane0 (column_clk[0]),
+        .clk_lane1 (column_clk[1]),
+        .lane      (lane),
+        .d         (vertical_next),
+        .current   (vertical_delay),
+        .other     ()
+    );
+
     always @(posedge gclk) begin
         for (n = 0; n < 6; n = n + 1) begin
-            vertical_q_first[n]  <= col4[0] ? vertical[n] : vertical_q[n];
-            vertical_p1_first[n] <= col4[0] ? vertical_q[n] : vertical_p1[n];
-            vertical_p2_first[n] <= col4[0] ? vertical_p1[n] : vertical_p2[n];
             g2_live_first[16*n +: 16] <= (col5[1:0] == 2'd3) ? horizontal_round[n][19:4] : g2_live[16*n +: 16];
-            vertical_q[n]  <= vertical_q_first[n];
-            vertical_p1[n] <= vertical_p1_first[n];
-            vertical_p2[n] <= vertical_p2_first[n];
         end
         g2_live <= g2_live_first;
     end
@@ -297,8 +318,8 @@ module hdrm_level1 #(
     // Tap 2 waits seven slots for the G2 column to its right, in a shift
     // register that moves once a level-1 column. As for L0, L1 is formed as
     // (4 G1 + 1 - near - far) >> 2.
-    reg  [95:0]        tap2_delay_first [0:3];
-    reg  [95:0]        tap2_delay [0:3];
+    wire [383:0]       tap2_delay;
+    wire [95:0]        tap2_far;
     wire signed [17:0] vertical_expand [0:5];
     reg  signed [17:0] expand_q_first [0:5];
     reg  signed [17:0] expand_q [0:5];
@@ -310,15 +331,16 @@ module hdrm_level1 #(
     reg  signed [16:0] l1_first [0:5];
     reg  signed [16:0] l1 [0:5];
 
-    always @(posedge gclk) begin
-        tap2_delay_first[0] <= col4[0] ? tap2_column : tap2_delay[0];
-        tap2_delay_first[1] <= col4[0] ? tap2_delay[0] : tap2_delay[1];
-        tap2_delay_first[2] <= col4[0] ? tap2_delay[1] : tap2_delay[2];
-        tap2_delay_first[3] <= col4[0] ? tap2_delay[2] : tap2_delay[3];
-        for (n = 0; n < 4; n = n + 1) begin
-            tap2_delay[n] <= tap2_delay_first[n];
-        end
-    end
+    hdrm_lane_bank #(.WIDTH(96), .DEPTH(4)) u_tap2_bank (
+        .clk_lane0 (column_clk[0]),
+        .clk_lane1 (column_clk[1]),
+        .lane      (lane),
+        .d         (tap2_column),
+        .current   (tap2_delay),
+        .other     ()
+    );
+
+    assign tap2_far = tap2_delay[96*3 +: 96];
 
     generate
         for (p = 0; p < 6; p = p + 1) begin : g_expand
@@ -330,7 +352,7 @@ module hdrm_level1 #(
             );
             assign expand_near[p] = pick_p11[p] ? expand_p[p] : expand_q[p];
             assign expand_far[p]  = far_p11[p] ? expand_p[p] : expand_q[p];
-            assign l1_sum[p]      = $signed({2'b00, tap2_delay[3][16*p +: 16], 2'b01}) - expand_near[p] - expand_far[p];
+            assign l1_sum[p]      = $signed({2'b00, tap2_far[16*p +: 16], 2'b01}) - expand_near[p] - expand_far[p];
         end
     endgenerate
 

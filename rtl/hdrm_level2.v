@@ -33,6 +33,8 @@ module hdrm_level2 #(
 
     wire gclk;
     wire quad_clk;
+    wire capture_clk;
+    wire copy_clk;
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
@@ -230,12 +232,22 @@ module hdrm_level2 #(
     end
 
     // The tap-1 read clocks u_lvl1 at the lane-0 edge of psi 2, so the lane-1
-    // halves of the early and late words are captured there.
+    // halves of the early and late words are captured there. The capture and
+    // copy registers load at every edge of their own gates.
+    hdrm_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (run && phase == 2'd2 && !lane),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        early_capture <= lane_planes(early_word, 1'b1);
+        late_capture  <= lane_planes(late_word, 1'b1);
+    end
+
     always @(posedge gclk) begin
-        if (phase == 2'd2 && !lane) begin
-            early_capture <= lane_planes(early_word, 1'b1);
-            late_capture  <= lane_planes(late_word, 1'b1);
-        end
         early_hold_first <= (phase == 2'd2) ? (lane ? early_capture : lane_planes(early_word, 1'b0)) : early_hold;
         late_hold_first  <= (phase == 2'd2) ? (lane ? late_capture : lane_planes(late_word, 1'b0)) : late_hold;
         early_hold       <= early_hold_first;
@@ -246,10 +258,16 @@ module hdrm_level2 #(
     // used the old one, in the lane-1 cycle. Where stage 5 is still in an odd
     // pass, a G1 write clocks u_lvl1 in the lane-0 cycle and no copy is
     // written, so the word is taken in the lane-0 cycle instead.
-    always @(posedge gclk) begin
-        if (phase == 2'd0 && lane != pass5[0]) begin
-            copy_hold <= copy_macro ? lvl2_rdata[191:0] : lvl1_rdata[191:0];
-        end
+    hdrm_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (run && phase == 2'd0 && lane != pass5[0]),
+        .force_on    (reset),
+        .test_enable (scan_en),
+        .gclk        (copy_clk)
+    );
+
+    always @(posedge copy_clk) begin
+        copy_hold <= copy_macro ? lvl2_rdata[191:0] : lvl1_rdata[191:0];
     end
 
     assign g2_early = early_hold;

@@ -38,6 +38,8 @@ module hdrm_row_buffer #(
 
     wire gclk;
     wire quad_clk;
+    wire hold1_clk [0:1];
+    wire hold2_clk [0:1];
 
     hdrm_clock_gate u_clock_gate (
         .clk         (clk),
@@ -74,6 +76,28 @@ module hdrm_row_buffer #(
     assign phase_next  = phase + 2'd1;
     assign fetch_odd   = pass1_odd ^ group1_last;
     assign fetch_group = group1_last ? 6'd0 : col1[7:2] + 6'd1;
+
+    // Lane banks of the two tap holds, loaded at phase 2 and phase 3.
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_hold_gate
+            hdrm_clock_gate u_hold1_gate (
+                .clk         (clk),
+                .enable      (run && lane == h && phase == 2'd2),
+                .force_on    (reset),
+                .test_enable (scan_en),
+                .gclk        (hold1_clk[h])
+            );
+
+            hdrm_clock_gate u_hold2_gate (
+                .clk         (clk),
+                .enable      (run && lane == h && phase == 2'd3),
+                .force_on    (reset),
+                .test_enable (scan_en),
+                .gclk        (hold2_clk[h])
+            );
+        end
+    endgenerate
 
     // The stage-1 position is copied here from stage 0 as the timebase forms
     // it, so that the macro controls start at registers of their own.
@@ -124,10 +148,10 @@ module hdrm_row_buffer #(
     // Macro 2b + h holds bracket b (s, r, l) of lane h. A macro is clocked
     // only in the cycles that its table uses, so a read word stays on rdata
     // until the hold of its lane takes it.
-    reg  [127:0] hold1_first [0:2];
-    reg  [127:0] hold1 [0:2];
-    reg  [127:0] hold2_first [0:2];
-    reg  [127:0] hold2 [0:2];
+    wire [383:0] hold1_word;
+    wire [383:0] hold2_word;
+    wire [127:0] hold1 [0:2];
+    wire [127:0] hold2 [0:2];
     reg  [23:0]  couple_first;
     reg  [23:0]  couple;
     reg  [7:0]   line_count;
@@ -255,13 +279,32 @@ module hdrm_row_buffer #(
 
     assign line_word = (line_read_odd == lane) ? lane_rdata[0] : lane_rdata[1];
 
-    always @(posedge gclk) begin
-        for (b = 0; b < 3; b = b + 1) begin
-            hold1_first[b] <= (phase == 2'd2) ? lane_rdata[b] : hold1[b];
-            hold2_first[b] <= (phase == 2'd3) ? lane_rdata[b] : hold2[b];
-            hold1[b]       <= hold1_first[b];
-            hold2[b]       <= hold2_first[b];
+    hdrm_lane_bank #(.WIDTH(384), .DEPTH(1)) u_hold1_bank (
+        .clk_lane0 (hold1_clk[0]),
+        .clk_lane1 (hold1_clk[1]),
+        .lane      (lane),
+        .d         ({lane_rdata[2], lane_rdata[1], lane_rdata[0]}),
+        .current   (hold1_word),
+        .other     ()
+    );
+
+    hdrm_lane_bank #(.WIDTH(384), .DEPTH(1)) u_hold2_bank (
+        .clk_lane0 (hold2_clk[0]),
+        .clk_lane1 (hold2_clk[1]),
+        .lane      (lane),
+        .d         ({lane_rdata[2], lane_rdata[1], lane_rdata[0]}),
+        .current   (hold2_word),
+        .other     ()
+    );
+
+    generate
+        for (m = 0; m < 3; m = m + 1) begin : g_hold
+            assign hold1[m] = hold1_word[128*m +: 128];
+            assign hold2[m] = hold2_word[128*m +: 128];
         end
+    endgenerate
+
+    always @(posedge gclk) begin
         couple_first    <= (phase == 2'd3) ? hold2[2][127:104] : couple;
         couple          <= couple_first;
         line_hold_first <= (phase == 2'd0) ? line_word : line_hold;
