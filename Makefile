@@ -84,7 +84,7 @@ PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
 EQUIVALENCE_DIR := $(FLOW_BUILD)/equivalence
 CHECK_SDC_DIR ?= flow
 # Hooks of the stages after placement restart the flow only from their own stage.
-ROUTE_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/write_views.tcl \
+ROUTE_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/power_recover.tcl flow/post_route.tcl flow/write_views.tcl \
     flow/write_final.tcl flow/picture.tcl flow/write_mode_sdc.tcl flow/write_scan_chains.tcl
 FLOW_SOURCES := flow/config.mk flow/reef_hdrm.pins flow/reef_hdrm_func.sdc \
     $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
@@ -114,7 +114,7 @@ $(DIGESTS)/clock_tree: flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl
 	$(write_digest)
 $(DIGESTS)/global_route: flow/global_route.tcl FORCE
 	$(write_digest)
-$(DIGESTS)/detail_route: flow/detail_route.tcl flow/eco.tcl FORCE
+$(DIGESTS)/detail_route: flow/detail_route.tcl flow/eco.tcl flow/power_recover.tcl flow/post_route.tcl FORCE
 	$(write_digest)
 $(DIGESTS)/write_final: flow/write_final.tcl FORCE
 	$(write_digest)

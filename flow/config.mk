@@ -84,12 +84,18 @@ export HOLD_SLACK_MARGIN = 10
 # holds the layout to 10 ps of hold and 20 ps of setup.
 export REEF_ECO_HOLD_MARGIN = 12
 export REEF_ECO_SETUP_MARGIN = 25
+# Power recovery after the ECO (flow/power_recover.tcl) takes out setup-repair
+# buffers with more than REEF_POWER_SLACK of setup slack whose loads lie
+# within REEF_POWER_REACH um. The router's own power recovery (sizing down)
+# is not used: on this design it took back every change (runs/release_1_2.rst).
+export REEF_POWER_SLACK = 100
+export REEF_POWER_REACH = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 
 # FILL
 # The rows are filled before detailed routing (detail_route.tcl). The fill

@@ -10,6 +10,7 @@
 # than REEF_ECO_SETUP_MARGIN at the slow corner or less hold slack than
 # REEF_ECO_HOLD_MARGIN at the fast corner, those paths are repaired, the touched nets lose their wires and are routed again, and the
 # rows are filled again before the router runs, as in detail_route.tcl. The
+# nets of a removed cell are passed in by name. The
 # routed result is extracted and timed again the same way.
 set eco_spef $::env(RESULTS_DIR)/5_eco.spef
 set hold_margin $::env(REEF_ECO_HOLD_MARGIN)
@@ -30,48 +31,67 @@ proc eco_time {spef label} {
     return [list $setup $hold]
 }
 
-lassign [eco_time $eco_spef "before the repair"] setup_slack hold_slack
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
-    puts "ECO: nothing to repair"
-    return
-}
-
-# Cells as they stand, to find what the repair changed.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-remove_fillers
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-detailed_placement
-
-# Every net on a new, resized or moved cell is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-            [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
+# CELLS AND ROUTES OF A REPAIR
+# A net is routed again when a cell on it is new, resized or moved, and the
+# rows are filled again before the router runs, as in detail_route.tcl. The
+# nets of a removed cell are passed in by name.
+proc eco_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+    return $cells
+}
+
+proc eco_route {before {nets {}}} {
+    set touched [dict create]
+    set block [ord::get_db_block]
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
         }
     }
-}
-puts "ECO: [dict size $touched] nets to route again"
-
-global_route -start_incremental
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+                [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
-}
-source $::env(REEF_FLOW_DIR)/detail_route.tcl
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+    puts "ECO: [dict size $touched] nets to route again"
 
-eco_time $eco_spef "after the repair"
+    global_route -start_incremental
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    source $::env(REEF_FLOW_DIR)/detail_route.tcl
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+}
+
+
+# REPAIR TO THE MARGINS
+proc eco_repair {spef setup_margin hold_margin label} {
+    lassign [eco_time $spef "before $label"] setup_slack hold_slack
+    if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+        puts "ECO: nothing to repair"
+        return
+    }
+    set before [eco_cells]
+    remove_fillers
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    detailed_placement
+    eco_route $before
+    eco_time $spef "after $label"
+}
+
+eco_repair $eco_spef $setup_margin $hold_margin "the repair"
