@@ -33,6 +33,9 @@ export REEF_PIN_FILE = $(FLOW_DIR)/reef_hdrm.pins
 export REEF_UTILIZATION = 0.53
 export REEF_ASPECT = 1.8
 export REEF_CORE_MARGIN = 2.16
+# The outline of release 1.1, which the parent's floorplan and supply feeds
+# hold. Derived from the release 1.2 netlist it would be 332.478 x 184.680 um.
+export REEF_OUTLINE = 333.072 184.950
 export REEF_NARROW_CHANNEL = 12
 export REEF_WIDE_CHANNEL = 20
 export REEF_MACRO_GAP = 0.216

@@ -52,6 +52,14 @@ set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_widt
 set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
+puts [format "Floorplan: derived die %.3f x %.3f um" $die_width $die_height]
+
+# The hand-off outline stays as frozen, whatever the netlist's area now gives.
+if {[info exists ::env(REEF_OUTLINE)] && $::env(REEF_OUTLINE) ne ""} {
+    lassign $::env(REEF_OUTLINE) die_width die_height
+    set core_width [expr {$die_width - 2.0 * $margin}]
+    set core_height [expr {$die_height - 2.0 * $margin}]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
