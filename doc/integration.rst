@@ -350,9 +350,10 @@ Power
 -----
 
 Since release 1.1 the macro needs a quarter of the feed points of
-release 1.0. Its static drop (1.28% on VDD and 1.55% on VSS, 8.9 and
-10.8 mV of 0.7 V, release 1.1) holds only for the feeds it was measured
-with, and the parent must feed both rails in that pattern:
+release 1.0. Its static drop (1.39% on VDD and 1.38% on VSS, 9.7 mV of
+0.7 V on each, release 1.2; 1.28% and 1.55% on release 1.1) holds only for
+the feeds it was measured with, and the parent must feed both rails in that
+pattern:
 
 - Feeds on the macro's vertical M9 straps on a 43.2 um grid for each net,
   no denser in either direction: VDD columns from x = 10.76 um and VSS
@@ -367,16 +368,21 @@ with, and the parent must feed both rails in that pattern:
 they are the ``[power]`` sources of ``signoff/reef_hdrm.toml``. The drop was
 computed with ideal supplies at the feeds. The M5 and M6 straps inside the
 macro stand 5.4 um apart, which is what lets the feeds thin out
-(``doc/spec.rst``, Supply grid). The worst drop lies in the channel between
-``u_row_r0`` and ``u_row_r1``, at trunk buffers of the clock tree
-(``runs/release_1_1.rst``). The macro drew 102.5 mW on the workload at
-TT (0.7 V), 146 mA on each rail, or about 3.7 mA a feed.
+(``doc/spec.rst``, Supply grid). The worst drop on VDD lies at a branch
+buffer of the collapse's clock tree in the channel below the SRAM row
+(x = 87.4 um, y = 166.1 um, release 1.2, ``runs/release_1_2.rst``); on
+release 1.1 it lay in the channel between ``u_row_r0`` and ``u_row_r1``,
+at trunk buffers of the clock tree. The macro draws 94.0 mW on the workload
+at TT (0.7 V), 134 mA on each rail, or about 3.4 mA a feed (102.5 mW on
+release 1.1).
 The SRAMs were counted at 2.5 mW (256x128) and 4 mW (256x256), because
 their views have no power, so the current is an estimate.
 
 The 3% limit per rail is shared with the top level, since the drops add.
 With the macro's figures, the parent's grid must hold the feeds within
-12.1 mV (1.72%) of VDD and 10.2 mV (1.45%) of VSS at that current. A parent
+11.3 mV (1.61%) of VDD and 11.3 mV (1.62%) of VSS at that current. A
+parent grid held to release 1.1's budget (12.1 mV at 146 mA on VDD) drops
+about 11.1 mV at the 134 mA of release 1.2, so it still meets the share. A parent
 that feeds more sparsely, on another layer or at other points must measure
 the macro's drop again.
 
@@ -387,13 +393,13 @@ Inside the macro each SRAM clock pin is hung on the register tree so that
 it sees the clock ahead of its interface flops, which covers the SRAMs'
 50 ps hold without hold buffers. Each SRAM has its own clock gate beside its
 pin, and feed wires longer than 150 um are cut by repeaters. The offsets at
-FF range from 50.0 ps (``u_row_l1``) to 146.0 ps (``u_row_s1``), against a
-40 ps minimum (release 1.1, ``runs/release_1_1.rst``; 57.8 to 96.6 ps on
-release 1.0). The parent must not
+FF range from 62.8 ps (``u_row_r0`` and ``u_row_r1``) to 99.0 ps
+(``u_col``), against a 40 ps minimum (release 1.2, ``runs/release_1_2.rst``;
+50.0 to 146.0 ps on release 1.1, 57.8 to 96.6 ps on release 1.0). The parent must not
 balance or buffer these pins, which lie wholly inside the macro.
 
 The parent's tree sees the following at the clock pins of the macro, from
-``make clock-report`` on the extracted design (release 1.1). Registers and the
+``make clock-report`` on the extracted design (release 1.2). Registers and the
 ten SRAM pins are counted together, so the minimum and the skew of ``clk``
 are those of the early SRAM pins.
 
@@ -406,26 +412,30 @@ are those of the early SRAM pins.
      - skew (ps)
    * - ``clk``
      - FF
-     - 110.8 / 268.6 / 290.2
-     - 179.4
+     - 185.0 / 292.2 / 306.4
+     - 121.3
    * - ``clk``
      - SS
-     - 204.9 / 491.0 / 513.3
-     - 308.4
+     - 349.8 / 550.6 / 588.2
+     - 238.4
    * - ``ring_clk``
      - FF
-     - 117.3 / 123.1 / 125.3
-     - 8.0
+     - 127.0 / 131.2 / 133.4
+     - 6.4
    * - ``ring_clk``
      - SS
-     - 221.6 / 231.8 / 234.3
-     - 12.7
+     - 240.3 / 249.0 / 252.1
+     - 11.8
 
-Over the registers alone the tree builder reported 431.9 to 446.0 ps of
-latency and 14.1 ps of skew on ``clk`` at SS (release 1.1; 403.1 to
-426.8 ps and 23.7 ps on release 1.0). The tree is balanced on purpose, with
-its skew held to 20 ps, and its leaves aim at a 65 ps clock slew at SS
-(42.6 ps at TT at the clock pins); the mean insertion at FF is 10 ps
-longer than release 1.0's. The parent should balance
+Over the registers alone the tree builder reported 508.6 to 523.4 ps of
+latency and 14.8 ps of skew on ``clk`` at SS (release 1.2; 431.9 to
+446.0 ps and 14.1 ps on release 1.1, 403.1 to 426.8 ps and 23.7 ps on
+release 1.0). The tree is balanced on purpose, with its skew held to 20 ps,
+and its leaves aim at a 65 ps clock slew at SS (43.3 ps at TT at the clock
+pins). The lane banks add nine gates, each with a tree of its own, and the
+tree now has ten levels of buffers and gates from the port where it had
+nine (``scripts/clock_levels.py``). The balanced tree holds every branch
+back to the latest, so the mean insertion at FF is 23.6 ps longer than
+release 1.1's (292.2 against 268.6 ps). The parent should balance
 ``clk`` at the macro against the mean register arrival, which is also the
 reference of the port budgets.

@@ -511,6 +511,23 @@ stay equivalent by reasoning only.
   number of groups. Words read before they are first written are stale in
   both designs, and the stripe edge logic masks them.
 
+With the lane banks (release 1.2, run rel12c) the draw caught all 30
+mutants over all modules, one of them proved equivalent by sign-off (a bit
+of the stage-pass increment), and 17 of 20 in control logic, one proved
+equivalent. The mutants of the draw moved with the RTL: the stage-3 pass
+counter was not drawn, and a new mutant of the draw in ``hdrm_lane_bank``
+(a bank index) was caught. Three control mutants survive: the load enables
+of ``d1_row`` and bit 3 of the next ``line_count``, as on release 1.1 (now
+at ``hdrm_level2.v`` line 291 and ``hdrm_row_buffer.v`` line 264), and the
+load condition of ``early_macro`` stuck at 1 (``hdrm_level2.v`` line 225),
+which sign-off proved equivalent on release 1.1 and left undecided on 1.2.
+``early_macro`` picks the SRAM of the early word, which is read only in the
+two cycles of phase 2 (by ``early_capture`` and ``early_hold_first``). In
+both designs the value seen there is the one loaded at the quad edge that
+ends phase 1, so the extra loads at the edges that end phases 2, 3 and 0
+are overwritten before any read. That is reasoning, not a proof, and it
+stays a listed weakness with the other two.
+
 ``r1_odd[16]`` was equivalent on the earlier RTL. The inverted output also
 fed the register's own hold path, so the bit toggled at every edge without a
 load, and the row words took the field exactly two edges after each load,

@@ -438,3 +438,82 @@ is in the file named in the last column.
      - 0 (router and deck)
      - cells 83,959 placed; 102.51 mW; drop 1.55%
      - ``release_1_1.rst``
+   * - t12a1
+     - ``44e8000``
+     - release 1.1 with the first power stage (every ``rebuffer`` and
+       ``split`` buffer with 60 ps taken out); stopped after routing
+     - -307.4 (ECO log)
+     - not judged
+     - -11.2 (ECO log)
+     - not counted
+     - not judged
+     - not judged
+     - ``release_1_2.rst``
+   * - t12a2
+     - ``44e8000``
+     - release 1.1 with ``rebuffer`` removal at 60 ps at both ends; sign-off
+       ``--only power,slack``
+     - +31.4 (sign-off)
+     - 0 (sign-off)
+     - +13.9 at FF (sign-off)
+     - not counted
+     - not judged
+     - 102.16 mW
+     - ``release_1_2.rst``
+   * - t12a3
+     - ``44e8000``
+     - release 1.1, sizing down first, removal at 100 ps; sign-off
+       ``--only power``
+     - +22.2 (ECO log)
+     - not judged
+     - +14.7 (ECO log)
+     - not counted
+     - not judged
+     - 102.17 mW
+     - ``release_1_2.rst``
+   * - t12b
+     - ``730c917``
+     - lane banks, removal at 100 ps; sign-off ``--only power,slack,electrical``:
+       electrical failed (slew at 297 pins)
+     - +33.7 (sign-off)
+     - 0 (sign-off)
+     - +14.4 at FF (sign-off)
+     - not counted
+     - not judged
+     - 93.97 mW
+     - ``release_1_2.rst``
+   * - t12c
+     - ``730c917``
+     - lane banks, removal within 10 um; sign-off
+       ``--only power,slack,electrical,routing,ir,goals``: ir stopped (die
+       332.478 x 184.680 um)
+     - +35.3 (sign-off)
+     - 0 (sign-off)
+     - +14.4 at FF (sign-off)
+     - not counted
+     - 0 (router)
+     - 94.23 mW
+     - ``release_1_2.rst``
+   * - t12d, t12e
+     - ``730c917``
+     - t12c with sizing told to take 30% of paths, then a few cells at a
+       time; not judged
+     - +25.4, +25.5 (ECO log)
+     - not judged
+     - +14.6 (ECO log)
+     - not counted
+     - not judged
+     - not judged
+     - ``release_1_2.rst``
+   * - rel12c
+     - ``730c917``
+     - the candidate of release 1.2, commit ``2b1bf2b`` from a clean clone,
+       empty build; whole sign-off with ``--record``: SIGNOFF PASS (28
+       passed)
+     - +37.7 (sign-off)
+     - 0 (sign-off)
+     - +14.2 at FF (sign-off)
+     - not counted
+     - 0 (router and deck)
+     - cells 82,161 placed, 13,984 um2; 94.01 mW; drop 1.39%
+     - ``release_1_2.rst``

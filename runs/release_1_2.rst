@@ -206,3 +206,263 @@ retimed, which leaves 10,305 of its 68,453 compare points, and nothing was
 retimed; the equivalence check proves no register one by one, so such a
 listing would not rest on a proof. The inverters therefore stay, with the
 register settings of 1.1, and the lane banks took the power target instead.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``2b1bf2b``
+with an empty build folder built every stage from the RTL to the hand-off
+views at 8 threads (run rel12c), ran the whole sign-off (``-j 4``) and the
+own checks, in 98 minutes with the rebuild of release 1.0 for the hold-buffer
+comparison. The verdict::
+
+    SIGNOFF PASS reef_hdrm-layout: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  size         2 of 2 items passed, 88 s
+    PASS  structure    6 of 6 items passed, 108 s
+    PASS  equiv        6 of 6 items passed, 510 s
+    PASS  crossings    7 of 7 items passed, 629 s
+    PASS  lvs          7 of 7 items passed, 724 s
+    PASS  placement    4 of 4 items passed, 1052 s
+    PASS  parasitics   3 of 3 items passed, 1560 s
+    PASS  electrical   13 of 13 items passed, 1560 s
+    PASS  slack        45 of 45 items passed, 1567 s
+    PASS  corners      11 of 11 items passed, 1567 s
+    PASS  bench        16 of 16 items passed, 1754 s
+    PASS  power        4 of 4 items passed, 1780 s
+    PASS  grid         7 of 7 items passed, 2158 s
+    PASS  rtl          7 of 7 items passed, 2219 s
+    PASS  routing      5 of 5 items passed, 2656 s
+    PASS  coverage     3 of 3 items passed, 2660 s
+    PASS  ir           2 of 2 items passed, 2882 s
+    PASS  exceptions   3 of 3 items passed, 2951 s
+    PASS  constrained  19 of 19 items passed, 2952 s
+    PASS  clocks       16 of 16 items passed, 2953 s
+    PASS  sdc          21 of 21 items passed, 2953 s
+    PASS  macros       11 of 11 items passed, 3091 s
+    PASS  gatesim      24 of 24 items passed, 3383 s
+    PASS  mutants      2 of 2 items passed, 4883 s
+    PASS  drc          3 of 3 items passed, 5027 s
+    PASS  goals        12 of 12 items passed, 0 s
+
+The goals check passed power (94.006 mW, at most 100), placed cells
+(82,161, at most 85,000), hold at FF in both modes and overall
+(0.014180 ns, at least 0.010), the drop (1.3853%, at most 2.5), setup
+(0.037722 ns, at least 0.020), the die area, the throughputs at W = 256, 64
+and 16 and the stall bound. The record check wrote 20 figures to
+``runs/signoff.csv`` under ``reef_hdrm-layout``. The own checks after it::
+
+    PASS scan shift: 8 chains, 22188 flops, longest 3117, 4804 bits out and every flop in place
+    PASS reset xprop: 14 control outputs known after reset, 702 clk and 64 ring_clk cycles
+    PASS clock report: smallest SRAM offset 62.8 ps at FF (limit 40 ps), clk skew 121.3 ps, ring_clk skew 6.4 ps
+    check_floorplan: all floorplan and scan targets met
+    PASS slvt share: SLVT 0.0% (limit 35%), RVT 84.2%, LVT 15.8% of 82161 cells
+    PASS hold buffers: 98 on scan links after, against 5416 before (at most 2708, 50%)
+
+``make signoff`` exited 0. The floorplan check read a starting utilization
+of 52.85% in the held outline (53.02% on 1.1). Notes of the run that bound
+its results, as on 1.1: the SRAM views are typical only, so slacks at their
+pins and their power are estimates; the drop is static with ideal supplies
+at the 120 feed points of each net; the DRC deck ran on 130 of the die's
+646 windows and did not judge 95,006 markers in 16 rules that stock blocks
+break too; LVS traced metal and vias to the cells' pins; both equivalence
+checks compare with ``scan_en`` at 0, and 754 of the rtl check's 68,453
+compare points rest on 20,000 random cycles; three control mutants survive
+(``doc/verification.rst``). Coverage: 100% of lines, 99.8% of branches.
+
+Flops of release 1.2 by clock gate
+----------------------------------
+
+The same table on the synthesized netlist of rel12c, with rel12c's power
+table, is ``runs/flop_table_1_2.rst``:
+
+.. include:: flop_table_1_2.rst
+
+The flops draw 26.45 mW against 33.46, and the clock buffers under them
+8.21 against 9.73 mW. Level 0 clocks its 3,180 bank flops on its quad gate
+and its lane-0 gate, each open in 48.9% of the cycles, and level 1 and the
+row buffer clock their banks on gates open in 24.5% and 12.2% of the
+cycles. The
+engines' lane-rate gates clock 10,284 flops against 16,752.
+
+Release 1.1 against 1.2
+-----------------------
+
+1.1 is the release run of ``57e3df7`` (layout rel11); 1.2 is run rel12c.
+Power by group (``scripts/power_groups.py`` with ``--netlist``, the SRAMs'
+29.5 mW of ``power.macro_mw`` on top of their Liberty part):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.0 cells
+     - 1.0 mW
+     - 1.1 cells
+     - 1.1 mW
+     - 1.2 cells
+     - 1.2 mW
+   * - scan flops
+     - 22,197
+     - 33.62
+     - 22,197
+     - 33.46
+     - 22,197
+     - 26.45
+   * - SRAMs (Liberty part and ``power.macro_mw``)
+     - 10
+     - 44.25
+     - 10
+     - 44.26
+     - 10
+     - 44.27
+   * - clock buffers and SRAM clock repeaters
+     - 1,132
+     - 10.94
+     - 907
+     - 9.73
+     - 991
+     - 8.21
+   * - clock gates
+     - 67
+     - 0.13
+     - 67
+     - 0.13
+     - 76
+     - 0.14
+   * - hold buffers
+     - 7,629
+     - 1.27
+     - 2,519
+     - 0.67
+     - 2,800
+     - 0.53
+   * - setup-repair buffers
+     - 3,792
+     - 2.93
+     - 4,276
+     - 3.36
+     - 4,390
+     - 3.55
+   * - inverters behind a flop's QN
+     - 17,905
+     - 2.63
+     - 17,866
+     - 2.72
+     - 15,959
+     - 2.25
+   * - other logic
+     - 36,094
+     - 7.79
+     - 36,127
+     - 8.17
+     - 35,748
+     - 8.62
+   * - total
+     -
+     - 103.56
+     -
+     - 102.51
+     -
+     - 94.01
+
+The banks took 7.01 mW from the flops and 1.52 mW from the clock buffers.
+Synthesis left 15,959 inverters behind QN against 17,866, 0.47 mW less.
+The other logic, which holds the lane selects, drew 0.45 mW more, and the
+setup repair 0.19 mW more. The power stage took out 54 setup-repair buffers in
+rel12c.
+
+The clock tree by level (``scripts/clock_levels.py``): on 1.1, 9.86 mW in
+nine levels of ``clk``, 8.71 mW of it in the last two (722 buffers); on
+1.2, 8.35 mW in ten levels, 7.03 mW in levels 8 and 9 (785 buffers). The
+engines' clock gates sit within 12 um of their flops' centroid, but for the
+collapse's lane-rate gate (25.2 um, 31.6 on 1.1) and level 1's quad gate
+(43.4 um, 56.0 on 1.1), whose flops are spread over the band; the tree
+settings were left as they were.
+
+Worst paths
+-----------
+
+From the whole run's timing reports (``timing/func/SS/setup.rpt``,
+``timing/func/FF/hold.rpt``) and, for the clock-gating checks, a session of
+the router on the final database with the SS SPEF and the committed
+functional SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - start point
+     - end point
+   * - setup, SS
+     - +37.7 ps
+     - ``u_pyramid.u_row_buffer.u_normalize_tap1.level[2]``
+     - ``u_pyramid.u_row_buffer.u_normalize_tap1.norm[42]``
+   * - setup, SS
+     - +39.5 ps
+     - ``u_pyramid.width[2]``
+     - ``u_pyramid.u_collapse.line_b_back[6]``
+   * - setup, SS
+     - +42.1 ps
+     - ``u_shadow.shadow[155]``
+     - ``u_input.u_normalize.norm[60]``
+   * - setup, SS
+     - +43.0 ps
+     - ``u_pyramid.u_level1.weight1_l[0][1]``
+     - ``u_pyramid.u_level1.product_first[4][24]``
+   * - hold, FF (both modes)
+     - +14.2 ps
+     - ``u_shadow.shadow[273]``
+     - ``SI`` of ``u_shadow.shadow[276]`` (a scan link)
+   * - hold, FF
+     - +14.3 ps
+     - ``u_pyramid.u_level0.vertical_q[0][0]``
+     - ``u_pyramid.u_level0.vertical_q_first[3][1]`` (a scan link)
+   * - clock gating, SS
+     - +70.2 ps
+     - ``u_input.cursor_pass[7]``
+     - ``ENA`` of ``u_shadow.u_clock_gate``
+   * - clock gating, SS
+     - +83.4 ps
+     - (the head load enable)
+     - ``ENA`` of ``u_input.u_clock_gate_head``
+   * - clock gating, SS
+     - +131.0 ps
+     - (``run`` and ``col4[0]``)
+     - ``ENA`` of ``u_level1.g_column_gate[0].u_column_gate``, the worst
+       of the new bank gates
+
+The worst setup path is the tap-1 normalization, as on 1.1, 3.4 ps closer.
+No path through a lane select is among the worst five; the synthesis
+estimate named ``u_input.lane`` into ``u_level1.g2_live_first`` as its
+latest path (P-5), and the layout repaired it. Hold is still set by scan
+links within one leaf.
+
+What failed or went unchecked
+-----------------------------
+
+- Synthesis kept the inverters behind QN: registers in the complement
+  failed sign-off's rtl check (above, Inverters behind QN).
+- The router's power recovery by sizing kept none of its changes on this
+  design (trials t12a3, t12c, t12d, t12e), so the power stage only takes out
+  setup-repair buffers; in rel12c it took out 54.
+- Taking out buffers by slack alone broke setup or the slew limit (t12a1,
+  t12b); the stage keeps to buffers whose loads lie within 10 um.
+- Three figures are worse than on 1.1, each within its limit and with its
+  reason in the README (Targets and results): the VDD drop, the hold
+  buffers on scan links and the wire length. The mean clock insertion at
+  FF is 23.6 ps longer (``doc/integration.rst``, SRAM clocks).
+- The lane registers of the collapse, the level-1 tap holds and the row
+  buffer's gather and line holds were not banked.
+- The four-state runs of the locked testbench on the RTL and the review's
+  lock-step run against the 1.1 RTL were run once and are not kept as
+  tests; the locked testbench in sign-off's bench and gatesim checks is
+  what stands.
+- The drop is static with ideal supplies at the 120 feed points of each
+  net; the SRAM views are typical only, so SRAM slacks and power are
+  estimates, as on 1.1.

@@ -9,16 +9,52 @@ mapper. It is one flat ASAP7 hard macro, `reef_hdrm`, with ten kit SRAMs,
 timed at 943 ps (1.06 GHz) at SS with 5% OCV. It works on two color lanes,
 so it takes one quad every two cycles.
 
-![Layout of reef_hdrm, release 1.1 candidate](runs/layout.png)
+![Layout of reef_hdrm, release 1.2](runs/layout.png)
 
-The layout of release 1.1's candidate (run rel11, commit `028f8aa`), as a
-plan (`make layout-picture`): the ten SRAMs in the north row (dark),
-mirrored in pairs around their pin channels, the M9 supply straps (brown
-lines), the signal pins on the south and west edges (red), and the logic
-band with its registers coloured by unit (input and normalization orange,
-weights red, row buffer blue, level 0 green, level 1 purple, level 2 cyan,
-collapse light orange, output pink; other registers dark grey, logic cells
-light grey).
+The layout of release 1.2 (run rel12c, commit `2b1bf2b`), as a plan
+(`make layout-picture`): the ten SRAMs in the north row (dark), mirrored in
+pairs around their pin channels, the M9 supply straps (brown lines), the
+signal pins on the south and west edges (red), and the logic band with its
+registers coloured by unit (input and normalization orange, weights red,
+row buffer blue, level 0 green, level 1 purple, level 2 cyan, collapse
+light orange, output pink; other registers dark grey, logic cells light
+grey).
+
+## Release 1.2
+
+Release 1.2 recovers power at its causes (`runs/release_1_2.rst`). A table
+of the flops by the gate that clocks them (`make flop-table`) showed that
+the engines' lane-rate gates clocked 16,752 of the 22,197 flops, 30.2 of
+the flops' 33.5 mW, although a lane's value changed in only 4.5 to 12.8% of
+the cycles outside level 0. Those flops are lane registers, pairs that both
+move at every run edge and hold the two lanes in turn. The changes:
+
+- the longest lane registers are banked by lane: each lane's bank is
+  clocked only at its own lane's load edges behind a gate of its own, and
+  the logic reads the current lane's bank (`doc/spec.rst`, Lane register
+  banks; `rtl/hdrm_lane_bank.v`). The plan was reviewed before the RTL
+  changed (`doc/design_review.rst`, P-1 to P-5);
+- three level-2 registers loaded once a slot at most get gates of their own;
+- a power recovery stage after the routed ECO takes out setup-repair
+  buffers that setup does not need (`flow/power_recover.tcl`);
+- the outline is held at release 1.1's, which the parent's floorplan and
+  supply feeds expect (`REEF_OUTLINE`).
+
+The RTL freeze moves to commit `730c917`, the banked RTL, because the flop
+table of release 1.1 is a report that the RTL itself set the power.
+Synthesis could not take the 15,959 inverters behind the flops' only output
+QN into the logic: registers stored in the complement fail sign-off's rtl
+check, and nothing else keeps every register (`runs/release_1_2.rst`,
+Inverters behind QN).
+
+The candidate is commit `2b1bf2b`, built from the RTL in a clean clone
+(run rel12c). `make signoff SIGNOFF_FLAGS=--record` on it gave
+**SIGNOFF PASS reef_hdrm-layout**: 28 checks passed; frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge (record wrote
+`runs/signoff.csv`). The own checks passed after it. Power on the workload
+is 94.01 mW against the 100 mW target (102.51 mW on 1.1). Release 1.2 is
+commit `f430608`, which adds the figures of that run; its release run is
+recorded in `runs/release_1_2.rst`, Release run.
 
 ## Release 1.1
 
@@ -52,7 +88,9 @@ The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 `57e3df7` with an empty build folder, rebuilt layout rel11 byte for byte and gave
 **SIGNOFF FAIL reef_hdrm-layout: 28 passed; failed: goals** (`runs/release_1_1.rst`, Release run). The power target is missed
 and listed (below, Open), and `--release` admits no open item, so release
-1.1 is not signed off; every other check passed.
+1.1 is not signed off; every other check passed. It stays buildable from its
+commit: `git checkout 57e3df7` and `make signoff SIGNOFF_FLAGS=--release`
+repeat that run.
 
 ## Release 1.0
 
@@ -68,48 +106,67 @@ out equal byte for byte), for the comparisons of `make hold-buffers`.
 
 ## Targets and results
 
-Release 1.1 figures come from the whole sign-off run on the candidate
-(`runs/release_1_1.rst`) and the own checks that the same `make signoff`
-ran after it; release 1.0 figures from its release run. The SRAM views are
-typical only, so slacks at SRAM pins and the SRAM power are estimates.
+Release 1.2 figures come from the whole sign-off run on the candidate
+(run rel12c, commit `2b1bf2b`) and the own checks that the same `make
+signoff` ran after it; release 1.1 figures from its whole run (rel11) and
+release 1.0 figures from its release run. The SRAM views are typical only,
+so slacks at SRAM pins and the SRAM power are estimates.
 
-| target | goal | release 1.1 | release 1.0 | source (1.1) |
-| --- | --- | --- | --- | --- |
-| verdict | SIGNOFF PASS with `--release` | SIGNOFF OPEN: 27 checks passed, the power goal open and listed | SIGNOFF PASS, 29 checks | whole run on rel11 |
-| setup, `clk` | 943 ps at SS, 5% OCV, 30 ps uncertainty; at least +20 ps (goal) | +41.1 ps at SS | +28.1 ps | whole run, slack |
-| hold and removal | met at every corner and mode; hold at least +10 ps at FF in both modes (goal) | hold +12.0 ps at FF in both modes (a scan link); the ECO's own log +12.1 ps | +5.3 ps | whole run, slack |
-| placed cells | at most 85,000 (goal); about 89,000 planned, 100,000 in the limits | 83,959 (76,248 after synthesis) | 88,816 | whole run, placement |
-| hold buffers on scan links | at most half of 1.0's | 16 of 2,519 hold buffers | 5,416 of 7,629 | `make hold-buffers` |
-| power on the workload at TT | at most 101 mW (goal) | 102.51 mW, missed and listed | 103.56 mW | whole run, power |
-| static IR drop | 3% per rail (limit), 2.5% (goal), feeds no denser than 43.2 um | 1.28% VDD, 1.55% VSS, 120 feed points a net | 2.66%, 2.77% with 405 and 378 points | whole run, ir |
-| sustained throughput, W = 256, 64, 16 | at least 0.47 quads a cycle (goals) | 0.5000, 0.5001, 0.5010 | the same | whole run, bench |
-| whole stripe, first input to last output | none; formula in `doc/spec.rst` | 0.3984 at 32 rows, 0.4846 at 256 rows | the same | whole run, bench |
-| stall bound | `in_ready` low at most 3 cycles after `out_ready` | 1 cycle | 1 cycle | whole run, bench |
-| routing, DRC, LVS | clean | 0 router violations, no open or short on 89,994 nets; DRC deck clean in the judged rules; LVS passed | clean | whole run |
-| equivalence | netlists equal to the RTL | routed netlist equal to the synthesized one and to the RTL | equal | whole run, equiv and rtl |
-| gate-level bench | every run passes | 24 of 24 | 24 of 24 | whole run, gatesim |
-| coverage and mutants | | 100% of lines, 99.8% of branches; 29 of 30 and 18 of 20 mutants caught | 99.6% / 99.4%; 29 of 30, 18 of 20 | whole run |
-| outline | die at most 61,602 um2 (goal) | die 333.072 x 184.950 um (61,602 um2), core 328.752 x 180.630 um | the same | whole run, goals |
-| SRAM clock offset | at least 40 ps ahead of the interface flops at FF | 50.0 ps smallest (`u_row_l1`) | 57.8 ps | `make clock-report` |
-| clock tree | clock-pin slew at TT at most 60 ps | skew 14.1 ps over the registers of `clk` (builder, SS); slew 42.6 ps at TT | 23.7 ps | builder log, whole run clocks |
-| SLVT share | at most 35% of cells | 0% (RVT 86.1%, LVT 13.9%) | 0% | `check_slvt.py` |
-| scan | 8 chains, shift through all | 8 chains (3,116 x 6, 3,117, 375), 22,188 flops, every flop in place | 8 chains, 22,188 flops | `make scan-shift` |
-| wire length | | 639,077 um | 663,334 um | whole run, routing |
+| target | goal | release 1.2 | release 1.1 | release 1.0 | source (1.2) |
+| --- | --- | --- | --- | --- | --- |
+| verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks (`--record`) | SIGNOFF OPEN, power listed | SIGNOFF PASS, 29 checks | whole run on rel12c |
+| power on the workload at TT | at most 100 mW (goal) | 94.01 mW | 102.51 mW | 103.56 mW | whole run, power |
+| setup, `clk` | 943 ps at SS, 5% OCV, 30 ps uncertainty; at least +20 ps (goal) | +37.7 ps | +41.1 ps | +28.1 ps | whole run, slack |
+| hold and removal | met at every corner and mode; hold at least +10 ps at FF in both modes (goal) | +14.2 ps at FF in both modes (a scan link) | +12.0 ps | +5.3 ps | whole run, slack |
+| placed cells | at most 85,000 (goal) | 82,161 (74,064 after synthesis) | 83,959 | 88,816 | whole run, placement |
+| hold buffers on scan links | at most half of 1.0's | 98 of 2,800 hold buffers | 16 of 2,519 | 5,416 of 7,629 | `make hold-buffers` |
+| static IR drop | 3% per rail (limit), 2.5% (goal), feeds on a 43.2 um grid | 1.39% VDD, 1.38% VSS, 120 feed points a net | 1.28%, 1.55% | 2.66%, 2.77% (405 and 378 points) | whole run, ir |
+| sustained throughput, W = 256, 64, 16 | at least 0.47 quads a cycle (goals) | 0.5000, 0.5001, 0.5010 | the same | the same | whole run, bench |
+| whole stripe, first input to last output | none; formula in `doc/spec.rst` | 0.3984 at 32 rows, 0.4846 at 256 rows | the same | the same | whole run, bench |
+| stall bound | `in_ready` low at most 3 cycles after `out_ready` | 1 cycle | 1 cycle | 1 cycle | whole run, bench |
+| routing, DRC, LVS | clean | 0 router violations; DRC deck clean in the judged rules; LVS passed | clean | clean | whole run |
+| equivalence | netlists equal to the RTL | routed netlist equal to the synthesized one and to the RTL | equal | equal | whole run, equiv and rtl |
+| gate-level bench | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | whole run, gatesim |
+| coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 100% of lines, 99.8% of branches; 30 of 30 and 17 of 20 | 100%, 99.8%; 29 of 30, 18 of 20 | 99.6%, 99.4%; 29 of 30, 18 of 20 | whole run |
+| outline | die at most 61,602 um2 (goal) | die 333.072 x 184.950 um, core 328.752 x 180.630 um | the same | the same | whole run, goals |
+| SRAM clock offset | at least 40 ps ahead of the interface flops at FF | 62.8 ps smallest (`u_row_r0`, `u_row_r1`) | 50.0 ps | 57.8 ps | `make clock-report` |
+| clock tree | clock-pin slew at TT at most 60 ps | skew 14.8 ps over the registers of `clk` (builder, SS); slew 43.3 ps at TT | 14.1 ps; 42.6 ps | 23.7 ps | builder log, whole run clocks |
+| SLVT share | at most 35% of cells | 0% (RVT 84.2%, LVT 15.8%) | 0% | 0% | `check_slvt.py` |
+| scan | 8 chains, shift through all | 8 chains (3,116 x 6, 3,117, 375), 22,188 flops, every flop in place | the same | the same | `make scan-shift` |
+| wire length | | 651,728 um | 639,077 um | 663,334 um | whole run, routing |
+
+Three figures of release 1.2 are worse than 1.1's, each within its limit:
+the VDD drop (1.39% against 1.28%), whose worst point is now a branch
+buffer of the collapse gate's clock tree in the channel below the SRAM row;
+the hold buffers on scan links (98 against 16), because the bank gates cut
+the tree into more leaves and 96.5% of the links lie within one leaf
+against 96.9%; and the wire length (+2.0%), for the lane selects and the
+trees of nine more gates. The tree's latency at SS grew from 431.9–446.0 ps
+to 508.6–523.4 ps for the same reason (`doc/integration.rst`, SRAM clocks).
 
 ## State
 
-RTL freeze: the RTL is frozen at commit `44e8000`, the two-lane RTL that
-both releases were built from. A change to `rtl/` needs a reason from a
-report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit `730c917`, the banked RTL of
+release 1.2; releases 1.0 and 1.1 were built from `44e8000`. The freeze
+moved because the flop table of release 1.1 (`runs/release_1_2.rst`) showed
+that the lane registers of the RTL set the power. A change to `rtl/` needs
+a reason from a report, a review or a failing test.
 
 Closed:
 
-- Release 1.1 targets met on the candidate: placed cells, hold in both
-  modes, static drop with a quarter of the feeds, setup, and hold buffers on
-  scan links (each in the table above), each judged by sign-off's goals
-  check or by `make hold-buffers`.
+- Release 1.2 targets met on the candidate: power at most 100 mW, placed
+  cells, hold in both modes, setup, the static drop with the feeds of 1.1,
+  and hold buffers on scan links (each in the table above), each judged by
+  sign-off's goals check or by `make hold-buffers`. The power row of 1.1
+  is off `signoff/pending`.
+- Release 1.1 (`57e3df7`): every target but power met; its release run
+  failed on the listed power goal alone (`runs/release_1_1.rst`).
 - Release 1.0 (`2789a80`): SIGNOFF PASS with `--release` from a clean
   checkout, own checks passed (`runs/release.rst`).
+- Lane register banks: the plan and the requirements were reviewed before
+  the RTL changed (`doc/design_review.rst`, P-1 to P-5), the twelve runs of
+  the locked testbench pass on the RTL in four-state simulation and on both
+  netlists, and the flop table before and after is in `runs/release_1_2.rst`.
 - Two lanes: the plan was reviewed before the RTL (`doc/design_review.rst`,
   L-0 to L-6), and the RTL keeps every unit and all ten SRAMs at their sizes
   (`doc/spec.rst`, Lanes; `doc/memory_map.rst`). `LANES` other than 2 stops
@@ -121,17 +178,18 @@ Closed:
 - Size: the planned size was corrected to about 89,000 placed cells after
   trial synthesis at two lanes, the fewest that the requirements allow; the
   requirement's estimate was 50,000, and nothing was added or cut to move
-  the figure (`runs/lanes.rst`, `doc/spec.rst`). Release 1.1 places 83,959.
+  the figure (`runs/lanes.rst`, `doc/spec.rst`). Release 1.2 places 82,161.
 - Bit-exact C model, vector generator and model tests (`make model-test`).
 - Self-checking testbench with twelve runs, now locked with the SRAM models,
   including stalls in both cycles of a slot at every column, each reset
   alone in either cycle of a slot and a 256-row stripe. Coverage and mutants
   pass in CI.
-- Constraints by mode, synthesis, floorplan derived from the synthesized
-  area, pins, power grid and supply feeds written from the DEF, scan chains
+- Constraints by mode, synthesis, an outline derived from the synthesized
+  area and held since release 1.1, pins, power grid and supply feeds written from the DEF, scan chains
   stitched by location and again by clock leaf, placement, clock tree with
   the SRAM clocks hung ahead of their flops, routing, a routed ECO on
-  per-corner parasitics, fill, GDS and hand-off views. CI holds the placed
+  per-corner parasitics, power recovery after it, fill, GDS and hand-off
+  views. CI holds the placed
   design to its targets, runs `signoff run --early`, proves the placed
   netlist equal to the RTL and judges the outline and throughput goals.
 - Own checks beside sign-off, each seen to fail once: scan shift through all
@@ -142,15 +200,21 @@ Closed:
 
 Open:
 
-- Power on the workload: 102.51 mW against the 101 mW target of release 1.1
-  (103.56 mW on 1.0), after three attempts (chains by clock leaf, a softer
-  clock edge, the M5 or M6 straps back at 10.8 um or the placer's repair
-  left out). It stands in `signoff/pending` with its cause: 17,866 inverters
-  behind the scan flops' only output QN draw 2.72 mW, because the registers
-  keep their own polarity for the register-level checks, and the denser
-  M5/M6 grid that the drop target needs cost about 1 mW of timing repair.
-  Absorbing those inverters is synthesis work for a later release.
-- The release run of 1.1 failed only on the listed power goal (above).
+- The 15,959 inverters behind the flops' only output QN (2.25 mW) stay:
+  synthesis stores a register in the complement only when it may also merge
+  and drop registers, and sign-off's rtl check then finds 16,001 registers
+  whose next states differ from the RTL (`runs/release_1_2.rst`).
+- The lane registers of the collapse, the level-1 tap holds and the row
+  buffer's gather and line holds are not banked yet; they draw most of the
+  5.29, 4.64 and 3.19 mW still under the lane-rate gates of those units
+  (flop table of release 1.2).
+- The router's own power recovery (sizing down) is not used: on this design
+  it took back all of its changes at every margin tried.
+- Three mutants survive in the draw of release 1.2: the load enables of
+  `early_macro` and `d1_row` in `hdrm_level2` and bit 3 of the next
+  `line_count` in `hdrm_row_buffer`, each argued equivalent by reasoning
+  (`doc/verification.rst`); sign-off had proved the first equivalent on
+  release 1.1.
 - Stripe seams: at `filter_k` = 7 no overlap that a stripe can carry hides
   the row filter's restart. In the model's stripe test 5,413 samples differ
   from the whole-frame merge by up to 5 codes at 124 quads of overlap
@@ -159,9 +223,6 @@ Open:
   cap; a scene with no low score past a stripe edge can show a seam there
   (`doc/spec.rst`, Stripes and overlap). k = 0 to 4 hold for any scene with
   the overlaps given there.
-- Three mutants survive. The equivalence checker proved none of them equal
-  (two without an answer, one different at an SRAM pin without a reset), so
-  each stays equivalent by reasoning only (`doc/verification.rst`).
 - The SRAM views are typical only, so every slack at an SRAM pin and the
   SRAM power are estimates; the drop is static with ideal supplies at the
   feeds.
@@ -191,7 +252,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `tests/` | vector generator, generated vectors (`tests/cases/`), model tests |
 | `flow/` | constraints by mode, layout settings and scripts, pin file |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
-| `scripts/` | own checks that stand beside sign-off, counts of hold buffers, scan links and power by group, supply feeds, layout picture |
+| `scripts/` | own checks that stand beside sign-off, counts of hold buffers, scan links and power by group, the flop table and clock levels, supply feeds, layout picture |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, memory map, review table, verification plan, integration notes |
 | `runs/` | run table and records of runs that decided something |
@@ -209,7 +270,7 @@ netlist equal to the RTL, and then runs `signoff run signoff/reef_hdrm.toml
 -D targets=placement --only lock,design,bench,mutants,coverage,placement,goals`
 with the DEF of the detailed placement in place of the final one, so that the
 outline goal and the throughput goals of the locked limits are judged at
-every landing. The layout targets of release 1.1
+every landing. The layout targets of release 1.2
 (`signoff/targets_layout.toml`) need routes and parasitics, so that variant
 of the configuration (`reef_hdrm-placement`) leaves them out.
 
@@ -219,7 +280,10 @@ then the own checks, among them `make hold-buffers`, which builds release
 1.0 from its commit for the comparison;
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 `runs/signoff.csv`. `make views` writes the hand-off views alone
-(`doc/integration.rst`). Each stage depends on a digest of the committed
+(`doc/integration.rst`). `make flop-table` tables the flops by clock gate
+on the workload from the synthesized netlist and a sign-off power table
+(`FLOP_TABLE_POWER`), and `scripts/clock_levels.py` gives the clock tree's
+power by level. Each stage depends on a digest of the committed
 files that it reads, so a stage is redone when their content changes, not
 their dates.
 
