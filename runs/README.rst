@@ -517,3 +517,15 @@ is in the file named in the last column.
      - 0 (router and deck)
      - cells 82,161 placed, 13,984 um2; 94.01 mW; drop 1.39%
      - ``release_1_2.rst``
+   * - release 1.2 run
+     - ``730c917``
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+       ``f430608``, empty build (run rel12); figures and layout picture
+       equal to rel12c; SIGNOFF PASS (29 passed, record 22 of 22)
+     - +37.7 (sign-off)
+     - 0 (sign-off)
+     - +14.2 at FF (sign-off)
+     - not counted
+     - 0 (router and deck)
+     - cells 82,161 placed; 94.01 mW; drop 1.39%
+     - ``release_1_2.rst``

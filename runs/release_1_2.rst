@@ -274,6 +274,79 @@ checks compare with ``scan_en`` at 0, and 754 of the rtl check's 68,453
 compare points rest on 20,000 random cycles; three control mutants survive
 (``doc/verification.rst``). Coverage: 100% of lines, 99.8% of branches.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``f430608``
+with an empty build folder (run rel12) built every stage from the RTL to
+the hand-off views at 8 threads, ran the whole sign-off (``-j 4``) and the
+own checks, in 46 minutes with the rebuild of release 1.0 for the
+hold-buffer comparison. The record check found all 22 figures equal to
+``runs/signoff.csv`` of rel12c, and the layout picture that
+``make layout-picture`` drew from its DEF is equal byte for byte to
+``runs/layout.png``. The verdict::
+
+    SIGNOFF PASS reef_hdrm-layout: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  structure    6 of 6 items passed, 52 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  crossings    7 of 7 items passed, 162 s
+    PASS  equiv        6 of 6 items passed, 267 s
+    PASS  lvs          7 of 7 items passed, 367 s
+    PASS  macros       11 of 11 items passed, 457 s
+    PASS  coverage     3 of 3 items passed, 580 s
+    PASS  bench        16 of 16 items passed, 658 s
+    PASS  parasitics   3 of 3 items passed, 663 s
+    PASS  electrical   13 of 13 items passed, 663 s
+    PASS  slack        45 of 45 items passed, 666 s
+    PASS  corners      11 of 11 items passed, 666 s
+    PASS  power        4 of 4 items passed, 1138 s
+    PASS  rtl          7 of 7 items passed, 1174 s
+    PASS  exceptions   3 of 3 items passed, 1327 s
+    PASS  constrained  19 of 19 items passed, 1328 s
+    PASS  clocks       16 of 16 items passed, 1328 s
+    PASS  sdc          21 of 21 items passed, 1328 s
+    PASS  routing      5 of 5 items passed, 1393 s
+    PASS  ir           2 of 2 items passed, 1394 s
+    PASS  gatesim      24 of 24 items passed, 1732 s
+    PASS  mutants      2 of 2 items passed, 2326 s
+    PASS  drc          3 of 3 items passed, 2358 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+
+The own checks after it::
+
+    PASS scan shift: 8 chains, 22188 flops, longest 3117, 4804 bits out and every flop in place
+    PASS reset xprop: 14 control outputs known after reset, 702 clk and 64 ring_clk cycles
+    PASS clock report: smallest SRAM offset 62.8 ps at FF (limit 40 ps), clk skew 121.3 ps, ring_clk skew 6.4 ps
+    check_floorplan: all floorplan and scan targets met
+    PASS slvt share: SLVT 0.0% (limit 35%), RVT 84.2%, LVT 15.8% of 82161 cells
+    PASS hold buffers: 98 on scan links after, against 5416 before (at most 2708, 50%)
+
+``make signoff`` exited 0. Its figures are those of rel12c: power
+94.006 mW, setup +37.7 ps at SS, hold +14.2 ps at FF in both modes, 82,161
+placed cells, drop 1.385%, 651,728 um of wire, no router or DRC
+violations. Nothing is open: ``signoff/pending`` holds only the project's
+``model-stripe`` row, whose key is the project's own and which sign-off
+does not judge. Release 1.2 is signed off.
+
+An earlier start of the same run had passed every check through gatesim
+when its machine stopped, and left no verdict; it is not counted. A start
+with the environment cleared stopped at synthesis, which found no kit
+libraries without ``FLOW_HOME``; the run above kept the environment and
+emptied only ``HOME``.
+
 Flops of release 1.2 by clock gate
 ----------------------------------
 

@@ -53,8 +53,16 @@ The candidate is commit `2b1bf2b`, built from the RTL in a clean clone
 rebuilt, levels, faults and record had nothing to judge (record wrote
 `runs/signoff.csv`). The own checks passed after it. Power on the workload
 is 94.01 mW against the 100 mW target (102.51 mW on 1.1). Release 1.2 is
-commit `f430608`, which adds the figures of that run; its release run is
-recorded in `runs/release_1_2.rst`, Release run.
+commit `f430608`, which adds the figures of that run.
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+`f430608` with an empty build folder, built every stage from the RTL to the
+hand-off views and gave **SIGNOFF PASS reef_hdrm-layout: 29 passed**
+(frozen, antenna, rebuilt, levels and faults not applicable), with the
+record check's 22 figures equal to rel12c's, and the own checks passed after
+it (`runs/release_1_2.rst`, Release run). Release 1.2 is signed off. It
+stays buildable from its commit: `git checkout f430608` and `make signoff
+SIGNOFF_FLAGS=--release` repeat that run.
 
 ## Release 1.1
 
@@ -108,13 +116,15 @@ out equal byte for byte), for the comparisons of `make hold-buffers`.
 
 Release 1.2 figures come from the whole sign-off run on the candidate
 (run rel12c, commit `2b1bf2b`) and the own checks that the same `make
-signoff` ran after it; release 1.1 figures from its whole run (rel11) and
-release 1.0 figures from its release run. The SRAM views are typical only,
+signoff` ran after it, and the release run of `f430608` (rel12) gave the
+same figures; the verdict row is each release's release run. Release 1.1
+figures come from its whole run (rel11) and release 1.0 figures from its
+release run. The SRAM views are typical only,
 so slacks at SRAM pins and the SRAM power are estimates.
 
 | target | goal | release 1.2 | release 1.1 | release 1.0 | source (1.2) |
 | --- | --- | --- | --- | --- | --- |
-| verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 28 checks (`--record`) | SIGNOFF OPEN, power listed | SIGNOFF PASS, 29 checks | whole run on rel12c |
+| verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks (`--release` on `f430608`) | SIGNOFF FAIL with `--release`, power listed | SIGNOFF PASS, 29 checks | release run |
 | power on the workload at TT | at most 100 mW (goal) | 94.01 mW | 102.51 mW | 103.56 mW | whole run, power |
 | setup, `clk` | 943 ps at SS, 5% OCV, 30 ps uncertainty; at least +20 ps (goal) | +37.7 ps | +41.1 ps | +28.1 ps | whole run, slack |
 | hold and removal | met at every corner and mode; hold at least +10 ps at FF in both modes (goal) | +14.2 ps at FF in both modes (a scan link) | +12.0 ps | +5.3 ps | whole run, slack |
@@ -154,6 +164,8 @@ a reason from a report, a review or a failing test.
 
 Closed:
 
+- Release 1.2 (`f430608`): SIGNOFF PASS with `--release` from a clean
+  checkout, own checks passed (`runs/release_1_2.rst`, Release run).
 - Release 1.2 targets met on the candidate: power at most 100 mW, placed
   cells, hold in both modes, setup, the static drop with the feeds of 1.1,
   and hold buffers on scan links (each in the table above), each judged by
