@@ -211,3 +211,22 @@ scan-links: $(FINAL_DB) $(FINAL_SPEF_FF) $(FINAL_SDC)
 	    || { tail -20 $(FINAL_DIR)/scan_links.log; exit 1; }
 	grep "^scan links:" $(FINAL_DIR)/scan_links.log
 	$(PYTHON) scripts/scan_links_summary.py $(FINAL_DIR)/scan_links_ff.tsv
+
+# SETUP PATHS BY CLASS
+# The failing setup paths of the detailed placement (ideal clocks, estimated
+# wires) and the paths within 40 ps of the final layout (propagated clocks,
+# SS SPEF), each sorted into one class by its cause.
+PATH_GROUPS := out_ready=u_stall.run* row_filter=u_weights.u_weight_row.* \
+    tap1=u_pyramid.u_row_buffer.u_normalize_tap1.* level1=u_pyramid.u_level1.*
+PATH_CLASSES = PLATFORM_DIR=$(PLATFORM_DIR) REEF_SDC=flow/reef_hdrm_func.sdc REEF_GROUPS="$(PATH_GROUPS)" \
+    REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" $(LAYOUT_TOOL) -exit scripts/path_classes.tcl
+
+.PHONY: path-classes
+path-classes: $(DETAIL_PLACED) $(FINAL_DB) $(FINAL_SPEF_SS) scripts/path_classes.tcl
+	REEF_DB=$(DETAIL_PLACED) REEF_SLACK_MAX=0 REEF_TABLE=$(PLACE_DIR)/path_classes.tsv \
+	    $(PATH_CLASSES) > $(PLACE_DIR)/path_classes.log 2>&1 || { tail -20 $(PLACE_DIR)/path_classes.log; exit 1; }
+	grep -E "^(paths|class|group|gating)" $(PLACE_DIR)/path_classes.log
+	REEF_DB=$(FINAL_DB) REEF_SPEF=$(FINAL_SPEF_SS) REEF_PROPAGATED=1 REEF_SLACK_MAX=40 \
+	REEF_TABLE=$(FINAL_DIR)/path_classes.tsv \
+	    $(PATH_CLASSES) > $(FINAL_DIR)/path_classes.log 2>&1 || { tail -20 $(FINAL_DIR)/path_classes.log; exit 1; }
+	grep -E "^(paths|class|group|gating)" $(FINAL_DIR)/path_classes.log
