@@ -1,6 +1,29 @@
 TOP := reef_hdrm
 BUILD ?= build
-FLOW_BUILD ?= $(BUILD)/$(TOP)
+
+# SPEED GRADES
+# GRADE selects the grade: unset for the 1.06 GHz grade (clk at 943 ps), fast
+# for the 1.2 GHz grade (833 ps) in the same outline, pins and supply feeds
+# (doc/spec.rst, Speed grades). Each grade builds in a folder of its own and
+# is signed off by a configuration of its own. What the fast grade sets
+# differently stands in flow/grade_fast.mk, which the flow's configuration
+# reads too. With GRADE unset nothing of the 1.06 GHz grade changes.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_NAME := $(TOP)
+CLK_PERIOD_PS := 943
+VT_FLAVORS := RVT LVT
+else ifeq ($(GRADE),fast)
+GRADE_NAME := $(TOP)_fast
+include flow/grade_fast.mk
+else
+$(error GRADE is unset for the 1.06 GHz grade or fast for the 1.2 GHz grade, not '$(GRADE)')
+endif
+export REEF_GRADE := $(GRADE)
+export REEF_CLK_PERIOD_PS := $(CLK_PERIOD_PS)
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+SIGNOFF_NAME := $(GRADE_NAME)-layout
+FLOW_BUILD ?= $(BUILD)/$(GRADE_NAME)
 # The layout repeats exactly only at the same thread count, and the signed
 # layout was built with 8.
 THREADS ?= 8
@@ -11,7 +34,6 @@ RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 # LIBRARIES
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-VT_FLAVORS := RVT LVT
 SLOW_LIBS := $(foreach vt,$(VT_FLAVORS), \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -32,8 +54,8 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram
 # Flops without a scan twin, the scan cells and clock gates (placed by hand)
 # and the platform's weak sizes stay out of synthesis. Layout may size the
 # scan cells once they are in.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # RESULTS
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -86,7 +108,7 @@ CHECK_SDC_DIR ?= flow
 # Hooks of the stages after placement restart the flow only from their own stage.
 ROUTE_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/power_recover.tcl flow/post_route.tcl flow/write_views.tcl \
     flow/write_final.tcl flow/picture.tcl flow/write_mode_sdc.tcl flow/write_scan_chains.tcl
-FLOW_SOURCES := flow/config.mk flow/reef_hdrm.pins flow/reef_hdrm_func.sdc \
+FLOW_SOURCES := flow/config.mk $(wildcard flow/grade_*.mk) flow/reef_hdrm.pins flow/reef_hdrm_func.sdc \
     $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 
 # STAGE INPUTS BY CONTENT
@@ -104,9 +126,15 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(DIGESTS)/synth: $(RTL_FILES) flow/reef_hdrm_func.sdc tools/synth.tcl FORCE
+# The grade's settings that reach synthesis and layout through make.
+$(DIGESTS)/grade.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "grade $(GRADE_NAME)" "clk period $(CLK_PERIOD_PS) ps" "flavors $(VT_FLAVORS)" \
+	    "synthesis dont use $(SYNTH_DONT_USE)" "layout dont use $(FLOW_DONT_USE)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+$(DIGESTS)/synth: $(RTL_FILES) flow/reef_hdrm_func.sdc tools/synth.tcl $(DIGESTS)/grade.txt FORCE
 	$(write_digest)
-$(DIGESTS)/place: $(FLOW_SOURCES) FORCE
+$(DIGESTS)/place: $(FLOW_SOURCES) $(DIGESTS)/grade.txt FORCE
 	$(write_digest)
 $(DIGESTS)/write_placed: flow/write_placed.tcl FORCE
 	$(write_digest)
@@ -133,7 +161,7 @@ include model/model.mk
 
 .PHONY: synth place-global placed check-placed check-floorplan early equivalence \
         timing-placed congestion picture clock-tree global-route route final views layout-picture \
-        clock-report signoff ci-flow ci-signoff ci-model ci clean-flow release-1.0 hold-buffers
+        clock-report signoff signoff-grade drop-in drop-in-test grade-design ci-fast ci-flow ci-signoff ci-model ci clean-flow release-1.0 hold-buffers
 
 synth: $(SYNTH_NETLIST)
 place-global: $(GLOBAL_PLACED)
@@ -171,12 +199,12 @@ check-floorplan: $(PLACED_DEF) $(FLOORPLAN_DEF)
 	    --pins flow/reef_hdrm.pins --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 ci-flow: check-placed check-floorplan early equivalence
 
 ci-signoff: $(CI_DEF)
-	signoff run signoff/$(TOP).toml -D build=$(CI_SIGNOFF_BUILD) -D targets=placement --only lock,design,bench,mutants,coverage,placement,goals
+	signoff run $(SIGNOFF_CONFIG) -D build=$(CI_SIGNOFF_BUILD) -D targets=placement --only lock,design,bench,mutants,coverage,placement,goals
 
 # The model tests run one by one, so that a miss listed in signoff/pending
 # is reported without stopping the others.
@@ -187,7 +215,22 @@ ci-model: $(addprefix $(MODEL_BUILD)/test_,$(MODEL_TESTS))
 	$(MODEL_BUILD)/test_stripe_grid
 	$(PYTHON) scripts/run_listed.py model-stripe -- $(MODEL_BUILD)/test_stripe
 
-ci: ci-model ci-flow ci-signoff
+# THE FAST GRADE IN CI
+# Its design description and configuration must be those that
+# scripts/grade_design.py derives from design.json and flow/grade_fast.mk; the
+# grade is then synthesized, placed and judged by sign-off's early run, and the
+# drop-in check's own test runs on its fixture.
+FAST_PERIOD_NS := $(shell sed -n 's/^CLK_PERIOD_PS := *\([0-9]*\).*/\1/p' flow/grade_fast.mk | awk '{ printf "%g", $$1 / 1000 }')
+
+grade-design: design.json design_fast.json signoff/$(TOP)_fast.toml flow/grade_fast.mk scripts/grade_design.py
+	test -n "$(FAST_PERIOD_NS)"
+	$(PYTHON) scripts/grade_design.py --period-ns $(FAST_PERIOD_NS) design.json --check design_fast.json \
+	    --config signoff/$(TOP)_fast.toml
+
+ci-fast: grade-design drop-in-test
+	$(MAKE) --no-print-directory GRADE=fast early
+
+ci: ci-model ci-flow ci-signoff ci-fast
 
 # SIGN-OFF
 # Every stage is rebuilt from the RTL. The sign-off command judges the result,
@@ -220,9 +263,20 @@ release-1.0: $(RELEASE_1_0_NETLIST)
 hold-buffers: $(RELEASE_1_0_NETLIST) $(FINAL_NETLIST) scripts/hold_buffers.py
 	$(PYTHON) scripts/hold_buffers.py --before $(RELEASE_1_0_NETLIST) --after $(FINAL_NETLIST)
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
+# make signoff signs off both grades, one after the other, and then compares
+# their LEFs; make signoff-grade signs off the grade that GRADE selects.
+SIGNOFF_BOTH_FAILED = $(BUILD)/signoff.failed
+
+signoff:
+	rm -f $(SIGNOFF_BOTH_FAILED)
+	$(MAKE) --no-print-directory GRADE= signoff-grade || touch $(SIGNOFF_BOTH_FAILED)
+	$(MAKE) --no-print-directory GRADE=fast signoff-grade || touch $(SIGNOFF_BOTH_FAILED)
+	$(MAKE) --no-print-directory drop-in || touch $(SIGNOFF_BOTH_FAILED)
+	test ! -e $(SIGNOFF_BOTH_FAILED)
+
+signoff-grade: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/$(TOP).toml -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) scan-shift || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) reset-xprop || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) clock-report || touch $(SIGNOFF_FAILED)
@@ -230,6 +284,34 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	$(PYTHON) scripts/check_slvt.py $(FINAL_NETLIST) || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) hold-buffers || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
+
+# DROP-IN
+# The fast grade's LEF against the 1.06 GHz grade's: size, pin names, layers
+# and shapes, obstruction layers, and the supply feeds of both sign-off
+# configurations. The check is then seen to fail on a copy of the fast LEF
+# with one pin moved by 0.864 um (four M5 tracks).
+DROP_IN_REFERENCE := $(BUILD)/$(TOP)/final/$(TOP).lef
+DROP_IN_GRADE := $(BUILD)/$(TOP)_fast/final/$(TOP).lef
+DROP_IN_DIR := $(BUILD)/drop_in
+
+drop-in:
+	test -e $(DROP_IN_REFERENCE) || $(MAKE) --no-print-directory GRADE= views
+	test -e $(DROP_IN_GRADE) || $(MAKE) --no-print-directory GRADE=fast views
+	$(PYTHON) scripts/compare_lef.py $(DROP_IN_REFERENCE) $(DROP_IN_GRADE) \
+	    --config signoff/$(TOP).toml signoff/$(TOP)_fast.toml
+	mkdir -p $(DROP_IN_DIR)
+	$(PYTHON) tests/drop_in/move_pin.py $(DROP_IN_GRADE) 'in_data[0]' 0.864 > $(DROP_IN_DIR)/moved_pin.lef
+	! $(PYTHON) scripts/compare_lef.py $(DROP_IN_REFERENCE) $(DROP_IN_DIR)/moved_pin.lef > $(DROP_IN_DIR)/moved_pin.log
+	grep "^FAIL drop-in" $(DROP_IN_DIR)/moved_pin.log
+
+# The check's own test on a small fixture, for CI: equal files pass, a moved
+# pin fails.
+drop-in-test: scripts/compare_lef.py tests/drop_in/block.lef tests/drop_in/move_pin.py
+	mkdir -p $(DROP_IN_DIR)
+	$(PYTHON) scripts/compare_lef.py tests/drop_in/block.lef tests/drop_in/block.lef
+	$(PYTHON) tests/drop_in/move_pin.py tests/drop_in/block.lef 'data[0]' 0.864 > $(DROP_IN_DIR)/fixture_moved.lef
+	! $(PYTHON) scripts/compare_lef.py tests/drop_in/block.lef $(DROP_IN_DIR)/fixture_moved.lef > $(DROP_IN_DIR)/fixture_moved.log
+	grep "^FAIL drop-in" $(DROP_IN_DIR)/fixture_moved.log
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

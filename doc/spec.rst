@@ -702,3 +702,122 @@ Timing budget
      - one cycle through a 2:1 select, about 5,300 ends
    * - bracket bus pins to the input register
      - 943 - 380 ps
+
+Speed grades
+------------
+
+The block is built in two grades from one RTL. The 1.06 GHz grade runs
+``clk`` at 943 ps and the 1.2 GHz grade at 833 ps. Both are timed for setup
+at SS (0.63 V, 100 C) and for hold at FF, with 5% OCV and 30 ps of setup and
+8 ps of hold uncertainty, and both keep the outline, pins, macro placement,
+supply grid and feed points, so the parent can take either into the same
+place. ``ring_clk`` and scan shift stay at 100 MHz in both. The port budgets
+are the same delays in both grades, because most of each is the wire across
+the channel, so an input of the bracket bus leaves 833 - 380 = 453 ps
+inside the block at 1.2 GHz against 563 ps at 1.06 GHz.
+
+``make GRADE=fast`` builds the fast grade in ``build/reef_hdrm_fast`` and
+signs it off with ``signoff/reef_hdrm_fast.toml``; with ``GRADE`` unset
+nothing of the 1.06 GHz grade changes. The constraints read the period from
+``REEF_CLK_PERIOD_PS`` (943 when it is unset), and ``flow/grade_fast.mk``
+holds the settings in which the fast grade differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - 1.06 GHz
+     - 1.2 GHz
+   * - ``clk`` period
+     - 943 ps
+     - 833 ps
+   * - clock tree buffers
+     - RVT
+     - LVT
+   * - removal repair in shift mode (``REEF_SHIFT_HOLD_MARGIN``)
+     - 10 ps
+     - 12 ps
+
+Paths at 833 ps
+~~~~~~~~~~~~~~~
+
+We placed the 1.2 RTL at 833 ps on the 1.2 floorplan first and sorted every
+failing setup path by its cause (``scripts/path_classes.tcl``, run t13a).
+At the detailed placement, with ideal clocks, 133 endpoints failed against
+12 at 943 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 943 ps
+     - 833 ps
+     - worst at 833 ps
+   * - wire and placement
+     - 0
+     - 56
+     - -113.4 ps, the tap-2 normalization into level 0's vertical filter
+   * - logic depth (18 cells or more)
+     - 10 (-17.4 ps)
+     - 58
+     - -31.1 ps, the tap-1 normalization
+   * - cell flavor and size
+     - 2 (-3.3 ps)
+     - 19
+     - -23.0 ps, a level-1 product
+   * - clock gating, SRAM pins, ports
+     - 0
+     - 0
+     -
+
+The stall register's fan-out and the row filter's loop did not fail at
+placement, and the worst gating check had 161.8 ps. Every failing path was
+one that repair at the tree and after routing can reach by size, flavor and
+buffering, so the RTL stays at the freeze. After the routed ECO of the same
+run the paths within 40 ps of slack were 174 of depth, 72 of flavor, 59 of
+clock skew, 9 of wire, 3 at SRAM pins, 5 at ports and one gating check.
+
+Cell flavors
+~~~~~~~~~~~~
+
+The fast grade uses the cell set of the 1.06 GHz grade, RVT and LVT, with no
+SLVT, at every stage:
+
+- Synthesis maps to RVT and LVT with RVT first, which gives the flops, tie
+  cells and hold buffers. At 833 ps it chose LVT for 17,374 of 77,172 cells
+  (22.5%), against 10,679 of 74,064 at 943 ps.
+- Repair after the tree and the routed ECO size and swap within RVT and LVT.
+- The tree's buffers are LVT (below).
+
+SLVT stays out of the libraries because the trial closed without it: the
+routed layout of run t13a met setup with 21.5 ps at SS on RVT and LVT alone,
+and SLVT would only add leakage. The SLVT share is 0% against the 35%
+allowed.
+
+Clock tree
+~~~~~~~~~~
+
+On the 1.06 GHz tree, RVT buffers in eight levels under the port carry the
+register tree; 575 leaf buffers draw 6.0 of the tree's 9.4 mW on the fast
+grade's workload (``scripts/clock_levels.py``, run t13a). Built the same way
+at 833 ps, the tree was balanced at SS by the tree builder (11.5 ps of skew,
+462.9 to 474.3 ps of latency) but not at FF, where 3,400 registers of the
+input, level 1, the ghost detector and the shadow set arrived more than
+15 ps ahead of the mean and the registers spread over 57.3 ps. Hold repair
+then put 3,392 buffers on data inputs and 9,139 in all, against 2,800 on
+the 1.06 GHz grade.
+
+With LVT buffers (run t13c) the latency fell to 384.4 to 395.0 ps at SS and
+the registers spread over 32.9 ps at FF, and the hold buffers fell to 3,250.
+The tree's 1,158 LVT buffers draw 9.61 mW against 9.28 mW for 1,080 RVT
+ones, the hold buffers 0.82 mW against 2.08 mW, and the block places 85,485
+cells against 91,431 (runs t13c and t13b, which differ in the tree's
+flavor alone).
+The tree keeps the settings of the 1.06 GHz grade otherwise: a 65 ps leaf
+slew, skew held to 20 ps, the SRAM clocks hung 65 ps ahead at FF, and the
+clock gates where the 1.06 GHz grade has them.
+
+``make clock-report`` gives the skew over every sink of ``clk`` and, beside
+it, the skew over the registers alone. The first spans the SRAM clock pins,
+which are hung ahead of their interface flops on purpose, so it is the
+second that measures the tree's balance.

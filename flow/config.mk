@@ -82,6 +82,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export REEF_SRAM_CLOCK_AHEAD = 65
 # Hold is repaired 10 ps past zero, for the step from estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 10
+# Removal at the reset synchronizers in shift mode is repaired once, after the
+# tree (post_cts.tcl), and its buffers are then kept from later repairs.
+export REEF_SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # The routed ECO repairs hold to this margin at FF, and setup to its own
 # margin at SS, on its own SPEF read for each corner (flow/eco.tcl); sign-off
 # holds the layout to 10 ps of hold and 20 ps of setup.
@@ -104,3 +107,10 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 # The rows are filled before detailed routing (detail_route.tcl). The fill
 # stage after it only checks that no gap is left, with plain filler cells.
 export FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# SPEED GRADE
+# A grade other than the 1.06 GHz one (the make variable GRADE, passed on as
+# REEF_GRADE) replaces settings above with those of flow/grade_$(REEF_GRADE).mk.
+ifneq ($(REEF_GRADE),)
+include $(FLOW_DIR)/grade_$(REEF_GRADE).mk
+endif

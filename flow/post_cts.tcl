@@ -407,7 +407,7 @@ global_connect
 read_sdc $::env(REEF_SHIFT_SDC)
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(REEF_SHIFT_HOLD_MARGIN)
 foreach port {rst_n ring_rst_n} {
     keep_reset_buffers $port
 }

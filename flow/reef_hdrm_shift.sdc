@@ -1,4 +1,11 @@
 # CLOCKS
+# Shift runs both clocks at 100 MHz. The crossings below are bounded to the
+# functional period of the grade (flow/reef_hdrm_func.sdc).
+if {[info exists ::env(REEF_CLK_PERIOD_PS)]} {
+    set clk_period $::env(REEF_CLK_PERIOD_PS)
+} else {
+    set clk_period 943
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -76,12 +83,12 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 # to clk. The request lands on a two-flop synchronizer and the set is held
 # static while it is pending, so each wire is bounded to one functional clk
 # period, as in functional mode.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Hold between the asynchronous clocks has no meaning for these paths.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The commit acknowledge and the three stripe error bits are the only paths
 # from clk to ring_clk. Each lands on a two-flop synchronizer, so only the wire
 # is bounded, to one functional clk period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold between the asynchronous clocks has no meaning for these paths.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

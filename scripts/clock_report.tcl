@@ -102,7 +102,14 @@ proc describe {values} {
 set summary {}
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
-    set sinks [all_registers -clock $clock_name -clock_pins -edge_triggered]
+    # The timer counts the SRAMs' clock pins among the registers: they are
+    # taken out here and added once below, as macro pins.
+    set sinks {}
+    foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
+        if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend sinks $pin
+        }
+    }
     set register_count [llength $sinks]
     set macro_count 0
     dict for {name pin} $sram_pins {
@@ -128,7 +135,14 @@ foreach clock [all_clocks] {
     lassign [describe $arrivals] low mean high
     puts [format "clock %s: %s, insertion min %.1f mean %.1f max %.1f ps, skew %.1f ps" \
         $clock_name $counts $low $mean $high [expr {$high - $low}]]
-    lappend summary [format "%s skew %.1f ps" $clock_name [expr {$high - $low}]]
+    # The skew above spans the SRAM clock pins, which are hung ahead of their
+    # interface flops on purpose; the skew over the registers alone stands beside it.
+    set register_arrivals [lrange $arrivals 0 [expr {$register_count - 1}]]
+    lassign [describe $register_arrivals] register_low register_mean register_high
+    puts [format "clock %s registers: %d registers, insertion min %.1f mean %.1f max %.1f ps, register skew %.1f ps" \
+        $clock_name $register_count $register_low $register_mean $register_high [expr {$register_high - $register_low}]]
+    lappend summary [format "%s skew %.1f ps (registers alone %.1f ps)" $clock_name [expr {$high - $low}] \
+        [expr {$register_high - $register_low}]]
 }
 
 # SRAM CLOCK OFFSETS
