@@ -91,3 +91,27 @@ flop-table: $(FLOP_TABLE_NETLIST) $(CELL_LIST) scripts/flop_table.py tb/reef_hdr
 	$(PYTHON) scripts/flop_table.py table --dir $(FLOP_TABLE_DIR) --final $(FLOP_TABLE_FINAL) \
 	    --power $(FLOP_TABLE_POWER) --title "$(FLOP_TABLE_TITLE)" \
 	    --rst $(FLOP_TABLE_DIR)/flop_table.rst --tsv $(FLOP_TABLE_DIR)/flop_table.tsv
+
+# RING RESET BY PERIOD
+# The ring reset run of the locked testbench on the RTL at clk periods
+# around the 1.2 GHz grade's 833 ps (runs/release_1_3.rst). Each period's
+# verdict is printed; the target fails only where a run gives none.
+RING_RESET_PERIODS ?= 0.943 0.9 0.85 0.84 0.838 0.833 0.83 0.825
+RING_RESET_DIR ?= $(CHECKS_DIR)/ring_reset
+RING_RESET_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module reef_hdrm_tb -j $(THREADS)
+
+.PHONY: ring-reset-periods
+ring-reset-periods: $(RTL_FILES) $(CELL_LIST) tb/reef_hdrm_tb.sv
+	rm -rf $(RING_RESET_DIR)
+	mkdir -p $(RING_RESET_DIR)
+	$(SIM_TOOL) verilate $(RING_RESET_OPTIONS) --Mdir $(RING_RESET_DIR)/obj -o bench -Itb \
+	    -f $(CELL_LIST) $(RTL_FILES) tb/reef_hdrm_tb.sv > $(RING_RESET_DIR)/build.log 2>&1 \
+	    || { tail -30 $(RING_RESET_DIR)/build.log; exit 1; }
+	for period in $(RING_RESET_PERIODS); do \
+	    $(RING_RESET_DIR)/obj/bench +verilator+seed+1 +test=reset_ring +period_ns=$$period \
+	        > $(RING_RESET_DIR)/run_$$period.log 2>&1; \
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(RING_RESET_DIR)/run_$$period.log | tail -1); \
+	    test -n "$$verdict" || { tail -20 $(RING_RESET_DIR)/run_$$period.log; echo "FAIL ring reset: no verdict at $$period ns"; exit 1; }; \
+	    echo "ring reset at $$period ns: $$verdict"; \
+	done

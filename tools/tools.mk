@@ -216,7 +216,7 @@ scan-links: $(FINAL_DB) $(FINAL_SPEF_FF) $(FINAL_SDC)
 # The failing setup paths of the detailed placement (ideal clocks, estimated
 # wires) and the paths within 40 ps of the final layout (propagated clocks,
 # SS SPEF), each sorted into one class by its cause.
-PATH_GROUPS := out_ready=u_stall.run* row_filter=u_weights.u_weight_row.* \
+PATH_GROUPS := out_ready=u_stall.run* row_filter=u_weights.u_row.state_* \
     tap1=u_pyramid.u_row_buffer.u_normalize_tap1.* level1=u_pyramid.u_level1.*
 PATH_CLASSES = PLATFORM_DIR=$(PLATFORM_DIR) REEF_SDC=flow/reef_hdrm_func.sdc REEF_GROUPS="$(PATH_GROUPS)" \
     REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" $(LAYOUT_TOOL) -exit scripts/path_classes.tcl
