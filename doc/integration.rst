@@ -14,6 +14,55 @@ off, layout lanes2 built from commit ``7e529a3``
 Release 1.0 (commit ``2789a80``) rebuilds that layout exactly from a clean
 checkout, and its release run gave the same figures (``runs/release.rst``).
 
+Speed grades
+------------
+
+The macro comes in two grades that drop into the same place: the 1.06 GHz
+grade (``clk`` at 943 ps) and the 1.2 GHz grade (``clk`` at 833 ps). Their
+LEFs have the same size, pins, pin shapes and layers and the same
+obstruction layers, and both are fed at the same points (``make drop-in``).
+The parent picks a grade by its views: ``make views`` writes the 1.06 GHz
+grade's into ``build/reef_hdrm/final/`` and ``make GRADE=fast views`` the
+1.2 GHz grade's into ``build/reef_hdrm_fast/final/``. Both views name the
+macro ``reef_hdrm``. What differs between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz grade
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - 943 ps
+     - 833 ps
+   * - port budgets (outside the macro)
+     - as in the table below
+     - the same delays, so the macro keeps 110 ps less of each
+   * - mean register arrival of ``clk``, FF / SS
+     - 292.3 / 550.8 ps
+     - 278.0 / 464.3 ps
+   * - register skew of ``clk``, FF / SS
+     - 29.2 / 62.1 ps
+     - 32.9 / 35.4 ps
+   * - smallest SRAM clock offset at FF
+     - 62.8 ps
+     - 57.7 ps
+   * - power on the workload at TT
+     - 94.0 mW, 134 mA a rail
+     - 107.5 mW, 154 mA a rail
+   * - static drop, worst rail
+     - 1.39%
+     - 1.42%
+   * - sign-off
+     - signed off (release 1.2, and again in release 1.3)
+     - not signed off, one testbench run listed (``runs/release_1_3.rst``)
+
+Clock latencies and skews come from ``make clock-report`` over the
+registers alone, power and drop from sign-off. Figures of the 1.2 GHz grade
+are those of run t13c, which the committed scripts rebuild byte for byte.
+The ring clock, scan shift, resets, programming and stripes are the same in
+both grades.
+
 Hand-off views
 --------------
 

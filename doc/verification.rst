@@ -586,3 +586,33 @@ The chain order itself is checked as before: the scan shift test walks the
 routed netlist and shifts every chain, and the scan chain description walks
 the final database (``doc/integration.rst``, Scan chains). A mutation of
 the chain order is no fault that these catch unless it breaks a chain.
+
+Checks of the speed grades
+--------------------------
+
+Two scripts hold the 1.2 GHz grade to the 1.06 GHz grade. Each fails on
+input it cannot read, and each was seen to fail once:
+
+- ``scripts/compare_lef.py`` (``make drop-in``, part of ``make signoff``)
+  compares the fast grade's LEF with the 1.06 GHz grade's: macro name,
+  class and size, the pins with their direction, use and shapes, and the
+  obstruction layers, and with ``--config`` the feed points of both sign-off
+  configurations. ``make drop-in`` then moves ``in_data[0]`` by 0.864 um in
+  a copy of the fast LEF (``tests/drop_in/move_pin.py``) and requires the
+  check to fail on it, which it did ("pin in_data[0] shapes"). ``make
+  drop-in-test`` does the same on a small fixture in CI. A LEF cut off inside
+  the macro failed as unread ("macro fixture_block is not closed").
+- ``scripts/grade_design.py`` writes ``design_fast.json`` from
+  ``design.json`` and, in CI (``make grade-design``), compares the
+  committed file with what it would write and checks that the fast
+  configuration gives every mode the grade's period and runs the workload
+  at it. It failed on a copy of the configuration with 843 in place of 833
+  ("mode func gives REEF_CLK_PERIOD_PS 843, not 833") and on a period of
+  0.83 ns against the committed file.
+
+The fast grade runs every run of the bench at 833 ps. The ring reset run
+fails there for a reason of the testbench's stimulus and stays listed
+(``runs/release_1_3.rst``), so coverage and mutants are judged on the
+1.06 GHz grade's configuration alone, on the same RTL. ``make
+ring-reset-periods`` runs the ring reset run on the RTL at periods from 825
+to 943 ps and prints each verdict; it fails only where a run gives none.

@@ -529,3 +529,37 @@ is in the file named in the last column.
      - 0 (router and deck)
      - cells 82,161 placed; 94.01 mW; drop 1.39%
      - ``release_1_2.rst``
+   * - t13a
+     - ``730c917``
+     - the 1.2 GHz grade with the settings of release 1.2 at 833 ps;
+       whole sign-off: failed on the workload's name, removal in shift
+       mode, the ring reset run at 833 ps and the missing record
+     - +21.5 (sign-off)
+     - 0 (sign-off)
+     - +9.1 at FF in shift mode (sign-off)
+     - not counted
+     - 0 (router and deck)
+     - cells 91,475 placed; 108.31 mW; drop 1.49%
+     - ``release_1_3.rst``
+   * - t13b
+     - ``730c917``
+     - t13a with removal in shift mode repaired to 12 ps; sign-off
+       ``--only slack,power,ir``
+     - +24.1 (sign-off)
+     - 0 (sign-off)
+     - +12.4 at FF (sign-off)
+     - not counted
+     - not judged
+     - cells 91,431 placed; 108.35 mW; drop 1.50%
+     - ``release_1_3.rst``
+   * - t13c
+     - ``730c917``
+     - t13b with LVT clock tree buffers; sign-off
+       ``--only slack,power,ir,clocks``
+     - +32.0 (sign-off)
+     - 0 (sign-off)
+     - +13.9 at FF (sign-off)
+     - not counted
+     - not judged
+     - cells 85,485 placed; 107.46 mW; drop 1.42%
+     - ``release_1_3.rst``

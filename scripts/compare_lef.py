@@ -89,11 +89,14 @@ def read_lef(path):
         elif key == "OBS":
             in_obs = True
         elif key == "END" and len(words) > 1 and words[1] == macro["name"]:
+            macro["closed"] = True
             break
         else:
             raise InputError(f"{path}:{number}: unread line in macro {macro['name']}: {line}")
     if macro is None:
         raise InputError(f"{path}: no MACRO")
+    if not macro.pop("closed", False):
+        raise InputError(f"{path}: macro {macro['name']} is not closed by END {macro['name']}")
     if macro["size"] is None:
         raise InputError(f"{path}: macro {macro['name']} has no SIZE")
     if not pins:

@@ -6,8 +6,9 @@ linear Bayer quads, rejects ghosts where a bracket disagrees with the
 reference, blends the brackets in a three-level Laplacian pyramid under
 per-quad weights, and returns one 16-bit linear quad stream to the tone
 mapper. It is one flat ASAP7 hard macro, `reef_hdrm`, with ten kit SRAMs,
-timed at 943 ps (1.06 GHz) at SS with 5% OCV. It works on two color lanes,
-so it takes one quad every two cycles.
+timed at SS with 5% OCV in two grades of one RTL and one footprint: the
+1.06 GHz grade (`clk` at 943 ps) and the 1.2 GHz grade (833 ps). It works
+on two color lanes, so it takes one quad every two cycles.
 
 ![Layout of reef_hdrm, release 1.2](runs/layout.png)
 
@@ -19,6 +20,50 @@ registers coloured by unit (input and normalization orange, weights red,
 row buffer blue, level 0 green, level 1 purple, level 2 cyan, collapse
 light orange, output pink; other registers dark grey, logic cells light
 grey).
+
+## Release 1.3
+
+Release 1.3 adds the 1.2 GHz grade (`runs/release_1_3.rst`). It is built
+from the RTL frozen at `730c917` in the outline, pins, macro placement,
+supply grid and feed points of the 1.06 GHz grade, so the parent can take
+either into the same place (`doc/spec.rst`, Speed grades;
+`doc/integration.rst`, Speed grades). The changes:
+
+- `make GRADE=fast` builds the grade in `build/reef_hdrm_fast`, and
+  `signoff/reef_hdrm_fast.toml` signs it off on the locked limits
+  `signoff/reef_hdrm_fast.limits.toml` and its own targets. The constraints
+  read the period from `REEF_CLK_PERIOD_PS`, and `flow/grade_fast.mk` holds
+  what the grade sets differently. With `GRADE` unset the 1.06 GHz grade
+  rebuilds equal byte for byte to release 1.2's layout.
+- A trial at placement sorted the failing paths by cause first
+  (`make path-classes`): at 833 ps 133 endpoints failed, 56 of wire, 58 of
+  logic depth and 19 of cell flavor, none at clock gates, SRAM pins or
+  ports. Repair reached every class, so the RTL stays at the freeze.
+- No SLVT: the cell set of release 1.2 (RVT and LVT) met 833 ps with 21.5 ps
+  of setup in hand.
+- The clock tree's buffers are LVT. Of RVT buffers at 833 ps the tree was
+  balanced at SS but spread the registers over 57.3 ps at FF, and hold
+  repair took 9,139 buffers; with LVT buffers the spread is 32.9 ps, the
+  hold buffers 3,250 and setup 7.9 ps better.
+- Removal in shift mode is repaired to 12 ps on estimated wires, where
+  10 ps left 9.1 ps after routing.
+- `make drop-in` compares the fast grade's LEF and feed points with the
+  1.06 GHz grade's and is seen to fail on a moved pin; `make signoff`
+  builds and signs off both grades and runs it.
+- The clock report prints the skew over the registers alone beside the
+  skew over every sink, which spans the SRAM pins hung ahead on purpose.
+
+The 1.2 GHz grade is not signed off. At 833 ps a `ring_clk` cycle is
+12.005 `clk` cycles, and the ring reset run of the locked testbench waits so
+long for a falling `ring_clk` edge in the slot cycle it tests that the stripe
+drains first; the run then fails its own check that quads keep moving across
+the reset. It fails alike on the RTL and both netlists, passed at every
+other period tried from 825 to 943 ps, and stays listed in
+`signoff/pending` with the coverage and mutants checks, which need every
+run to pass (`runs/release_1_3.rst`, The ring reset run at 833 ps). Every
+other check and target of the grade passed.
+
+RELEASE13_RUN_PLACEHOLDER
 
 ## Release 1.2
 
@@ -248,9 +293,12 @@ hierarchy to join.
 ## Sign-off and tools
 
 The project needs the sign-off command `signoff`: it is the project's
-sign-off, and only its SIGNOFF PASS counts as signed off. The configuration
-is `signoff/reef_hdrm.toml` with the locked limits
-`signoff/reef_hdrm.limits.toml`. The synthesis, layout, simulation and
+sign-off, and only its SIGNOFF PASS counts as signed off. The 1.06 GHz
+grade's configuration is `signoff/reef_hdrm.toml` with the locked limits
+`signoff/reef_hdrm.limits.toml`, and the 1.2 GHz grade's is
+`signoff/reef_hdrm_fast.toml` with `signoff/reef_hdrm_fast.limits.toml`.
+`design_fast.json`, the fast grade's design description, is written from
+`design.json` by `scripts/grade_design.py`, and CI checks that it is. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each one runs are listed in
 `tools/README.rst`; everything that names them lives in `tools/`.
 
@@ -282,17 +330,22 @@ netlist equal to the RTL, and then runs `signoff run signoff/reef_hdrm.toml
 -D targets=placement --only lock,design,bench,mutants,coverage,placement,goals`
 with the DEF of the detailed placement in place of the final one, so that the
 outline goal and the throughput goals of the locked limits are judged at
-every landing. The layout targets of release 1.2
+every landing. It then checks `design_fast.json` and the fast configuration
+against `scripts/grade_design.py`, runs the drop-in check's own test, and
+synthesizes and places the 1.2 GHz grade and runs its `signoff run --early`. The layout targets of release 1.2
 (`signoff/targets_layout.toml`) need routes and parasitics, so that variant
 of the configuration (`reef_hdrm-placement`) leaves them out.
 
-`make signoff` rebuilds the design from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off (variant `reef_hdrm-layout`) and
-then the own checks, among them `make hold-buffers`, which builds release
-1.0 from its commit for the comparison;
+`make signoff` rebuilds both grades from a clean checkout to GDS and the
+hand-off views, one after the other, runs the whole sign-off of each
+(variants `reef_hdrm-layout` and `reef_hdrm_fast-layout`) and then the own
+checks of each, among them `make hold-buffers`, which builds release
+1.0 from its commit for the comparison, and ends with `make drop-in`;
+`make signoff-grade` does the same for the grade that `GRADE` selects;
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 `runs/signoff.csv`. `make views` writes the hand-off views alone
-(`doc/integration.rst`). `make flop-table` tables the flops by clock gate
+(`doc/integration.rst`), `make GRADE=fast views` those of the 1.2 GHz grade,
+and `make path-classes` sorts the setup paths of a grade by cause. `make flop-table` tables the flops by clock gate
 on the workload from the synthesized netlist and a sign-off power table
 (`FLOP_TABLE_POWER`), and `scripts/clock_levels.py` gives the clock tree's
 power by level. Each stage depends on a digest of the committed
