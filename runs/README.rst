@@ -563,3 +563,16 @@ is in the file named in the last column.
      - not judged
      - cells 85,485 placed; 107.46 mW; drop 1.42%
      - ``release_1_3.rst``
+   * - rel13c
+     - ``730c917``
+     - the 1.2 GHz grade's candidate, commit ``dbd1bc2`` from a clean
+       clone (layout equal to t13c); whole sign-off with ``--record``:
+       SIGNOFF OPEN (24 passed; bench, coverage, mutants and gatesim open
+       on the listed ring reset run)
+     - +32.0 (sign-off)
+     - 0 (sign-off)
+     - +13.9 at FF (sign-off)
+     - not counted
+     - 0 (router and deck)
+     - cells 85,485 placed, 14,309 um2; 107.46 mW; drop 1.42%
+     - ``release_1_3.rst``

@@ -156,6 +156,36 @@ by 0.33 mW and the hold buffers' fell by 1.26 mW. The tree has eleven levels
 of buffers under the port (eight in t13a); 452 buffers at level 9 draw 4.63
 of its 9.76 mW (``scripts/clock_levels.py``).
 
+Worst paths
+-----------
+
+From the whole sign-off run rel13c of the fast grade (commit ``dbd1bc2``,
+layout equal to t13c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack
+     - path
+   * - setup, func, SS
+     - +32.0 ps
+     - ``u_input.u_normalize.level[15]`` to ``u_input.u_normalize.norm[53]``,
+       the input normalization (logic depth)
+   * - clock gating, func, SS
+     - +32.5 ps
+     - ``in_valid`` to the enable of ``u_input.g_entry[3].u_clock_gate``
+   * - setup, next
+     - +32.9 ps
+     - ``u_normalize_tap1.level[14]`` to ``u_normalize_tap1.norm[49]``
+   * - hold, func and shift, FF
+     - +13.9 ps
+     - the scan link from ``u_level0.vertical_q[2][1]`` (QN) to
+       ``u_level0.vertical_q[0][3]`` (SI)
+   * - hold, next
+     - +14.2 ps
+     - ``u_shadow.stripe_errors[2]`` to ``u_shadow.commit_ack``
+
 Cell flavors
 ------------
 
@@ -263,6 +293,13 @@ second run at another period could not stand beside it, because the design
 check allows twelve runs. The RTL and the runs at 943 ps pass coverage and
 mutants in the 1.06 GHz grade's sign-off.
 
+Layout
+------
+
+``runs/layout_fast.png`` is the plan of the fast grade's final DEF (run
+t13c), written by ``make GRADE=fast layout-picture``. The SRAM row, straps
+and pins are those of the 1.06 GHz grade's picture, ``runs/layout.png``.
+
 Drop-in
 -------
 
@@ -272,6 +309,30 @@ directions and uses, and the obstruction layers, together with the 240
 feed points of both configurations. It passed on t13c, and then failed as
 it must on a copy of the fast LEF with ``in_data[0]`` moved by 0.864 um.
 ``make drop-in-test`` runs the same pair of cases on a small fixture in CI.
+
+Candidate run
+-------------
+
+The candidate of the fast grade is commit ``dbd1bc2``. In a clean clone,
+``make GRADE=fast signoff-grade SIGNOFF_FLAGS=--record`` rebuilt its layout
+equal byte for byte to t13c (run rel13c) and gave:
+
+::
+
+    SIGNOFF OPEN reef_hdrm_fast-layout (not signed off): 24 passed; open: bench,
+    coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+    PASS scan shift: 8 chains, 22188 flops, longest 3117, 4804 bits out and every flop in place
+    PASS reset xprop: 14 control outputs known after reset, 702 clk and 64 ring_clk cycles
+    PASS clock report: smallest SRAM offset 57.7 ps at FF (limit 40 ps), clk skew 173.4 ps
+    (registers alone 32.9 ps), ring_clk skew 7.5 ps (registers alone 7.5 ps)
+    PASS slvt share: SLVT 0.0% (limit 35%), RVT 76.7%, LVT 23.3% of 85485 cells
+    PASS hold buffers: 46 on scan links after, against 5416 before (at most 2708, 50%)
+
+The floorplan check met every floorplan and scan target. The static drop
+was 1.35% on VDD and 1.42% on VSS, the wire length 659,425 um and the
+clock-pin slew 40.0 ps at TT. The run wrote the grade's rows of
+``runs/signoff.csv``.
 
 What failed or went unchecked
 -----------------------------

@@ -39,3 +39,23 @@ reef_hdrm-layout,setup_slack_ns,0.037722
 reef_hdrm-layout,synth_cells,74064
 reef_hdrm-layout,timed_endpoints,92348
 reef_hdrm-layout,wire_length_um,651728
+reef_hdrm_fast-layout,bench_stall_cycles,1
+reef_hdrm_fast-layout,bench_stripe_throughput,0.3984
+reef_hdrm_fast-layout,bench_stripe_throughput_tall,0.4846
+reef_hdrm_fast-layout,bench_throughput,0.5
+reef_hdrm_fast-layout,bench_throughput_tall,0.5
+reef_hdrm_fast-layout,bench_throughput_w16,0.501
+reef_hdrm_fast-layout,bench_throughput_w64,0.5001
+reef_hdrm_fast-layout,cell_area_um2,14308.6
+reef_hdrm_fast-layout,core_area_um2,59382.5
+reef_hdrm_fast-layout,die_area_um2,61601.7
+reef_hdrm_fast-layout,excepted_endpoints,1292
+reef_hdrm_fast-layout,exceptions,16
+reef_hdrm_fast-layout,hold_slack_ns,0.013867
+reef_hdrm_fast-layout,max_delays_ns,7.833
+reef_hdrm_fast-layout,period_ns,0.833
+reef_hdrm_fast-layout,power_mw,107.456
+reef_hdrm_fast-layout,setup_slack_ns,0.031967
+reef_hdrm_fast-layout,synth_cells,77172
+reef_hdrm_fast-layout,timed_endpoints,92348
+reef_hdrm_fast-layout,wire_length_um,659425

@@ -63,7 +63,17 @@ other period tried from 825 to 943 ps, and stays listed in
 run to pass (`runs/release_1_3.rst`, The ring reset run at 833 ps). Every
 other check and target of the grade passed.
 
-RELEASE13_RUN_PLACEHOLDER
+The fast grade's candidate is commit `dbd1bc2`, built from the RTL in a
+clean clone (run rel13c, layout equal byte for byte to trial t13c).
+`make GRADE=fast signoff-grade SIGNOFF_FLAGS=--record` on it gave
+**SIGNOFF OPEN reef_hdrm_fast-layout**: 24 checks passed; bench, coverage,
+mutants and gatesim are open on the listed ring reset run alone; frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge (record
+wrote the grade's rows of `runs/signoff.csv`). The own checks passed after
+it. Release 1.3 is the commit that adds these figures, and its release run,
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build
+folder, signs off both grades in turn (`runs/release_1_3.rst`, Release
+run).
 
 ## Release 1.2
 
@@ -159,36 +169,45 @@ out equal byte for byte), for the comparisons of `make hold-buffers`.
 
 ## Targets and results
 
-Release 1.2 figures come from the whole sign-off run on the candidate
-(run rel12c, commit `2b1bf2b`) and the own checks that the same `make
-signoff` ran after it, and the release run of `f430608` (rel12) gave the
-same figures; the verdict row is each release's release run. Release 1.1
-figures come from its whole run (rel11) and release 1.0 figures from its
-release run. The SRAM views are typical only,
-so slacks at SRAM pins and the SRAM power are estimates.
+Both grades of release 1.3 are built from the RTL at `730c917` with the
+scripts of release 1.3. The 1.06 GHz grade's figures are release 1.2's, which it repeats byte for byte:
+they come from the whole sign-off run rel12c (commit `2b1bf2b`) and the own
+checks of the same `make signoff`, and the release runs of `f430608` and
+of release 1.3 gave the same figures. The 1.2 GHz grade's figures come from
+its whole sign-off run rel13c (commit `dbd1bc2`, layout equal to trial t13c)
+and the own checks after it. Release 1.1 figures come from its whole run
+(rel11) and release 1.0 figures from its release run; the verdict row is
+each release's release run. The SRAM views are typical only, so slacks at
+SRAM pins and the SRAM power are estimates.
 
-| target | goal | release 1.2 | release 1.1 | release 1.0 | source (1.2) |
-| --- | --- | --- | --- | --- | --- |
-| verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks (`--release` on `f430608`) | SIGNOFF FAIL with `--release`, power listed | SIGNOFF PASS, 29 checks | release run |
-| power on the workload at TT | at most 100 mW (goal) | 94.01 mW | 102.51 mW | 103.56 mW | whole run, power |
-| setup, `clk` | 943 ps at SS, 5% OCV, 30 ps uncertainty; at least +20 ps (goal) | +37.7 ps | +41.1 ps | +28.1 ps | whole run, slack |
-| hold and removal | met at every corner and mode; hold at least +10 ps at FF in both modes (goal) | +14.2 ps at FF in both modes (a scan link) | +12.0 ps | +5.3 ps | whole run, slack |
-| placed cells | at most 85,000 (goal) | 82,161 (74,064 after synthesis) | 83,959 | 88,816 | whole run, placement |
-| hold buffers on scan links | at most half of 1.0's | 98 of 2,800 hold buffers | 16 of 2,519 | 5,416 of 7,629 | `make hold-buffers` |
-| static IR drop | 3% per rail (limit), 2.5% (goal), feeds on a 43.2 um grid | 1.39% VDD, 1.38% VSS, 120 feed points a net | 1.28%, 1.55% | 2.66%, 2.77% (405 and 378 points) | whole run, ir |
-| sustained throughput, W = 256, 64, 16 | at least 0.47 quads a cycle (goals) | 0.5000, 0.5001, 0.5010 | the same | the same | whole run, bench |
-| whole stripe, first input to last output | none; formula in `doc/spec.rst` | 0.3984 at 32 rows, 0.4846 at 256 rows | the same | the same | whole run, bench |
-| stall bound | `in_ready` low at most 3 cycles after `out_ready` | 1 cycle | 1 cycle | 1 cycle | whole run, bench |
-| routing, DRC, LVS | clean | 0 router violations; DRC deck clean in the judged rules; LVS passed | clean | clean | whole run |
-| equivalence | netlists equal to the RTL | routed netlist equal to the synthesized one and to the RTL | equal | equal | whole run, equiv and rtl |
-| gate-level bench | every run passes | 24 of 24 | 24 of 24 | 24 of 24 | whole run, gatesim |
-| coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 100% of lines, 99.8% of branches; 30 of 30 and 17 of 20 | 100%, 99.8%; 29 of 30, 18 of 20 | 99.6%, 99.4%; 29 of 30, 18 of 20 | whole run |
-| outline | die at most 61,602 um2 (goal) | die 333.072 x 184.950 um, core 328.752 x 180.630 um | the same | the same | whole run, goals |
-| SRAM clock offset | at least 40 ps ahead of the interface flops at FF | 62.8 ps smallest (`u_row_r0`, `u_row_r1`) | 50.0 ps | 57.8 ps | `make clock-report` |
-| clock tree | clock-pin slew at TT at most 60 ps | skew 14.8 ps over the registers of `clk` (builder, SS); slew 43.3 ps at TT | 14.1 ps; 42.6 ps | 23.7 ps | builder log, whole run clocks |
-| SLVT share | at most 35% of cells | 0% (RVT 84.2%, LVT 15.8%) | 0% | 0% | `check_slvt.py` |
-| scan | 8 chains, shift through all | 8 chains (3,116 x 6, 3,117, 375), 22,188 flops, every flop in place | the same | the same | `make scan-shift` |
-| wire length | | 651,728 um | 639,077 um | 663,334 um | whole run, routing |
+| target | goal: 1.06 GHz grade / 1.2 GHz grade | 1.06 GHz grade (releases 1.3 and 1.2) | 1.2 GHz grade (release 1.3) | release 1.1 | release 1.0 | source |
+| --- | --- | --- | --- | --- | --- | --- |
+| verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks (`--release` on `f430608`) | not signed off: SIGNOFF OPEN on rel13c, 24 checks passed, the ring reset run and the four checks it stops listed | SIGNOFF FAIL with `--release`, power listed | SIGNOFF PASS, 29 checks | release run |
+| power on the workload at TT | at most 100 mW / at most 112 mW (goals) | 94.01 mW | 107.46 mW | 102.51 mW | 103.56 mW | whole run, power |
+| setup, `clk` | 943 ps / 833 ps at SS, 5% OCV, 30 ps uncertainty; at least +20 ps / +10 ps (goals) | +37.7 ps | +32.0 ps | +41.1 ps | +28.1 ps | whole run, slack |
+| hold and removal | met at every corner and mode; at least +10 ps at FF in both modes (goals) | +14.2 ps at FF in both modes | +13.9 ps at FF in both modes | +12.0 ps | +5.3 ps | whole run, slack |
+| placed cells | at most 85,000 / 95,000 (goals) | 82,161 (74,064 after synthesis) | 85,485 (77,172 after synthesis) | 83,959 | 88,816 | whole run, placement |
+| hold buffers on scan links | at most half of 1.0's | 98 of 2,800 hold buffers | 46 of 3,250 | 16 of 2,519 | 5,416 of 7,629 | `make hold-buffers` |
+| static IR drop | 3% per rail (limit), 2.5% (goal), feeds on a 43.2 um grid | 1.39% VDD, 1.38% VSS, 120 feed points a net | 1.35% VDD, 1.42% VSS, the same feeds | 1.28%, 1.55% | 2.66%, 2.77% (405 and 378 points) | whole run, ir |
+| sustained throughput, W = 256, 64, 16 | at least 0.47 quads a cycle (goals) | 0.5000, 0.5001, 0.5010 | the same | the same | the same | whole run, bench |
+| whole stripe, first input to last output | none; formula in `doc/spec.rst` | 0.3984 at 32 rows, 0.4846 at 256 rows | the same | the same | the same | whole run, bench |
+| stall bound | `in_ready` low at most 3 cycles after `out_ready` | 1 cycle | 1 cycle | 1 cycle | 1 cycle | whole run, bench |
+| routing, DRC, LVS | clean | 0 router violations; DRC deck clean in the judged rules; LVS passed | 0 router violations; DRC deck clean in the judged rules; LVS passed | clean | clean | whole run |
+| equivalence | netlists equal to the RTL | routed netlist equal to the synthesized one and to the RTL | routed netlist equal to the synthesized one and to the RTL | equal | equal | whole run, equiv and rtl |
+| bench on the RTL | every run passes | passed, 12 runs | 11 of 12 runs; the ring reset run fails at 833 ps (listed) | passed | passed | whole run, bench |
+| gate-level bench | every run passes | 24 of 24 | 22 of 24; the ring reset run at 833 ps fails on both netlists (listed) | 24 of 24 | 24 of 24 | whole run, gatesim |
+| coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 100% of lines, 99.8% of branches; 30 of 30 and 17 of 20 | not run: they need every run to pass (listed); the RTL is the 1.06 GHz grade's | 100%, 99.8%; 29 of 30, 18 of 20 | 99.6%, 99.4%; 29 of 30, 18 of 20 | whole run |
+| outline | die at most 61,602 um2 (goal) | die 333.072 x 184.950 um, core 328.752 x 180.630 um | the same | the same | the same | whole run, goals |
+| drop-in | the fast grade's LEF and feeds equal the 1.06 GHz grade's | reference | equal: size, 260 pins with 352 shapes, 240 feed points | | | `make drop-in` |
+| SRAM clock offset | at least 40 ps ahead of the interface flops at FF | 62.8 ps smallest (`u_row_r0`, `u_row_r1`) | 57.7 ps smallest (`u_row_r0`) | 50.0 ps | 57.8 ps | `make clock-report` |
+| clock tree | clock-pin slew at TT at most 60 ps | registers 526.1 to 588.2 ps at SS, skew 62.1 ps at SS and 29.2 ps at FF; slew 43.3 ps at TT | LVT buffers; registers 443.5 to 478.9 ps at SS, skew 35.4 ps at SS and 32.9 ps at FF; slew 40.0 ps at TT | builder: skew 14.1 ps; slew 42.6 ps | builder: skew 23.7 ps | `make clock-report`, whole run clocks |
+| SLVT share | at most 35% of cells | 0% (RVT 84.2%, LVT 15.8%) | 0% (RVT 76.7%, LVT 23.3%) | 0% | 0% | `check_slvt.py` |
+| scan | 8 chains, shift through all | 8 chains (3,116 x 6, 3,117, 375), 22,188 flops, every flop in place | the same | the same | the same | `make scan-shift` |
+| wire length | | 651,728 um | 659,425 um | 639,077 um | 663,334 um | whole run, routing |
+
+The clock tree row of 1.3 gives `make clock-report`'s arrivals over the
+registers alone, with the derates of the constraints; the tree builder's own
+figure for the 1.06 GHz grade was 14.8 ps of skew at SS (508.6 to 523.4 ps).
 
 Three figures of release 1.2 are worse than 1.1's, each within its limit:
 the VDD drop (1.39% against 1.28%), whose worst point is now a branch
@@ -202,13 +221,24 @@ to 508.6–523.4 ps for the same reason (`doc/integration.rst`, SRAM clocks).
 ## State
 
 RTL freeze: the RTL is frozen at commit `730c917`, the banked RTL of
-release 1.2; releases 1.0 and 1.1 were built from `44e8000`. The freeze
+release 1.2, from which both grades of release 1.3 are built; releases 1.0
+and 1.1 were built from `44e8000`. The freeze
 moved because the flop table of release 1.1 (`runs/release_1_2.rst`) showed
 that the lane registers of the RTL set the power. A change to `rtl/` needs
 a reason from a report, a review or a failing test.
 
 Closed:
 
+- The 1.2 GHz grade's targets on the candidate: setup at least +10 ps,
+  hold at least +10 ps in both modes, power at most 112 mW, placed cells at
+  most 95,000, the static drop with the feeds of 1.1, the SLVT share, and
+  the own checks (scan shift, four-state reset, clock report, floorplan,
+  hold buffers), each in the table above; and every sign-off check but the
+  four that the ring reset run stops (below, Open).
+- Drop-in: the fast grade's LEF and feed points equal the 1.06 GHz
+  grade's (`make drop-in`, seen to fail on a moved pin).
+- The 1.06 GHz grade rebuilt from the scripts of release 1.3 is equal byte
+  for byte to release 1.2's layout.
 - Release 1.2 (`f430608`): SIGNOFF PASS with `--release` from a clean
   checkout, own checks passed (`runs/release_1_2.rst`, Release run).
 - Release 1.2 targets met on the candidate: power at most 100 mW, placed
@@ -257,6 +287,17 @@ Closed:
 
 Open:
 
+- The 1.2 GHz grade is not signed off: the locked testbench's ring reset
+  run fails at 833 ps on the RTL and both netlists, because at 12.005 `clk`
+  cycles a `ring_clk` cycle it cannot place its reset in the slot cycle it
+  tests before the stripe drains. The run and the bench, gatesim, coverage
+  and mutants items that it stops stand in `signoff/pending`; the run
+  passes at every other period tried from 825 to 943 ps
+  (`make ring-reset-periods`). Coverage and mutants of the RTL are judged
+  in the 1.06 GHz grade's sign-off only.
+- The RVT tree's spread at FF at 833 ps (57.3 ps over the registers) was
+  not traced past the units whose branches arrive early; the LVT tree
+  removed it.
 - The 15,959 inverters behind the flops' only output QN (2.25 mW) stay:
   synthesis stores a register in the complement only when it may also merge
   and drop registers, and sign-off's rtl check then finds 16,001 registers
