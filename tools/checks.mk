@@ -93,25 +93,34 @@ flop-table: $(FLOP_TABLE_NETLIST) $(CELL_LIST) scripts/flop_table.py tb/reef_hdr
 	    --rst $(FLOP_TABLE_DIR)/flop_table.rst --tsv $(FLOP_TABLE_DIR)/flop_table.tsv
 
 # RING RESET BY PERIOD
-# The ring reset run of the locked testbench on the RTL at clk periods
-# around the 1.2 GHz grade's 833 ps (runs/release_1_3.rst). Each period's
-# verdict is printed; the target fails only where a run gives none.
+# The ring reset run of the locked testbench at clk periods around the
+# 1.2 GHz grade's 833 ps (runs/release_1_3.rst), on the RTL or on the netlist
+# named by RING_RESET_DESIGN, with the bench's own cases and then with a
+# frames case of 256 x 32 quads a stripe, which still streams when the run
+# has waited for its ring_clk edge at 833 ps. Each verdict is printed; the
+# target fails only where a run gives none.
 RING_RESET_PERIODS ?= 0.943 0.9 0.85 0.84 0.838 0.833 0.83 0.825
+RING_RESET_TALL_PERIODS ?= 0.943 0.833
+RING_RESET_DESIGN ?= $(RTL_FILES)
 RING_RESET_DIR ?= $(CHECKS_DIR)/ring_reset
+RING_RESET_GEN := $(BUILD)/model/hdrm_gen
 RING_RESET_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module reef_hdrm_tb -j $(THREADS)
-
 .PHONY: ring-reset-periods
-ring-reset-periods: $(RTL_FILES) $(CELL_LIST) tb/reef_hdrm_tb.sv
+ring-reset-periods: $(RING_RESET_DESIGN) $(CELL_LIST) tb/reef_hdrm_tb.sv $(RING_RESET_GEN)
 	rm -rf $(RING_RESET_DIR)
 	mkdir -p $(RING_RESET_DIR)
+	$(RING_RESET_GEN) $(RING_RESET_DIR)/cases frames_wide
 	$(SIM_TOOL) verilate $(RING_RESET_OPTIONS) --Mdir $(RING_RESET_DIR)/obj -o bench -Itb \
-	    -f $(CELL_LIST) $(RTL_FILES) tb/reef_hdrm_tb.sv > $(RING_RESET_DIR)/build.log 2>&1 \
+	    -f $(CELL_LIST) $(RING_RESET_DESIGN) tb/reef_hdrm_tb.sv > $(RING_RESET_DIR)/build.log 2>&1 \
 	    || { tail -30 $(RING_RESET_DIR)/build.log; exit 1; }
-	for period in $(RING_RESET_PERIODS); do \
-	    $(RING_RESET_DIR)/obj/bench +verilator+seed+1 +test=reset_ring +period_ns=$$period \
-	        > $(RING_RESET_DIR)/run_$$period.log 2>&1; \
-	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(RING_RESET_DIR)/run_$$period.log | tail -1); \
-	    test -n "$$verdict" || { tail -20 $(RING_RESET_DIR)/run_$$period.log; echo "FAIL ring reset: no verdict at $$period ns"; exit 1; }; \
-	    echo "ring reset at $$period ns: $$verdict"; \
+	for run in $(foreach period,$(RING_RESET_PERIODS),bench:$(period)) \
+	        $(foreach period,$(RING_RESET_TALL_PERIODS),tall:$(period)); do \
+	    cases=$${run%%:*}; period=$${run#*:}; log=$(RING_RESET_DIR)/run_$${cases}_$$period.log; \
+	    if [ $$cases = tall ]; then extra=+cases=$(RING_RESET_DIR)/cases; what="frames of 256 x 32 quads"; \
+	    else extra=; what="the bench's cases"; fi; \
+	    $(RING_RESET_DIR)/obj/bench +verilator+seed+1 +test=reset_ring +period_ns=$$period $$extra > $$log 2>&1; \
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	    test -n "$$verdict" || { tail -20 $$log; echo "FAIL ring reset: no verdict at $$period ns"; exit 1; }; \
+	    echo "ring reset at $$period ns, $$what: $$verdict"; \
 	done
