@@ -614,5 +614,9 @@ The fast grade runs every run of the bench at 833 ps. The ring reset run
 fails there for a reason of the testbench's stimulus and stays listed
 (``runs/release_1_3.rst``), so coverage and mutants are judged on the
 1.06 GHz grade's configuration alone, on the same RTL. ``make
-ring-reset-periods`` runs the ring reset run on the RTL at periods from 825
-to 943 ps and prints each verdict; it fails only where a run gives none.
+ring-reset-periods`` runs the ring reset run on the RTL, or on the netlist
+that ``RING_RESET_DESIGN`` names, at periods from 825 to 943 ps with the
+bench's cases and at 833 and 943 ps with a frames case of 256 x 32 quads a
+stripe, and prints each verdict; it fails only where a run gives none. With
+the taller case the run passes at 833 ps on the RTL and on the fast grade's
+final netlist.

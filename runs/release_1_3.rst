@@ -285,6 +285,18 @@ ring-reset-periods`` shows the same on the RTL:
     ring reset at 0.83 ns: BENCH PASS
     ring reset at 0.825 ns: BENCH PASS
 
+The same target also runs the test with a frames case of 256 x 32 quads a
+stripe (``hdrm_gen ROOT frames_wide``, eight times the quads of the bench's
+frames case), whose stripe still streams when the run has found its edge.
+With it the ring reset run passed at 833 ps on the RTL and, with
+``RING_RESET_DESIGN`` set to the fast grade's final netlist, on that netlist
+too, where the bench's own frames case failed as in sign-off:
+
+::
+
+    ring reset at 0.833 ns, the bench's cases: BENCH FAIL: 2 errors in test reset_ring
+    ring reset at 0.833 ns, frames of 256 x 32 quads: BENCH PASS
+
 So the miss lies in where the testbench can place its reset, not in the
 design. The failing run stays in the fast grade's runs and is listed in
 ``signoff/pending``, with the checks that it stops: coverage and mutants

@@ -58,7 +58,9 @@ The 1.2 GHz grade is not signed off. At 833 ps a `ring_clk` cycle is
 long for a falling `ring_clk` edge in the slot cycle it tests that the stripe
 drains first; the run then fails its own check that quads keep moving across
 the reset. It fails alike on the RTL and both netlists, passed at every
-other period tried from 825 to 943 ps, and stays listed in
+other period tried from 825 to 943 ps, and passes at 833 ps on the RTL and
+the final netlist with a taller frames case whose stripe still streams when
+the reset comes (`make ring-reset-periods`). It stays listed in
 `signoff/pending` with the coverage and mutants checks, which need every
 run to pass (`runs/release_1_3.rst`, The ring reset run at 833 ps). Every
 other check and target of the grade passed.
@@ -292,8 +294,8 @@ Open:
   cycles a `ring_clk` cycle it cannot place its reset in the slot cycle it
   tests before the stripe drains. The run and the bench, gatesim, coverage
   and mutants items that it stops stand in `signoff/pending`; the run
-  passes at every other period tried from 825 to 943 ps
-  (`make ring-reset-periods`). Coverage and mutants of the RTL are judged
+  passes at every other period tried from 825 to 943 ps, and at 833 ps with
+  a frames case of 256 x 32 quads a stripe (`make ring-reset-periods`). Coverage and mutants of the RTL are judged
   in the 1.06 GHz grade's sign-off only.
 - The RVT tree's spread at FF at 833 ps (57.3 ps over the registers) was
   not traced past the units whose branches arrive early; the LVT tree
