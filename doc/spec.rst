@@ -771,15 +771,17 @@ At the detailed placement, with ideal clocks, 133 endpoints failed against
      -
 
 The stall register's fan-out and the row filter's loop did not fail at
-placement, and the worst gating check had 161.8 ps. On the routed layout
-(run t13c) the stall register reached its farthest gate enable with
-118.4 ps to spare (214.7 ps at 943 ps), the row filter's loop had 72.5 ps,
-the tap-1 normalization 26.8 ps and the level-1 products 39.0 ps, by the
-project's own timing session on the SS SPEF. Every failing path was
-one that repair at the tree and after routing can reach by size, flavor and
-buffering, so the RTL stays at the freeze. After the routed ECO of the same
-run the paths within 40 ps of slack were 174 of depth, 72 of flavor, 59 of
-clock skew, 9 of wire, 3 at SRAM pins, 5 at ports and one gating check.
+placement, and the worst gating check had 161.8 ps. Every failing path was
+one that repair behind the tree and after routing can reach by size, flavor
+and buffering, so the RTL stays at the freeze. After the routed ECO of the
+same run the paths within 40 ps of slack were 174 of depth, 72 of flavor,
+59 of clock skew, 9 of wire, 3 at SRAM pins, 5 at ports and one gating
+check.
+
+On the routed layout of run t13c the stall register reaches its farthest
+gate enable with 118.4 ps to spare (214.7 ps at 943 ps), the row filter's
+loop has 72.5 ps, the tap-1 normalization 26.8 ps and the level-1 products
+39.0 ps, by the project's own timing session on the SS SPEF.
 
 Cell flavors
 ~~~~~~~~~~~~
@@ -811,13 +813,13 @@ input, level 1, the ghost detector and the shadow set arrived more than
 then put 3,392 buffers on data inputs and 9,139 in all, against 2,800 on
 the 1.06 GHz grade.
 
-With LVT buffers (run t13c) the latency fell to 384.4 to 395.0 ps at SS and
+With LVT buffers (run t13c) the latency fell to 384.4 to 395.0 ps at SS,
 the registers spread over 32.9 ps at FF, and the hold buffers fell to 3,250.
-The tree's 1,158 buffers, 1,150 of them LVT, draw 9.61 mW against 9.28 mW
-for 1,080 RVT ones, setup gains 7.9 ps from the shorter tree, the hold buffers 0.82 mW against 2.08 mW, and the block places 85,485
-cells against 91,431 (runs t13c and t13b, which differ in the tree's
-flavor alone).
-The tree keeps the settings of the 1.06 GHz grade otherwise: a 65 ps leaf
+Setup gained 7.9 ps from the shorter tree. The tree's 1,158 buffers, 1,150
+of them LVT, draw 9.61 mW against 9.28 mW for 1,080 RVT ones, while the
+hold buffers draw 0.82 mW against 2.08 mW, and the block places 85,485 cells
+against 91,431 (runs t13c and t13b, which differ in the tree's flavor
+alone). The tree keeps the settings of the 1.06 GHz grade otherwise: a 65 ps leaf
 slew, skew held to 20 ps, the SRAM clocks hung 65 ps ahead at FF, and the
 clock gates where the 1.06 GHz grade has them.
 
