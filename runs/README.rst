@@ -576,3 +576,17 @@ is in the file named in the last column.
      - 0 (router and deck)
      - cells 85,485 placed, 14,309 um2; 107.46 mW; drop 1.42%
      - ``release_1_3.rst``
+   * - release 1.3 run
+     - ``730c917``
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+       ``1408ea4``, empty build (run rel13), both grades: 1.06 GHz equal to
+       rel12, SIGNOFF PASS (29 passed, record 22 of 22); 1.2 GHz equal to
+       t13c, SIGNOFF FAIL on the four checks of the listed ring reset run
+       (25 passed, record 22 of 22); drop-in passed
+     - +37.7; +32.0 (sign-off)
+     - 0 (sign-off)
+     - +14.2; +13.9 at FF (sign-off)
+     - not counted
+     - 0 (router and deck)
+     - 94.01 mW; 107.46 mW
+     - ``release_1_3.rst``

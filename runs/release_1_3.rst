@@ -346,6 +346,34 @@ was 1.35% on VDD and 1.42% on VSS, the wire length 659,425 um and the
 clock-pin slew 40.0 ps at TT. The run wrote the grade's rows of
 ``runs/signoff.csv``.
 
+Release run
+-----------
+
+Release 1.3 is commit ``1408ea4``. ``make signoff SIGNOFF_FLAGS=--release``
+in a clean clone of it with an empty build folder (run rel13, 92 minutes)
+built both grades from the RTL, rebuilt the 1.06 GHz layout equal byte for
+byte to rel12 and the 1.2 GHz layout equal byte for byte to t13c, and gave:
+
+::
+
+    SIGNOFF PASS reef_hdrm-layout: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL reef_hdrm_fast-layout (not signed off): 25 passed; failed: bench, coverage,
+    mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    PASS drop-in: build/reef_hdrm_fast/final/reef_hdrm.lef matches build/reef_hdrm/final/reef_hdrm.lef:
+    size, 260 pins with 352 shapes, obstruction layers, feed points of VDD and VSS equal (240)
+    FAIL drop-in: 1 differences between build/reef_hdrm/final/reef_hdrm.lef and build/drop_in/moved_pin.lef
+
+The own checks of both grades passed (scan shift, four-state reset, clock
+report, floorplan, SLVT share, hold buffers), and the drop-in check passed
+and then failed as it must on the moved pin. The 1.06 GHz grade is signed
+off again from this commit, with every figure of the record check equal to
+rel12c's. The 1.2 GHz grade failed on the four checks of the listed ring
+reset run alone, which ``--release`` does not admit, so it is not signed
+off, and ``make signoff`` ended with a failure for that reason. Every other
+check of the grade passed, its record check among them.
+
 What failed or went unchecked
 -----------------------------
 

@@ -72,10 +72,19 @@ clean clone (run rel13c, layout equal byte for byte to trial t13c).
 mutants and gatesim are open on the listed ring reset run alone; frozen,
 antenna, rebuilt, levels, faults and record had nothing to judge (record
 wrote the grade's rows of `runs/signoff.csv`). The own checks passed after
-it. Release 1.3 is the commit that adds these figures, and its release run,
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build
-folder, signs off both grades in turn (`runs/release_1_3.rst`, Release
-run).
+it. Release 1.3 is commit `1408ea4`, which adds these figures.
+
+The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+`1408ea4` with an empty build folder (run rel13), built both grades from the
+RTL, each layout equal byte for byte to its candidate's, and gave
+**SIGNOFF PASS reef_hdrm-layout: 29 passed** (record 22 of 22) and
+**SIGNOFF FAIL reef_hdrm_fast-layout: 25 passed; failed: bench, coverage,
+mutants, gatesim**, the four checks of the listed run, which `--release`
+does not admit (`runs/release_1_3.rst`, Release run). The own checks of both
+grades and `make drop-in` passed. So the 1.06 GHz grade is signed off again
+from `1408ea4`, and the 1.2 GHz grade is not signed off. Release 1.3 stays
+buildable from its commit: `git checkout 1408ea4` and `make signoff
+SIGNOFF_FLAGS=--release` repeat that run.
 
 ## Release 1.2
 
@@ -175,7 +184,7 @@ Both grades of release 1.3 are built from the RTL at `730c917` with the
 scripts of release 1.3. The 1.06 GHz grade's figures are release 1.2's, which it repeats byte for byte:
 they come from the whole sign-off run rel12c (commit `2b1bf2b`) and the own
 checks of the same `make signoff`, and the release runs of `f430608` and
-of release 1.3 gave the same figures. The 1.2 GHz grade's figures come from
+of `1408ea4` (release 1.3) gave the same figures. The 1.2 GHz grade's figures come from
 its whole sign-off run rel13c (commit `dbd1bc2`, layout equal to trial t13c)
 and the own checks after it. Release 1.1 figures come from its whole run
 (rel11) and release 1.0 figures from its release run; the verdict row is
@@ -184,7 +193,7 @@ SRAM pins and the SRAM power are estimates.
 
 | target | goal: 1.06 GHz grade / 1.2 GHz grade | 1.06 GHz grade (releases 1.3 and 1.2) | 1.2 GHz grade (release 1.3) | release 1.1 | release 1.0 | source |
 | --- | --- | --- | --- | --- | --- | --- |
-| verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks (`--release` on `f430608`) | not signed off: SIGNOFF OPEN on rel13c, 24 checks passed, the ring reset run and the four checks it stops listed | SIGNOFF FAIL with `--release`, power listed | SIGNOFF PASS, 29 checks | release run |
+| verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 checks (`--release` on `1408ea4`, as on `f430608`) | SIGNOFF FAIL with `--release` on `1408ea4`: 25 passed, bench, coverage, mutants and gatesim on the listed ring reset run; not signed off | SIGNOFF FAIL with `--release`, power listed | SIGNOFF PASS, 29 checks | release run |
 | power on the workload at TT | at most 100 mW / at most 112 mW (goals) | 94.01 mW | 107.46 mW | 102.51 mW | 103.56 mW | whole run, power |
 | setup, `clk` | 943 ps / 833 ps at SS, 5% OCV, 30 ps uncertainty; at least +20 ps / +10 ps (goals) | +37.7 ps | +32.0 ps | +41.1 ps | +28.1 ps | whole run, slack |
 | hold and removal | met at every corner and mode; at least +10 ps at FF in both modes (goals) | +14.2 ps at FF in both modes | +13.9 ps at FF in both modes | +12.0 ps | +5.3 ps | whole run, slack |
@@ -231,6 +240,10 @@ a reason from a report, a review or a failing test.
 
 Closed:
 
+- Release 1.3 (`1408ea4`): the 1.06 GHz grade SIGNOFF PASS with `--release`
+  from a clean checkout, again, with its own checks; the 1.2 GHz grade's
+  release run failed on the listed ring reset run alone
+  (`runs/release_1_3.rst`, Release run).
 - The 1.2 GHz grade's targets on the candidate: setup at least +10 ps,
   hold at least +10 ps in both modes, power at most 112 mW, placed cells at
   most 95,000, the static drop with the feeds of 1.1, the SLVT share, and
