@@ -55,7 +55,7 @@ The paths named for a first reading, each at the same stage:
   and the worst gating check of the block had 161.8 ps;
 - the row filter's one-cycle loop (``u_weights.u_row.state_*``): nothing
   failing at 833 ps, where 5 of its paths failed by up to 11.1 ps at 943 ps,
-  because synthesis at 833 ps built the loop faster;
+  since synthesis at 833 ps mapped it for the shorter period;
 - the tap-1 normalization: 15 failing, all of logic depth, worst -31.1 ps;
 - the level-1 products: 4 failing, worst -23.0 ps (2 of flavor, 2 of depth).
 
