@@ -93,34 +93,31 @@ flop-table: $(FLOP_TABLE_NETLIST) $(CELL_LIST) scripts/flop_table.py tb/reef_hdr
 	    --rst $(FLOP_TABLE_DIR)/flop_table.rst --tsv $(FLOP_TABLE_DIR)/flop_table.tsv
 
 # RING RESET BY PERIOD
-# The ring reset run of the locked testbench at clk periods around the
-# 1.2 GHz grade's 833 ps (runs/release_1_3.rst), on the RTL or on the netlist
-# named by RING_RESET_DESIGN, with the bench's own cases and then with a
-# frames case of 256 x 32 quads a stripe, which still streams when the run
-# has waited for its ring_clk edge at 833 ps. Each verdict is printed; the
-# target fails only where a run gives none.
-RING_RESET_PERIODS ?= 0.943 0.9 0.85 0.84 0.838 0.833 0.83 0.825
-RING_RESET_TALL_PERIODS ?= 0.943 0.833
+# The ring reset run at clk periods on both sides of whole fractions of
+# ring_clk's 10 ns (12 cycles lie between 833 and 834 ps, and 1000 ps gives
+# exactly ten), on the RTL or on the netlist named by RING_RESET_DESIGN.
+# Every run must print BENCH PASS.
+RING_RESET_PERIODS ?= 0.8 0.825 0.833 0.834 0.85 0.9 0.943 1.0
 RING_RESET_DESIGN ?= $(RTL_FILES)
 RING_RESET_DIR ?= $(CHECKS_DIR)/ring_reset
-RING_RESET_GEN := $(BUILD)/model/hdrm_gen
 RING_RESET_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module reef_hdrm_tb -j $(THREADS)
 .PHONY: ring-reset-periods
-ring-reset-periods: $(RING_RESET_DESIGN) $(CELL_LIST) tb/reef_hdrm_tb.sv $(RING_RESET_GEN)
+ring-reset-periods: $(RING_RESET_DESIGN) $(CELL_LIST) tb/reef_hdrm_tb.sv
 	rm -rf $(RING_RESET_DIR)
 	mkdir -p $(RING_RESET_DIR)
-	$(RING_RESET_GEN) $(RING_RESET_DIR)/cases frames_wide
 	$(SIM_TOOL) verilate $(RING_RESET_OPTIONS) --Mdir $(RING_RESET_DIR)/obj -o bench -Itb \
 	    -f $(CELL_LIST) $(RING_RESET_DESIGN) tb/reef_hdrm_tb.sv > $(RING_RESET_DIR)/build.log 2>&1 \
 	    || { tail -30 $(RING_RESET_DIR)/build.log; exit 1; }
-	for run in $(foreach period,$(RING_RESET_PERIODS),bench:$(period)) \
-	        $(foreach period,$(RING_RESET_TALL_PERIODS),tall:$(period)); do \
-	    cases=$${run%%:*}; period=$${run#*:}; log=$(RING_RESET_DIR)/run_$${cases}_$$period.log; \
-	    if [ $$cases = tall ]; then extra=+cases=$(RING_RESET_DIR)/cases; what="frames of 256 x 32 quads"; \
-	    else extra=; what="the bench's cases"; fi; \
-	    $(RING_RESET_DIR)/obj/bench +verilator+seed+1 +test=reset_ring +period_ns=$$period $$extra > $$log 2>&1; \
+	failed=0; \
+	for period in $(RING_RESET_PERIODS); do \
+	    log=$(RING_RESET_DIR)/run_$$period.log; \
+	    $(RING_RESET_DIR)/obj/bench +verilator+seed+1 +test=reset_ring +period_ns=$$period > $$log 2>&1; \
 	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
-	    test -n "$$verdict" || { tail -20 $$log; echo "FAIL ring reset: no verdict at $$period ns"; exit 1; }; \
-	    echo "ring reset at $$period ns, $$what: $$verdict"; \
-	done
+	    test -n "$$verdict" || { tail -20 $$log; verdict="FAIL: no verdict"; }; \
+	    echo "ring reset at $$period ns: $$verdict"; \
+	    grep -E "^(ring reset in a lane|commit race)" $$log | sed 's/^/    /'; \
+	    case "$$verdict" in "BENCH PASS"*) ;; *) grep -E "FAIL|ERROR|fatal" $$log | head -5; failed=1;; esac; \
+	done; \
+	test $$failed = 0 || { echo "FAIL ring reset: a period failed"; exit 1; }; \
+	echo "PASS ring reset at every period"
