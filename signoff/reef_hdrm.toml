@@ -152,3 +152,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/ring_decode_in_reset.patch"
+fails = "bench:run/test=reset_ring"

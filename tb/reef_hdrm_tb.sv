@@ -15,6 +15,8 @@ module reef_hdrm_tb;
     localparam int STALL_BOUND = 3;
     localparam real THROUGHPUT_GOAL = 0.47;
     localparam int LONGEST_BURST = 40;       // longest planned out_ready low burst
+    localparam int RING_SEARCH_LIMIT = 16;   // ring_clk cycles to find a settled edge in a lane
+    localparam real RING_PERIOD_NS = 10.0;
     localparam logic [3:0] NODE_ID = 4'hA;
 
     localparam int READY_HIGH = 0;
@@ -38,6 +40,7 @@ module reef_hdrm_tb;
     logic ring_clk = 1'b0;
     logic rst_n = 1'b1;
     logic ring_rst_n = 1'b1;
+    realtime ring_stretch_ns = 0.0;          // added once to the next low phase of ring_clk
 
     // DUT PORTS
 
@@ -1051,6 +1054,25 @@ module reef_hdrm_tb;
         return clk === 1'b0 && $realtime > clk_fall_at + 0.05 && $realtime < clk_fall_at + clk_low_ns - 0.05;
     endfunction
 
+    // Stretch of one ring_clk low phase that moves the next falling edge on by a
+    // quarter of a clk cycle against the two-cycle lane pattern. The settled low
+    // half of a cycle is wider than that step, so no lane is jumped over.
+    function automatic real ring_stretch();
+        real window;
+        real drift;
+        real stretch;
+        window = 2.0 * period_ns;
+        drift = RING_PERIOD_NS;
+        while (drift >= window) begin
+            drift = drift - window;
+        end
+        stretch = period_ns / 4.0 - drift;
+        if (stretch < 0.0) begin
+            stretch = stretch + window;
+        end
+        return real'(int'(stretch * 1000.0)) / 1000.0;
+    endfunction
+
     function automatic real stripe_rate(input int stripe);
         int span;
         span = last_out_cycle[stripe] - first_out_cycle[stripe] + 1;
@@ -1412,8 +1434,13 @@ module reef_hdrm_tb;
         logic [15:0] old_value;
         int in_offers;
         int out_offers;
+        int reset_cycles;
         string what;
         what = $sformatf("compute reset in a lane-%0d cycle", lane);
+        reset_cycles = 12;
+        while (real'(reset_cycles) * period_ns <= RING_PERIOD_NS) begin
+            reset_cycles = reset_cycles + 1;
+        end
         if (stalled) begin
             what = {what, " with out_ready low"};
         end
@@ -1449,7 +1476,7 @@ module reef_hdrm_tb;
                 src_epoch = src_epoch + 1;
                 sink_first = 0;
                 sink_epoch = sink_epoch + 1;
-                tick(11);
+                tick(reset_cycles - 1);
                 ready_mode = READY_HIGH;
                 tick();
                 rst_n = 1'b1;
@@ -1548,6 +1575,8 @@ module reef_hdrm_tb;
         int old_stripe;
         int new_misses;
         int old_misses;
+        int sof_cycle;
+        int reset_cycle;
         new_second = !shadow_second;
         new_stripe = new_second ? 1 : 0;
         old_stripe = new_second ? 0 : 1;
@@ -1559,18 +1588,22 @@ module reef_hdrm_tb;
         fork
             begin
                 tick(sof_delay);
+                sof_cycle = cycle;
                 start_stream(in_first[new_stripe], in_last[new_stripe] + 1, out_first[new_stripe],
                              out_last[new_stripe] + 1);
             end
             begin
                 repeat (reset_delay) @(posedge ring_clk);
                 @(negedge ring_clk);
+                reset_cycle = cycle;
                 ring_rst_n = 1'b0;
                 repeat (2) @(negedge ring_clk);
                 ring_rst_n = 1'b1;
                 repeat (4) @(posedge ring_clk);
             end
         join
+        $display("commit race (ring reset after %0d ring edges, in_sof after %0d cycles): ring_rst_n fell %0d clk cycles after in_sof was offered",
+                 reset_delay, sof_delay, reset_cycle - sof_cycle);
         model_pending = 1'b0;
         check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after a commit withdrawn by a ring reset");
         finish_stream("commit race stripe");
@@ -1648,6 +1681,7 @@ module reef_hdrm_tb;
         int out_before;
         int cycle_before;
         int span;
+        int searched;
         string what;
         what = $sformatf("ring reset in a lane-%0d cycle", lane);
         if (stalled) begin
@@ -1662,24 +1696,34 @@ module reef_hdrm_tb;
         start_stream(in_first[stripe], in_last[stripe] + 1, out_first[stripe], out_last[stripe] + 1);
         wait_outputs(out_first[stripe] + 2 * stripe_width[stripe]);
 
-        // the pin falls at a falling edge of ring_clk
+        // The pin falls at a falling edge of ring_clk. At a period near a whole
+        // fraction of ring_clk's, the edges keep their place against the lanes
+        // for hundreds of ring cycles, so each edge that misses stretches one
+        // low phase of ring_clk to move the next edge on.
         if (stalled) begin
             wait_lane(lane);
             ready_mode = READY_LOW;
             tick(3);
-            @(negedge ring_clk);
-            while (!clk_settled()) begin
-                @(negedge ring_clk);
-            end
-        end else begin
-            @(negedge ring_clk);
-            while (!(lane_known && lane_now == lane && clk_settled())) begin
-                @(negedge ring_clk);
-            end
         end
-        $display("%s: lane %0d, out_valid rose %0d edges before, out_ready %b", what, lane_now, lane_age, out_ready);
+        searched = 0;
+        @(negedge ring_clk);
+        while (!((stalled || (lane_known && lane_now == lane)) && clk_settled())) begin
+            if (searched == RING_SEARCH_LIMIT) begin
+                fatal($sformatf("%s: no falling edge of ring_clk in a settled lane-%0d cycle in %0d ring cycles",
+                                what, lane, searched));
+            end
+            ring_stretch_ns = ring_stretch();
+            searched = searched + 1;
+            @(negedge ring_clk);
+        end
+        $display("%s: lane %0d, out_valid rose %0d edges before, out_ready %b, %0d ring cycles stretched", what,
+                 lane_now, lane_age, out_ready, searched);
         if (lane_now != lane) begin
             fail($sformatf("%s: the cycle is in lane %0d", what, lane_now));
+        end
+        if (src_idx >= src_limit || sink_idx >= sink_end) begin
+            fail($sformatf("%s: the stripe has drained before the reset (%0d of %0d quads in, %0d of %0d out)",
+                           what, src_idx, src_limit, sink_idx, sink_end));
         end
         in_before = in_count;
         out_before = out_count;
@@ -1891,11 +1935,18 @@ module reef_hdrm_tb;
                 #(clk_low_ns) clk = 1'b1;
                 #(clk_high_ns) clk = 1'b0;
             end
+            // The stretch is read half a cycle after the falling edge where it
+            // was asked for, so the request never races the generator.
             begin
-                #3.3;
+                #8.3 ring_clk = 1'b1;
                 forever begin
-                    #5 ring_clk = 1'b1;
-                    #5 ring_clk = 1'b0;
+                    #(RING_PERIOD_NS / 2.0) ring_clk = 1'b0;
+                    #(RING_PERIOD_NS / 2.0);
+                    if (ring_stretch_ns > 0.0) begin
+                        #(ring_stretch_ns);
+                        ring_stretch_ns = 0.0;
+                    end
+                    ring_clk = 1'b1;
                 end
             end
         join_none

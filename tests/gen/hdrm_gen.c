@@ -223,27 +223,6 @@ static int case_frames(const char *root)
     return status;
 }
 
-/* The frames case with stripes of 256 columns, eight times the quads, written
-   on request into a root of its own: at 833 ps the ring reset run waits up
-   to 2,900 cycles for its ring_clk edge, longer than a 32-column stripe runs. */
-static int case_frames_wide(const char *root)
-{
-    struct hdrm_regs sets[2];
-    struct scene first, second;
-    struct stream stream = {0};
-    int status;
-
-    settings_phone(&sets[0]);
-    settings_phone_b(&sets[1]);
-    scene_natural(&first, 256, 32, 8, &sets[0]);
-    scene_natural(&second, 256, 32, 9, &sets[1]);
-    emit_stripe(&stream, &first, 0, 256, 1);
-    emit_stripe(&stream, &second, 0, 256, 1);
-    status = write_case(root, "frames", sets, 2, &stream, 0);
-    free(stream.quads);
-    return status;
-}
-
 /* One stripe per rule of the input shaping; errors.hex lists the status
    bits each stripe sets. */
 static int case_malformed(const char *root)
@@ -311,14 +290,6 @@ int main(int argc, char **argv)
 {
     const char *root = argc > 1 ? argv[1] : "tests/cases";
     int status = 0;
-
-    if (argc > 2) {
-        if (strcmp(argv[2], "frames_wide") != 0) {
-            fprintf(stderr, "hdrm_gen: unknown case set %s\n", argv[2]);
-            return 1;
-        }
-        return case_frames_wide(root) ? 1 : 0;
-    }
 
     status |= case_natural(root, "natural_w256", 0, 256, 32);
     status |= case_natural(root, "tall_w256", 0, 256, 256);
