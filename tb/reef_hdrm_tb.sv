@@ -41,6 +41,11 @@ module reef_hdrm_tb;
     logic rst_n = 1'b1;
     logic ring_rst_n = 1'b1;
     realtime ring_stretch_ns = 0.0;          // added once to the next low phase of ring_clk
+    int ring_rises = 0;
+
+    always @(posedge ring_clk) begin
+        ring_rises <= ring_rises + 1;
+    end
 
     // DUT PORTS
 
@@ -1055,18 +1060,21 @@ module reef_hdrm_tb;
     endfunction
 
     // Stretch of one ring_clk low phase that moves the next falling edge on by a
-    // quarter of a clk cycle against the two-cycle lane pattern. The settled low
-    // half of a cycle is wider than that step, so no lane is jumped over.
+    // quarter of a clk cycle against the two-cycle lane pattern. Above a period
+    // of 400 ps the settled low half of a cycle is wider than that step, so no
+    // lane is jumped over.
     function automatic real ring_stretch();
+        real period;
         real window;
         real drift;
         real stretch;
-        window = 2.0 * period_ns;
+        period = clk_high_ns + clk_low_ns;
+        window = 2.0 * period;
         drift = RING_PERIOD_NS;
         while (drift >= window) begin
             drift = drift - window;
         end
-        stretch = period_ns / 4.0 - drift;
+        stretch = period / 4.0 - drift;
         if (stretch < 0.0) begin
             stretch = stretch + window;
         end
@@ -1435,6 +1443,7 @@ module reef_hdrm_tb;
         int in_offers;
         int out_offers;
         int reset_cycles;
+        int rises_before;
         string what;
         what = $sformatf("compute reset in a lane-%0d cycle", lane);
         reset_cycles = 12;
@@ -1470,6 +1479,7 @@ module reef_hdrm_tb;
                 end
                 in_offers = reset_in_offers;
                 out_offers = reset_out_offers;
+                rises_before = ring_rises;
                 rst_n = 1'b0;
                 src_first = 0;
                 src_limit = in_len;
@@ -1479,6 +1489,10 @@ module reef_hdrm_tb;
                 tick(reset_cycles - 1);
                 ready_mode = READY_HIGH;
                 tick();
+                if (ring_rises == rises_before) begin
+                    fail($sformatf("%s: no rising edge of ring_clk in the %0d cycles of the reset", what,
+                                   reset_cycles));
+                end
                 rst_n = 1'b1;
                 tick(4);
                 if (reset_in_offers == in_offers || reset_out_offers == out_offers) begin
@@ -1568,6 +1582,15 @@ module reef_hdrm_tb;
     // One trial of a commit withdrawn by a ring reset while in_sof crosses. The
     // shadow set must then be the new set or the old one, never a mix.
     bit shadow_second = 1'b0;                // the set that the shadow holds
+    bit sof_watch = 1'b0;
+    int sof_edge = 0;                        // clk edge that first samples in_sof of a race
+
+    always @(posedge clk) begin
+        if (sof_watch && in_valid && in_sof) begin
+            sof_edge = cycle;
+            sof_watch = 1'b0;
+        end
+    end
 
     task automatic commit_race(input int reset_delay, input int sof_delay);
         bit new_second;
@@ -1575,7 +1598,6 @@ module reef_hdrm_tb;
         int old_stripe;
         int new_misses;
         int old_misses;
-        int sof_cycle;
         int reset_cycle;
         new_second = !shadow_second;
         new_stripe = new_second ? 1 : 0;
@@ -1588,7 +1610,7 @@ module reef_hdrm_tb;
         fork
             begin
                 tick(sof_delay);
-                sof_cycle = cycle;
+                sof_watch = 1'b1;
                 start_stream(in_first[new_stripe], in_last[new_stripe] + 1, out_first[new_stripe],
                              out_last[new_stripe] + 1);
             end
@@ -1602,8 +1624,8 @@ module reef_hdrm_tb;
                 repeat (4) @(posedge ring_clk);
             end
         join
-        $display("commit race (ring reset after %0d ring edges, in_sof after %0d cycles): ring_rst_n fell %0d clk cycles after in_sof was offered",
-                 reset_delay, sof_delay, reset_cycle - sof_cycle);
+        $display("commit race (ring reset after %0d ring edges, in_sof after %0d cycles): ring_rst_n fell after clk edge %0d, in_sof first sampled at edge %0d",
+                 reset_delay, sof_delay, reset_cycle, sof_edge);
         model_pending = 1'b0;
         check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after a commit withdrawn by a ring reset");
         finish_stream("commit race stripe");
@@ -1682,6 +1704,7 @@ module reef_hdrm_tb;
         int cycle_before;
         int span;
         int searched;
+        int needed;
         string what;
         what = $sformatf("ring reset in a lane-%0d cycle", lane);
         if (stalled) begin
@@ -1721,9 +1744,10 @@ module reef_hdrm_tb;
         if (lane_now != lane) begin
             fail($sformatf("%s: the cycle is in lane %0d", what, lane_now));
         end
-        if (src_idx >= src_limit || sink_idx >= sink_end) begin
-            fail($sformatf("%s: the stripe has drained before the reset (%0d of %0d quads in, %0d of %0d out)",
-                           what, src_idx, src_limit, sink_idx, sink_end));
+        needed = int'(6.0 * RING_PERIOD_NS / period_ns / 4.0) + 2;
+        if (src_limit - src_idx < needed || sink_end - sink_idx < needed) begin
+            fail($sformatf("%s: %0d quads in and %0d out are left in the stripe, %0d needed while the pin is low",
+                           what, src_limit - src_idx, sink_end - sink_idx, needed));
         end
         in_before = in_count;
         out_before = out_count;
@@ -1928,7 +1952,8 @@ module reef_hdrm_tb;
         for (int i = 0; i < MAX_WIDTH; i++) begin
             phase_hit[i] = 1'b0;
         end
-        $display("test %s, clk period %0.3f ns, ring_clk period 10 ns, seed %0d", test_name, period_ns, seed);
+        $display("test %s, clk period %0.3f ns, ring_clk period %0.1f ns, seed %0d", test_name, period_ns,
+                 RING_PERIOD_NS, seed);
 
         fork
             forever begin
