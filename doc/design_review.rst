@@ -15,7 +15,12 @@ and stripes of W = 16 and 256 through the plan and the RTL, which added the
 cases P-1 to P-5. That review also ran a copy of the planned RTL in the
 locked testbench beside the RTL of release 1.1 and compared their outputs
 every cycle, in all twelve runs with three seeds each; that testbench is not
-kept. Each row names the test or run that covers the case. A row whose test
+kept. The testbench change of release 1.4, which makes the ring reset run
+independent of the clock ratio (``doc/verification.rst``, Ring timing and
+the clock ratio), was reviewed by reading ``git diff 1408ea4 -- tb/``
+beside the specification and the verification plan, hunting checks that
+were dropped, loosened or made unable to fail, and by running copies of the
+bench and of the RTL with planted faults. That added the cases T-1 to T-9. Each row names the test or run that covers the case. A row whose test
 has not run yet says so.
 
 .. list-table::
@@ -250,3 +255,88 @@ has not run yet says so.
        engine, on the engine's lane-rate gate and cleared by the reset.
      - Timing after global placement and sign-off's slack check at SS on
        release 1.2.
+   * - T-1
+     - medium
+     - The first check that the stripe had not drained before the ring
+       reset failed only on a stripe with no quad left. The window with the
+       pin low needs a quarter of its cycles in quads each way (18 at
+       833 ps), so an edge found with 1 to 17 quads left would have failed
+       the throughput check with no word of the cause. With the bench's
+       frames case 106 to 146 quads were left.
+     - The run fails unless that quarter and two more quads are left each
+       way (20 at 833 ps), counted within the stripe.
+     - Ring reset run on both grades. A copy of the bench without the
+       stretch failed it ("0 quads in and 0 out are left in the stripe,
+       20 needed").
+   * - T-2
+     - low
+     - ``ring_clk`` is no longer a steady 10 ns: stretched cycles of up to
+       11.55 ns at 943 ps, at most ten a run, each with a 5 ns high phase
+       and no ring input change. The plan still gave a steady 10 ns and a
+       first edge at 3.3 ns, which is in fact the rising edge at 8.3 ns, and
+       the bench's first line printed a fixed 10 ns.
+     - The plan gives the stretch and the first edge. The bench prints the
+       ring period from its constant. No rule of ``doc/interface.rst`` is
+       broken by a longer ring cycle.
+     - None needed.
+   * - T-3
+     - low
+     - The rise of ``ring_rst_n`` and the end of the node's reset come a
+       fixed number of ring edges after the fall and are not placed against
+       the lanes. The number of stretched cycles, and so the row and column
+       at which each reset lands, follow the period. The commit races'
+       alignment follows the period too, and nothing checks that a race
+       lands in the window in which the shadow copies the set, as in
+       release 1.3.
+     - None. The plan states both.
+     - ``make ring-reset-periods`` prints the stretches and each race's
+       alignment and outcome at every period.
+   * - T-4
+     - low
+     - The commit race print counted from the call that offers the stripe,
+       one cycle before the first edge that samples ``in_sof``.
+     - The bench prints the ``clk`` edge after which the ring reset fell
+       and the edge that first sampled ``in_sof``.
+     - ``make ring-reset-periods``.
+   * - T-5
+     - low
+     - In the two cases with ``out_ready`` high the search ends only on an
+       edge in the chosen lane, so the check that the cycle is in that lane
+       cannot fail there. This is unchanged from release 1.3.
+     - None. On copies of the RTL that forced the lane register to 0, or to
+       1, at the first edge after the ring reset fell, the run failed in the
+       matching lane cases only, at 833 and 943 ps.
+     - Ring reset run.
+   * - T-6
+     - low
+     - The 50 ps clearance from the ``clk`` edges is compared in real
+       numbers, and at 833 ps one chosen edge lay 0.050 ns after the fall,
+       on the limit. The worst outcome is one more stretched cycle.
+     - None.
+     - None needed.
+   * - T-7
+     - low
+     - The stretch was computed from ``+period_ns``, not from the generated
+       period, whose halves are whole picoseconds, and the claim that the
+       settled half cycle is wider than the step holds only above 400 ps.
+     - The stretch follows the generated period, and the comment gives the
+       bound.
+     - The ring reset run passed on the final bench at 400, 450, 500, 625,
+       700, 833.3, 833.5, 1,250 and 2,000 ps as well as at the eight periods
+       of ``make ring-reset-periods``.
+   * - T-8
+     - low
+     - The compute resets of ``reset_compute`` were lengthened to cover a
+       ring cycle, but nothing checked that a ring edge fell inside them,
+       and ``make ring-reset-periods`` does not run ``reset_compute``.
+     - The run fails when no rising ``ring_clk`` edge falls in the reset.
+       A copy of the bench with a reset of two cycles failed it.
+     - ``reset_compute`` in the bench of both grades, and at 800, 833, 834,
+       943 and 1,000 ps on the final bench.
+   * - T-9
+     - low
+     - The plan still said that the ring reset run fails at 833 ps and that
+       ``make ring-reset-periods`` fails only where a run gives no verdict,
+       and did not give the search bound or the drain check.
+     - ``doc/verification.rst`` updated.
+     - None needed.

@@ -6,8 +6,10 @@ through its ports and compares every merged quad with the vectors of the C
 model. It was written from ``doc/interface.rst`` and ``doc/spec.rst`` alone.
 It has one run per ``+test=NAME``, reads its cases from ``tests/cases/NAME/``
 with ``$readmemh`` and takes the clock period from ``+period_ns`` (default
-0.943). ``ring_clk`` runs at 10 ns, with its first edge 3.3 ns after time 0,
-so the two clocks drift against each other. The design sees no DPI, no file
+0.943). ``ring_clk`` runs at 10 ns, with its first rising edge at 8.3 ns,
+so the two clocks drift against each other. Where a step needs a ring edge
+at a given place in a ``clk`` cycle, the bench moves the edge there itself
+(Ring timing and the clock ratio, below). The design sees no DPI, no file
 writes, no hierarchical reference and no parameter override.
 
 Testbench
@@ -164,9 +166,9 @@ Runs
        in mid-row while stalled, each followed by a full stripe offered from
        the first cycle after the reset ends; then four resets in mid-stripe
        that start in a lane-0 and a lane-1 cycle, each with ``out_ready``
-       high and held low, with quad 0 offered throughout, ``out_ready`` high
-       when the reset ends and a ring write running across its end (the write
-       must land)
+       high and held low and each longer than a ``ring_clk`` cycle, with
+       quad 0 offered throughout, ``out_ready`` high when the reset ends and
+       a ring write running across its end (the write must land)
      - DR-04
      -
    * - ``reset_ring``
@@ -181,10 +183,12 @@ Runs
        commit is pending, a write was refused and ``packet_error`` is set
        (nothing forwarded, status 0 after it); a clean commit; and four ring
        resets while a stripe runs, the pin falling in a lane-0 and a lane-1
-       cycle of ``clk``, each with ``out_ready`` high and held low. A whole
-       write sent during the reset must be neither decoded nor forwarded, a
-       write in the first cycle after the reset ends must land, at least
-       one quad in four cycles must pass each way while the pin is low and
+       cycle of ``clk``, each with ``out_ready`` high and held low. The edge
+       for the pin must be found within 16 ring cycles, with enough of the
+       stripe left to stream while the pin is low. A whole write sent
+       during the reset must be neither decoded nor forwarded, a write in
+       the first cycle after the reset ends must land, at least one quad in
+       four cycles must pass each way while the pin is low and
        ``out_ready`` high, and the stripe must match.
      - DR-08, DR-09
      -
@@ -215,6 +219,54 @@ the stripe that matches the new set and counts differences. If there are
 none, the new set is in force. Otherwise it runs the stripe that matches the
 old set, which must then match exactly. A run in which neither matches
 fails with both counts.
+
+Ring timing and the clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks are ideal in the bench, so their phase repeats with the ratio
+of the periods. At 833 ps a ring cycle is 12.005 ``clk`` cycles, and a
+falling ``ring_clk`` edge keeps its place against the two-cycle lane
+pattern for about 200 ring cycles. At an exact ratio (1000 ps, ten cycles)
+it never moves. A step that waits for the drift to bring an edge to a given
+place can therefore wait until its stripe has drained. The ring-timed steps
+were read for this dependence:
+
+- The four ring resets in a lane (``reset_ring``) need a falling
+  ``ring_clk`` edge in the settled low half of a ``clk`` cycle of the chosen
+  lane, 50 ps clear of both ``clk`` edges. After each edge that misses, the
+  bench lengthens the next low phase of ``ring_clk`` so that the following
+  edge lands a quarter of a ``clk`` cycle further on against the lane
+  pattern. The stretch is computed from the generated ``clk`` period and is
+  shorter than two ``clk`` cycles. The settled half cycle is wider than the step, so no
+  lane is jumped over and the edge is found within eight ring cycles. The
+  search ends the run with a message after 16 ring cycles. The run also
+  fails if fewer quads are left in the stripe, each way, than the window
+  with the pin low needs (a quarter of its cycles and two more, 20 at
+  833 ps). A stretched ring cycle is longer than 10 ns and never shorter
+  (up to 11.6 ns at 943 ps), its high phase stays 5 ns, and no ring input
+  changes in it, so the ring's 100 MHz stays its highest rate.
+- The four compute resets in a lane (``reset_compute``) must last longer
+  than a ``ring_clk`` cycle so that a ring edge falls in them. At 12 ``clk``
+  cycles they lasted 9.996 ns at 833 ps. They now last 12 cycles or the
+  fewest whole cycles longer than 10 ns, whichever is more (13 at 833 ps,
+  12 at 943 ps). The run fails if no rising ``ring_clk`` edge falls in the
+  reset.
+- The commit races (``reset_ring``) start the ring reset a number of ring
+  edges and ``in_sof`` a number of ``clk`` cycles after one ring edge, so
+  their distance in ``clk`` cycles follows the ratio (17 to 22 cycles for
+  the first race between 800 and 1000 ps). Each race only requires that the
+  shadow holds one whole set, which must hold at any distance, so the races
+  were left as they are. Nothing checks that a race lands inside the
+  window in which the shadow copies the set. The bench prints the ``clk``
+  edge after which the ring reset fell and the edge that first sampled
+  ``in_sof``, and ``make ring-reset-periods`` lists which set each race
+  left in force at every period. At all eight periods the first three
+  races left the new set and the last the old one.
+- The rise of ``ring_rst_n`` comes a fixed number of ring edges after its
+  fall and is not placed against the lanes, so the lane of the rise
+  follows the ratio.
+- The other ring steps (writes, reads, the cut packets and the ring reset
+  with ``test_mode`` high) are timed on ``ring_clk`` alone.
 
 Readings of the interface
 -------------------------
@@ -378,6 +430,14 @@ failed their run, and one changed quad in ``natural_w256`` failed the
 once: the twelve-byte packet on a copy of the ring node whose byte count
 wraps, the first row of 10 quads and the ring reset with ``test_mode`` high
 on their mutants (below).
+
+Sign-off plants one fault of its own in both configurations
+(``[[fault]]``, ``tests/faults/ring_decode_in_reset.patch``): the ring
+node's packet capture ignores its reset, so a write sent while
+``ring_rst_n`` is low is decoded. The ring reset run must fail on it at the
+grade's period. It did at 833 and 943 ps, first on a byte forwarded during
+the cut write and then on the register written during each of the four
+ring resets in a lane (``runs/release_1_4.rst``).
 
 With two lanes the runs reach 99.6% of the RTL's lines and 99.4% of its
 branches in sign-off's coverage check (run l2ci1, commit ``93650e3``); the
@@ -610,13 +670,9 @@ input it cannot read, and each was seen to fail once:
   ("mode func gives REEF_CLK_PERIOD_PS 843, not 833") and on a period of
   0.83 ns against the committed file.
 
-The fast grade runs every run of the bench at 833 ps. The ring reset run
-fails there for a reason of the testbench's stimulus and stays listed
-(``runs/release_1_3.rst``), so coverage and mutants are judged on the
-1.06 GHz grade's configuration alone, on the same RTL. ``make
-ring-reset-periods`` runs the ring reset run on the RTL, or on the netlist
-that ``RING_RESET_DESIGN`` names, at periods from 825 to 943 ps with the
-bench's cases and at 833 and 943 ps with a frames case of 256 x 32 quads a
-stripe, and prints each verdict; it fails only where a run gives none. With
-the taller case the run passes at 833 ps on the RTL and on the fast grade's
-final netlist.
+The fast grade runs every run of the bench at 833 ps and is held to the
+same coverage and mutant bars on the same RTL. ``make ring-reset-periods``
+runs the ring reset run on the RTL, or on the netlist that
+``RING_RESET_DESIGN`` names, at 800, 825, 833, 834, 850, 900, 943 and
+1000 ps, and fails unless every run prints BENCH PASS. With the bench of
+release 1.3 the run failed at 833 and 834 ps (``runs/release_1_4.rst``).
