@@ -115,7 +115,7 @@ applicable on ``7e529a3`` because that run wrote the record, now passes.
    * - static drop, VDD and VSS
      - 2.66% (18.6 mV), 2.77% (19.4 mV)
    * - power on the workload (TT)
-     - 103.6 mW
+     - 103.6 mW (103.56 mW by group, ``runs/release_1_1.rst``)
    * - cells after synthesis, placed cells
      - 76,248, 88,816
    * - cell area placed
@@ -123,7 +123,7 @@ applicable on ``7e529a3`` because that run wrote the record, now passes.
    * - die, core
      - 333.072 x 184.950 um (61,602 um2), 328.752 x 180.630 um (59,382 um2)
    * - wire length
-     - 663,330 um
+     - 663,330 um (663,334 um in ``runs/release_1_1.rst``, not reconciled)
    * - smallest SRAM clock offset at FF
      - 57.8 ps (``u_row_l0``)
    * - scan
@@ -134,6 +134,20 @@ applicable on ``7e529a3`` because that run wrote the record, now passes.
      - 0.3984, 0.4846
    * - stall bound
      - 1 cycle
+   * - coverage, lines and branches
+     - 99.6%, 99.4%
+   * - mutants caught, all modules and control logic
+     - 29 of 30, 18 of 20
+   * - gate-level bench
+     - 24 of 24
+   * - hold buffers, on scan links (``make hold-buffers``)
+     - 7,629, 5,416
+   * - clock tree (builder, SS, registers of ``clk``)
+     - 950 leaf buffers, latency 403.1 to 426.8 ps, skew 23.7 ps
+
+The hold buffers and the tree figures are those of ``runs/release_1_1.rst``
+(Release 1.0 against 1.1), taken on this layout and its rebuild by ``make
+release-1.0`` (below).
 
 New views
 ---------
@@ -261,6 +275,16 @@ either change rebuilds the layout that was signed. For a later release:
   placement density limit there; a wider channel at that spot, by swapping
   the order of the 256x128 pairs, would come after, since it changes the
   floorplan.
+
+Rebuilding release 1.0
+----------------------
+
+Release 1.0 stays buildable from its commit: ``git checkout 2789a80`` and
+``make signoff SIGNOFF_FLAGS=--release`` repeat the run above. On a later
+commit, ``make release-1.0`` builds its layout alone in
+``build/release_1_0`` with the scripts of ``2789a80``, and its DEF and
+netlist came out equal byte for byte to the release's. ``make
+hold-buffers`` compares every later layout with that netlist.
 
 Trials after the release
 ------------------------

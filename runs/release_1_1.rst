@@ -10,6 +10,24 @@ and what each gained, the layout that stands as the 1.1 candidate (run
 r11d, rebuilt byte for byte from a clean clone of ``f570ee9`` as run rel11),
 its whole sign-off run, and what failed or went unchecked.
 
+The changes that stand in 1.1:
+
+- the scan chains are stitched again after the clock tree, in the tree's
+  order, so 96.9% of the links join flops of one clock leaf
+  (``flow/scan_restitch.tcl``), and hold buffers on scan links fell from
+  5,416 to 16;
+- the routed ECO times each corner on its own SPEF, as sign-off does, and
+  its hold figure matched sign-off's to 0.1 ps;
+- the M5 and M6 supply straps stand 5.4 um apart (``doc/spec.rst``, Supply
+  grid), and the parent feeds the M9 straps on a 43.2 um grid, a quarter of
+  release 1.0's points (``doc/integration.rst``, Power);
+- the clock tree's leaves aim at a 65 ps slew, with the skew held to 20 ps.
+
+The candidate is commit ``028f8aa`` and release 1.1 is commit ``57e3df7``.
+Its release run failed on the listed power goal alone, which ``--release``
+does not admit, so release 1.1 is not signed off. Every other target was
+met and every other check passed.
+
 Whole sign-off run
 ------------------
 
@@ -363,6 +381,27 @@ unless the row says otherwise.
    * - scan
      - 8 chains (3,116 x 6, 3,117, 375), shift through all
      - the same lengths, shift through all (``make scan-shift``)
+   * - sustained throughput, W = 256, 64, 16
+     - 0.5000, 0.5001, 0.5010
+     - 0.5000, 0.5001, 0.5010
+   * - whole stripe, 32 rows and 256 rows
+     - 0.3984, 0.4846
+     - 0.3984, 0.4846
+   * - stall bound
+     - 1 cycle
+     - 1 cycle
+   * - coverage, lines and branches
+     - 99.6%, 99.4%
+     - 100%, 99.8%
+   * - mutants caught, all modules and control logic
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - routing, DRC, LVS, equivalence
+     - clean, netlists equal to the RTL
+     - clean, netlists equal to the RTL
+   * - gate-level bench
+     - 24 of 24
+     - 24 of 24
 
 Three figures moved the wrong way, each within its limit and for a reason:
 the clock report's skew at FF counts the ten SRAM clock pins, which are hung

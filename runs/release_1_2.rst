@@ -59,6 +59,11 @@ by putting those conditions in the gates alone, a gap in the exactness
 argument at reset edges (P-2), a wording error (P-3), stale budget rows
 (P-4) and a timing risk at the lane select (P-5).
 
+The bank is ``rtl/hdrm_lane_bank.v``. Three level-2 registers that load once
+a slot at most get clock gates of their own with their load conditions.
+The RTL freeze moved to the banked RTL, commit ``730c917``, because the
+flop table of release 1.1 is a report that the RTL itself set the power.
+
 The changed RTL (``730c917``) ran the locked testbench's twelve runs in
 four-state simulation, every register and SRAM word starting unknown, with
 in the simulator's event-driven mode: all twelve passed
@@ -210,6 +215,9 @@ register settings of 1.1, and the lane banks took the power target instead.
 Whole sign-off run
 ------------------
 
+Commit ``2b1bf2b`` sets the targets of release 1.2, power at most 100 mW
+among them, and takes release 1.1's power row off ``signoff/pending`` on
+the figure of trial t12c (94.23 mW). It is the candidate.
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ``2b1bf2b``
 with an empty build folder built every stage from the RTL to the hand-off
 views at 8 threads (run rel12c), ran the whole sign-off (``-j 4``) and the
@@ -277,7 +285,8 @@ compare points rest on 20,000 random cycles; three control mutants survive
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``f430608``
+Release 1.2 is commit ``f430608``, which adds the figures of rel12c.
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of it
 with an empty build folder (run rel12) built every stage from the RTL to
 the hand-off views at 8 threads, ran the whole sign-off (``-j 4``) and the
 own checks, in 46 minutes with the rebuild of release 1.0 for the
@@ -449,6 +458,21 @@ The other logic, which holds the lane selects, drew 0.45 mW more, and the
 setup repair 0.19 mW more. The power stage took out 54 setup-repair buffers in
 rel12c.
 
+Three figures are worse than on 1.1, each within its limit:
+
+- the VDD drop, 1.39% against 1.28%, whose worst point is now a branch
+  buffer of the collapse gate's clock tree in the channel below the SRAM
+  row;
+- the hold buffers on scan links, 98 against 16, because the bank gates cut
+  the tree into more leaves and 96.5% of the links lie within one leaf
+  against 96.9%;
+- the wire length, 651,728 against 639,077 um (+2.0%), for the lane selects
+  and the trees of nine more gates.
+
+For the same reason the tree's latency at SS grew from 431.9 to 446.0 ps
+on 1.1 to 508.6 to 523.4 ps, with 14.8 ps of skew in the tree builder's own
+figure (``doc/integration.rst``, SRAM clocks).
+
 The clock tree by level (``scripts/clock_levels.py``): on 1.1, 9.86 mW in
 nine levels of ``clk``, 8.71 mW of it in the last two (722 buffers); on
 1.2, 8.35 mW in ten levels, 7.03 mW in levels 8 and 9 (785 buffers). The
@@ -527,9 +551,9 @@ What failed or went unchecked
 - Taking out buffers by slack alone broke setup or the slew limit (t12a1,
   t12b); the stage keeps to buffers whose loads lie within 10 um.
 - Three figures are worse than on 1.1, each within its limit and with its
-  reason in the README (Targets and results): the VDD drop, the hold
-  buffers on scan links and the wire length. The mean clock insertion at
-  FF is 23.6 ps longer (``doc/integration.rst``, SRAM clocks).
+  reason above (Release 1.1 against 1.2): the VDD drop, the hold buffers on
+  scan links and the wire length. The mean clock insertion at FF is 23.6 ps
+  longer (``doc/integration.rst``, SRAM clocks).
 - The lane registers of the collapse, the level-1 tap holds and the row
   buffer's gather and line holds were not banked.
 - The four-state runs of the locked testbench on the RTL and the review's

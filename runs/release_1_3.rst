@@ -4,13 +4,24 @@ Release 1.3: the 1.2 GHz grade
 Release 1.3 adds a 1.2 GHz grade of ``reef_hdrm``, with ``clk`` at 833 ps,
 beside the 1.06 GHz grade of release 1.2. Both are built from the RTL frozen
 at ``730c917``, in the same outline, pins, macro placement, supply grid and
-feed points (``doc/spec.rst``, Speed grades). ``make GRADE=fast`` builds the
-fast grade in ``build/reef_hdrm_fast``, and ``signoff/reef_hdrm_fast.toml``
-signs it off on the locked limits ``signoff/reef_hdrm_fast.limits.toml`` and
-its own targets (``signoff/targets_fast_layout.toml``). With ``GRADE`` unset
-the 1.06 GHz grade rebuilt from the new scripts came out equal byte for byte
-to rel12: DEF, netlist, both SPEF files, LEF, both Liberty views, both SDC
-files and the scan chain description.
+feed points (``doc/spec.rst``, Speed grades), so the parent can take either
+into the same place (``doc/integration.rst``, Speed grades). ``make
+GRADE=fast`` builds the fast grade in ``build/reef_hdrm_fast``, and
+``signoff/reef_hdrm_fast.toml`` signs it off on the locked limits
+``signoff/reef_hdrm_fast.limits.toml`` and its own targets
+(``signoff/targets_fast_layout.toml``). The constraints read the period from
+``REEF_CLK_PERIOD_PS``, and ``flow/grade_fast.mk`` holds what the grade sets
+differently. With ``GRADE`` unset the 1.06 GHz grade rebuilt from the new
+scripts came out equal byte for byte to rel12: DEF, netlist, both SPEF
+files, LEF, both Liberty views, both SDC files and the scan chain
+description.
+
+``make signoff`` now builds and signs off both grades one after the other,
+each with its own checks, and ends with ``make drop-in``. ``make
+signoff-grade`` does the same for the grade that ``GRADE`` selects. The clock
+report prints the skew over the registers alone beside the skew over every
+sink, because the latter spans the SRAM clock pins, which are hung ahead of
+their flops on purpose.
 
 Paths at 833 ps
 ---------------
@@ -136,11 +147,11 @@ workload, because ``[power] workload`` named the run by its plusargs and
 sign-off names a run ``test=workload,period_ns=0.833``; that was corrected.
 Removal at ``u_ring_reset_sync.first_stage`` in shift mode had 9.1 ps,
 short of the 10 ps goal. ``flow/post_cts.tcl`` repairs that removal once,
-under the shift constraints, to ``HOLD_SLACK_MARGIN`` on estimated wires,
-and then keeps its buffers from later repairs, so the step to extracted wires
-was left uncovered. The fast grade aims that repair at the routed ECO's
-12 ps (``REEF_SHIFT_HOLD_MARGIN``), and t13b had 12.4 ps. And the ring
-reset run of the locked testbench failed at 833 ps (below).
+under the shift constraints, to ``HOLD_SLACK_MARGIN`` (10 ps) on estimated
+wires, and then keeps its buffers from later repairs, so the step to
+extracted wires was left uncovered. The fast grade aims that repair at the
+routed ECO's 12 ps (``REEF_SHIFT_HOLD_MARGIN``), and t13b had 12.4 ps. And
+the ring reset run of the locked testbench failed at 833 ps (below).
 
 **t13b to t13c: the clock tree.** t13a's tree was balanced at SS by the
 tree builder, with 11.5 ps of skew and 462.9 to 474.3 ps of latency, but at
@@ -343,8 +354,11 @@ equal byte for byte to t13c (run rel13c) and gave:
 
 The floorplan check met every floorplan and scan target. The static drop
 was 1.35% on VDD and 1.42% on VSS, the wire length 659,425 um and the
-clock-pin slew 40.0 ps at TT. The run wrote the grade's rows of
-``runs/signoff.csv``.
+clock-pin slew 40.0 ps at TT. Bench, coverage, mutants and gatesim were
+open on the listed ring reset run alone, and frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge. The record check wrote the
+grade's rows of ``runs/signoff.csv``, and commit ``1408ea4`` adds the
+figures of this run.
 
 Release run
 -----------
