@@ -590,3 +590,43 @@ is in the file named in the last column.
      - 0 (router and deck)
      - 94.01 mW; 107.46 mW
      - ``release_1_3.rst``
+   * - rr14
+     - ``730c917``
+     - ``make ring-reset-periods`` with the bench of ``5f1477d``: the ring
+       reset run passed at 800, 825, 833, 834, 850, 900, 943 and 1000 ps on
+       the RTL and at 833 ps on the fast grade's final netlist, where the
+       bench of 1.3 failed at 833 and 834 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_4.rst``
+   * - tb14a, tb14b
+     - ``730c917``
+     - ``signoff run --only bench,gatesim,coverage,mutants,faults`` on both
+       grades with the bench of ``868db50`` (tb14a) and of ``5f1477d``
+       (tb14b): every check passed in both grades, 100% of lines and 99.8%
+       of branches, 30 of 30 and 17 of 20 mutants, the planted fault caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_4.rst``
+   * - release 1.4 run
+     - ``730c917``
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+       ``d6c2085``, empty build (run rel14), both grades equal byte for byte
+       to rel13: SIGNOFF PASS reef_hdrm-layout and SIGNOFF PASS
+       reef_hdrm_fast-layout, 30 passed each, record 22 of 22; own checks
+       and drop-in passed
+     - +37.7; +32.0 (sign-off)
+     - 0 (sign-off)
+     - +14.2; +13.9 at FF (sign-off)
+     - not counted
+     - 0 (router and deck)
+     - 94.01 mW; 107.46 mW
+     - ``release_1_4.rst``
