@@ -54,8 +54,8 @@ macro ``reef_hdrm``. What differs between them:
      - 1.39%
      - 1.42%
    * - sign-off
-     - signed off (release 1.2, and again in release 1.3)
-     - not signed off, one testbench run listed (``runs/release_1_3.rst``)
+     - signed off (release 1.2, again in releases 1.3 and 1.4)
+     - signed off (release 1.4, ``runs/release_1_4.rst``)
 
 Clock latencies and skews come from ``make clock-report`` over the
 registers alone, power and drop from sign-off. Figures of the 1.2 GHz grade
