@@ -3,7 +3,7 @@ Release 1.4: the ring reset run independent of the clock ratio
 
 Release 1.4 changes the testbench alone. Its ring reset run placed a ring
 reset by waiting for the two clocks to drift into the right phase, and at
-833 ps they do not drift for hundreds of ring cycles, so the 1.2 GHz grade
+833 ps they barely drift over hundreds of ring cycles, so the 1.2 GHz grade
 could not be signed off in release 1.3 (``runs/release_1_3.rst``, The ring
 reset run at 833 ps). The run now moves the ring edge into place itself.
 The RTL (``730c917``), the constraints, the flow and both layouts are those
@@ -53,8 +53,8 @@ stands as before.
 
 The other ring-timed steps of the bench were read for the same dependence
 (``doc/verification.rst``, Ring timing and the clock ratio). The compute
-resets in a lane were 12 ``clk`` cycles, meant to be longer than a ring
-cycle, which is 9.996 ns at 833 ps. They now last at least one ring cycle
+resets in a lane were meant to be longer than a ring cycle, but their
+12 ``clk`` cycles are 9.996 ns at 833 ps. They now last at least one ring cycle
 at any period (13 cycles at 833 ps, 12 at 943 ps) and fail without a rising
 ``ring_clk`` edge inside. The commit races' distance between the ring reset
 and ``in_sof`` follows the ratio, but each race only requires that the
@@ -147,7 +147,7 @@ capture ignore its reset, so a write sent while ``ring_rst_n`` is low is
 decoded. It is a ``[[fault]]`` of both sign-off configurations, each naming
 its grade's ring reset run. In run tb14b (``signoff run --only
 bench,gatesim,coverage,mutants,faults``) it was caught at 943 and 833 ps in
-94 and 95 s::
+96 and 93 s, and again in the release run::
 
     ring_decode_in_reset pass caught by bench:run/test=reset_ring: BENCH FAIL: ring_out_valid is 1, expected 0 (1928000 ps)
     ring_decode_in_reset pass caught by bench:run/test=reset_ring,period_ns=0.833: BENCH FAIL: ring_out_valid is 1, expected 0 (1928000 ps)
