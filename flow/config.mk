@@ -56,11 +56,21 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_fix.tcl
 # Slew is repaired with a fifth in hand: the routed wires of route5 took the
 # scan_en tree 14% past the 320 ps limit that repair had met on estimates.
 export SLEW_MARGIN = 20
 export REEF_SCAN_CHAINS = 8
+
+# SPARE CELLS
+# Groups of spare gates for metal-only changes, no further apart than an ECO
+# net can reach at clk without a repeater, with two more at each unit whose
+# function most often changes (doc/spec.rst, Spare cells).
+export REEF_SPARE_PITCH = 40
+export REEF_SPARE_FOCUS = u_ring_node.* u_stall.* u_input.cursor* u_input.early*
+export REEF_SPARE_HALO_X = $(MACRO_ROWS_HALO_X)
+export REEF_SPARE_HALO_Y = $(MACRO_ROWS_HALO_Y)
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl

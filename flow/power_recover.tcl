@@ -12,9 +12,9 @@ set block [ord::get_db_block]
 set power_slack $::env(REEF_POWER_SLACK)
 set power_reach $::env(REEF_POWER_REACH)
 
-# SPARE REPAIR BUFFERS
-set spare {}
-set spare_nets {}
+# REMOVABLE REPAIR BUFFERS
+set removable {}
+set removable_nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^rebuffer\d+$} $name]} {
@@ -60,19 +60,19 @@ foreach inst [$block getInsts] {
         continue
     }
     if {$buffer_slack > $power_slack && $driver_slack > $power_slack} {
-        lappend spare $name
-        lappend spare_nets [$in_net getName]
+        lappend removable $name
+        lappend removable_nets [$in_net getName]
     }
 }
-puts "power: [llength $spare] setup-repair buffers with over $power_slack ps of setup slack at both ends"
+puts "power: [llength $removable] setup-repair buffers with over $power_slack ps of setup slack at both ends"
 
-if {[llength $spare] > 0} {
+if {[llength $removable] > 0} {
     set before [eco_cells]
     remove_fillers
-    remove_buffers {*}$spare
+    remove_buffers {*}$removable
     repair_design
     detailed_placement
-    eco_route $before $spare_nets
+    eco_route $before $removable_nets
     eco_time $eco_spef "after the buffer removal"
 }
 
