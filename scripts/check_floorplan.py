@@ -14,6 +14,11 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.005
 CHANNEL_TOLERANCE = 2.0
 PIN_TRACK_PITCH = 0.144
+SPARE_SHARE_MIN = 0.005             # of the placed cells
+SPARE_SHARE_MAX = 0.015
+CLOCK_PORTS = ("clk", "ring_clk")
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
 class Misses:
@@ -427,7 +432,7 @@ def check_pins(design, groups, misses):
     return "%d pins on plan" % len(planned)
 
 
-def check_scan(design, masters, misses):
+def connections_of(design, masters):
     components = design["components"]
     pin_nets = {}
     readers = {}
@@ -442,10 +447,15 @@ def check_scan(design, masters, misses):
             master = masters.get(components.get(inst, {}).get("master"))
             direction = master.pins.get(pin, ["INPUT"])[0] if master else "INPUT"
             (drivers if direction == "OUTPUT" else readers).setdefault(net, []).append((inst, pin))
+    return pin_nets, readers, drivers
+
+
+def check_scan(design, masters, connections, misses):
+    components = design["components"]
+    pin_nets, readers, drivers = connections
 
     def is_register(inst):
-        return re.match(r"^(DFF|SDF|DHL|DLL|ICG)", components[inst]["master"]) or \
-            components[inst]["master"].startswith("fakeram")
+        return REGISTER.match(components[inst]["master"]) or components[inst]["master"].startswith("fakeram")
 
     roots = {}
 
@@ -468,7 +478,7 @@ def check_scan(design, masters, misses):
             master = components[driver]["master"]
             if master.startswith("ICG"):
                 net = pin_nets.get((driver, "CLK"))
-            elif re.match(r"^(BUF|INV|CKINV|HB)", master):
+            elif BUFFER.match(master):
                 net = pin_nets.get((driver, "A"))
             else:
                 break
@@ -552,11 +562,14 @@ def check_scan(design, masters, misses):
         return not front and others > 0
 
     summary = []
+    links = {}
     for chain in range(8):
         net = pin_nets.get(("PIN", "scan_in[%d]" % chain))
         flops = []
         end = pin_nets.get(("PIN", "scan_out[%d]" % chain))
         ends = port_nets(end)
+        for link in ends | {net}:
+            links[link] = chain
         visited = set()
         while net is not None and net not in ends:
             nexts = [inst for inst, pin in readers.get(net, []) if pin == "SI"]
@@ -575,6 +588,7 @@ def check_scan(design, masters, misses):
             visited.add(flop)
             flops.append(flop)
             net = pin_nets.get((flop, "QN"))
+            links[net] = chain
         if not misses.check(flops and net in ends and net is not None,
                             "scan: chain %d does not run from scan_in[%d] to scan_out[%d]" % (chain, chain, chain)):
             continue
@@ -585,16 +599,169 @@ def check_scan(design, masters, misses):
         misses.check(not first_stage(flops[-1]), "scan: chain %d ends on a synchronizer's first stage %s" %
                      (chain, flops[-1]))
         summary.append(str(len(flops)))
-    return "scan chains of " + " ".join(summary) + " flops"
+    links.pop(None, None)
+    return "scan chains of " + " ".join(summary) + " flops", links
+
+
+def spare_statuses(path):
+    """Placement status of each spare cell, read from the components alone."""
+    statuses = {}
+    inside = False
+    statement = ""
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            words = statement.split()
+            statement = ""
+            if len(words) > 1 and unescape(words[1]).startswith("spare_"):
+                status = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER|UNPLACED)\b", " ".join(words))
+                statuses[unescape(words[1])] = status.group(1) if status else None
+    return statuses
+
+
+def check_spares(design, masters, connections, links, final_def, misses):
+    components = design["components"]
+    pin_nets, _readers, drivers = connections
+
+    def cls(name):
+        master = masters.get(components[name]["master"])
+        return master.cls if master else ""
+
+    def more(found):
+        others = len(found) - 1
+        return " (and %d more pin%s)" % (others, "s" if others > 1 else "") if others else ""
+
+    # CELLS AND GROUPS
+    spares = sorted(name for name in components if name.startswith("spare_"))
+    if not misses.check(spares, "spares: no spare cell in the layout"):
+        return "no spare cells"
+    groups = {}
+    for name in spares:
+        match = re.match(r"^(spare_g\d+)_", name)
+        if misses.check(match, "spares: %s belongs to no group" % name):
+            groups.setdefault(match.group(1), []).append(name)
+    ties = [name for name in spares if "TIE" in cls(name)]
+
+    placed = [name for name, component in components.items()
+              if component["status"] and cls(name) and not re.search(r"BLOCK|WELLTAP|SPACER", cls(name))]
+    loose = [name for name in spares if not components[name]["status"]]
+    misses.check(not loose, "spares: %d spare cells are not placed, such as %s" %
+                 (len(loose), loose[0] if loose else ""))
+    share = (len(spares) - len(loose)) / max(len(placed), 1)
+    misses.check(SPARE_SHARE_MIN <= share <= SPARE_SHARE_MAX,
+                 "spares: %d spare cells are %.2f%% of %d placed cells, not %.1f%% to %.1f%%" %
+                 (len(spares) - len(loose), 100 * share, len(placed), 100 * SPARE_SHARE_MIN, 100 * SPARE_SHARE_MAX))
+
+    # TIES
+    for group, names in sorted(groups.items()):
+        tie_low = group + "_tielo"
+        if not misses.check(tie_low in names and cls(tie_low).endswith("TIELOW"),
+                            "spares: group %s has no TIELO %s" % (group, tie_low)):
+            continue
+        outputs = [pin for pin, (direction, use, _shapes) in masters[components[tie_low]["master"]].pins.items()
+                   if direction == "OUTPUT"]
+        tie_net = pin_nets.get((tie_low, outputs[0])) if outputs else None
+        off = []
+        for name in names:
+            master = masters.get(components[name]["master"])
+            if master is None or "TIE" in master.cls:
+                continue
+            for pin, (direction, use, _shapes) in sorted(master.pins.items()):
+                if direction == "INPUT" and use not in ("POWER", "GROUND") and \
+                        (tie_net is None or pin_nets.get((name, pin)) != tie_net):
+                    off.append((name, pin, pin_nets.get((name, pin)) or "no net"))
+        if off:
+            misses.add("spares: %s %s of group %s is on %s, not on its tie net %s" %
+                       (off[0][0], off[0][1], group, off[0][2], tie_net) + more(off))
+
+    # CLOCK AND SCAN NETS
+    # Both are traced back from their pins through buffers (and clock gates,
+    # for the clock), so that the same check holds after the tree is built.
+    def fan_in(net, nets):
+        while net is not None and net not in nets:
+            nets.add(net)
+            source = drivers.get(net, [])
+            if not source or source[0][0] == "PIN":
+                break
+            driver = source[0][0]
+            master = components[driver]["master"]
+            if master.startswith("ICG"):
+                net = pin_nets.get((driver, "CLK"))
+            elif BUFFER.match(master):
+                net = pin_nets.get((driver, "A"))
+            else:
+                break
+
+    clocks = set()
+    enables = set()
+    for (inst, pin), net in pin_nets.items():
+        if inst == "PIN":
+            if pin in CLOCK_PORTS:
+                clocks.add(net)
+            continue
+        master = components[inst]["master"]
+        if (pin == "CLK" and REGISTER.match(master)) or (pin == "clk" and master.startswith("fakeram")):
+            fan_in(net, clocks)
+        elif pin == "SE" and REGISTER.match(master):
+            fan_in(net, enables)
+
+    scan = {net: "a link of chain %d" % chain for net, chain in links.items()}
+    for net in enables:
+        scan.setdefault(net, "the scan enable")
+    for (inst, pin), net in pin_nets.items():
+        if inst == "PIN" and re.match(r"^(scan_in|scan_out)\[\d+\]$|^scan_en$", pin):
+            scan.setdefault(net, "the net of port %s" % pin)
+        elif pin == "SI" and inst != "PIN" and REGISTER.match(components[inst]["master"]):
+            scan.setdefault(net, "the scan input of %s" % inst)
+
+    on_clock = []
+    on_scan = []
+    for (inst, pin), net in sorted(pin_nets.items()):
+        if not inst.startswith("spare_"):
+            continue
+        if net in clocks:
+            on_clock.append((inst, pin, net))
+        if net in scan:
+            on_scan.append((inst, pin, net, scan[net]))
+    if on_clock:
+        misses.add("spares: %s %s is on clock net %s" % on_clock[0] + more(on_clock))
+    if on_scan:
+        misses.add("spares: %s %s is on %s, %s" % on_scan[0] + more(on_scan))
+
+    line = "%d spare cells in %d groups (%d logic, %d tie), %.2f%% of %d placed cells" % (
+        len(spares), len(groups), len(spares) - len(ties), len(ties), 100 * share, len(placed))
+
+    # FINAL DEF
+    # Spare cells are still PLACED after global placement. The detailed
+    # placement fixes them, so only the final DEF must hold them FIXED.
+    if final_def:
+        statuses = spare_statuses(final_def)
+        misses.check(set(statuses) == set(spares), "spares: the final DEF holds %d spare cells, the placed DEF %d" %
+                     (len(statuses), len(spares)))
+        unfixed = sorted(name for name, status in statuses.items() if status != "FIXED")
+        if misses.check(not unfixed, "spares: %d of %d spare cells are not FIXED in the final DEF, such as %s (%s)" %
+                        (len(unfixed), len(statuses), unfixed[0] if unfixed else "",
+                         statuses[unfixed[0]] if unfixed else "")) and statuses:
+            line += ", all FIXED in the final DEF"
+    return line
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(
+        description="Holds a placed DEF and the flow settings to the floorplan, scan and spare targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--start-def", dest="start_def", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--final-def", dest="final_def", help="the routed DEF, whose spare cells must be FIXED")
     args = parser.parse_args()
 
     misses = Misses()
@@ -611,10 +778,12 @@ def main():
     groups = read_pin_plan(args.pins)
 
     check_settings(settings, misses)
+    connections = connections_of(design, masters)
     results = [check_outline(design, start, settings, masters, misses),
                check_macros(design, settings, masters, sites, misses),
-               check_pins(design, groups, misses),
-               check_scan(design, masters, misses)]
+               check_pins(design, groups, misses)]
+    scan, links = check_scan(design, masters, connections, misses)
+    results += [scan, check_spares(design, masters, connections, links, args.final_def, misses)]
     for line in results:
         print("check_floorplan: " + line)
     for item in misses.items:
@@ -622,7 +791,7 @@ def main():
     if misses.items:
         print("check_floorplan: %d misses" % len(misses.items))
         return 1
-    print("check_floorplan: all floorplan and scan targets met")
+    print("check_floorplan: all floorplan, scan and spare targets met")
     return 0
 
 
