@@ -1,0 +1,181 @@
+# ECO 1 on the frozen base of signoff/reef_hdrm.toml, written from it by scripts/eco_config.py
+# (make eco-config). Edit signoff/reef_hdrm.toml or the script, not this file.
+include = ["signoff/reef_hdrm.limits.toml", "signoff/targets_$targets.toml", "signoff/targets_eco1.toml"]
+# Each set of targets is a variant of its own (reef_hdrm-layout, reef_hdrm-placement),
+# so that a pending row for a layout target does not stand over the CI run,
+# which has no such figure.
+name = "reef_hdrm_eco1-$targets"
+design = "$build/eco1/design.json"
+patience = 2
+
+[vars]
+build = "build/reef_hdrm"
+# layout: the routed design and its targets; placement: the CI run on a detailed placement
+targets = "layout"
+
+[files]
+synth = "$build/eco1/synth/reef_hdrm.v"
+def = "$build/eco1/final/reef_hdrm.def"
+gds = "$build/eco1/final/reef_hdrm.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/reef_hdrm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/reef_hdrm_shift.sdc"]
+
+# SUPPLY FEEDS (written by scripts/power_sources.py --pitch 43.2; see there)
+[power]
+sources.VDD = [
+    ["M9", 10.76, 175.59], ["M9", 10.76, 179.19], ["M9", 10.76, 182.79],
+    ["M9", 53.96, 175.59], ["M9", 53.96, 179.19], ["M9", 53.96, 182.79],
+    ["M9", 97.16, 175.59], ["M9", 97.16, 179.19], ["M9", 97.16, 182.79],
+    ["M9", 140.36, 175.59], ["M9", 140.36, 179.19], ["M9", 140.36, 182.79],
+    ["M9", 183.56, 175.59], ["M9", 183.56, 179.19], ["M9", 183.56, 182.79],
+    ["M9", 226.76, 175.59], ["M9", 226.76, 179.19], ["M9", 226.76, 182.79],
+    ["M9", 269.96, 175.59], ["M9", 269.96, 179.19], ["M9", 269.96, 182.79],
+    ["M9", 313.16, 175.59], ["M9", 313.16, 179.19], ["M9", 313.16, 182.79],
+    ["M9", 10.76, 132.39], ["M9", 10.76, 135.99], ["M9", 10.76, 139.59],
+    ["M9", 53.96, 132.39], ["M9", 53.96, 135.99], ["M9", 53.96, 139.59],
+    ["M9", 97.16, 132.39], ["M9", 97.16, 135.99], ["M9", 97.16, 139.59],
+    ["M9", 140.36, 132.39], ["M9", 140.36, 135.99], ["M9", 140.36, 139.59],
+    ["M9", 183.56, 132.39], ["M9", 183.56, 135.99], ["M9", 183.56, 139.59],
+    ["M9", 226.76, 132.39], ["M9", 226.76, 135.99], ["M9", 226.76, 139.59],
+    ["M9", 269.96, 132.39], ["M9", 269.96, 135.99], ["M9", 269.96, 139.59],
+    ["M9", 313.16, 132.39], ["M9", 313.16, 135.99], ["M9", 313.16, 139.59],
+    ["M9", 10.76, 89.19], ["M9", 10.76, 92.79], ["M9", 10.76, 96.39],
+    ["M9", 53.96, 89.19], ["M9", 53.96, 92.79], ["M9", 53.96, 96.39],
+    ["M9", 97.16, 89.19], ["M9", 97.16, 92.79], ["M9", 97.16, 96.39],
+    ["M9", 140.36, 89.19], ["M9", 140.36, 92.79], ["M9", 140.36, 96.39],
+    ["M9", 183.56, 89.19], ["M9", 183.56, 92.79], ["M9", 183.56, 96.39],
+    ["M9", 226.76, 89.19], ["M9", 226.76, 92.79], ["M9", 226.76, 96.39],
+    ["M9", 269.96, 89.19], ["M9", 269.96, 92.79], ["M9", 269.96, 96.39],
+    ["M9", 313.16, 89.19], ["M9", 313.16, 92.79], ["M9", 313.16, 96.39],
+    ["M9", 10.76, 45.99], ["M9", 10.76, 49.59], ["M9", 10.76, 53.19],
+    ["M9", 53.96, 45.99], ["M9", 53.96, 49.59], ["M9", 53.96, 53.19],
+    ["M9", 97.16, 45.99], ["M9", 97.16, 49.59], ["M9", 97.16, 53.19],
+    ["M9", 140.36, 45.99], ["M9", 140.36, 49.59], ["M9", 140.36, 53.19],
+    ["M9", 183.56, 45.99], ["M9", 183.56, 49.59], ["M9", 183.56, 53.19],
+    ["M9", 226.76, 45.99], ["M9", 226.76, 49.59], ["M9", 226.76, 53.19],
+    ["M9", 269.96, 45.99], ["M9", 269.96, 49.59], ["M9", 269.96, 53.19],
+    ["M9", 313.16, 45.99], ["M9", 313.16, 49.59], ["M9", 313.16, 53.19],
+    ["M9", 10.76, 2.79], ["M9", 10.76, 6.39], ["M9", 10.76, 9.99],
+    ["M9", 53.96, 2.79], ["M9", 53.96, 6.39], ["M9", 53.96, 9.99],
+    ["M9", 97.16, 2.79], ["M9", 97.16, 6.39], ["M9", 97.16, 9.99],
+    ["M9", 140.36, 2.79], ["M9", 140.36, 6.39], ["M9", 140.36, 9.99],
+    ["M9", 183.56, 2.79], ["M9", 183.56, 6.39], ["M9", 183.56, 9.99],
+    ["M9", 226.76, 2.79], ["M9", 226.76, 6.39], ["M9", 226.76, 9.99],
+    ["M9", 269.96, 2.79], ["M9", 269.96, 6.39], ["M9", 269.96, 9.99],
+    ["M9", 313.16, 2.79], ["M9", 313.16, 6.39], ["M9", 313.16, 9.99],
+]
+sources.VSS = [
+    ["M9", 18.96, 175.59], ["M9", 18.96, 179.19], ["M9", 18.96, 182.79],
+    ["M9", 62.16, 175.59], ["M9", 62.16, 179.19], ["M9", 62.16, 182.79],
+    ["M9", 105.36, 175.59], ["M9", 105.36, 179.19], ["M9", 105.36, 182.79],
+    ["M9", 148.56, 175.59], ["M9", 148.56, 179.19], ["M9", 148.56, 182.79],
+    ["M9", 191.76, 175.59], ["M9", 191.76, 179.19], ["M9", 191.76, 182.79],
+    ["M9", 234.96, 175.59], ["M9", 234.96, 179.19], ["M9", 234.96, 182.79],
+    ["M9", 278.16, 175.59], ["M9", 278.16, 179.19], ["M9", 278.16, 182.79],
+    ["M9", 321.36, 175.59], ["M9", 321.36, 179.19], ["M9", 321.36, 182.79],
+    ["M9", 18.96, 132.39], ["M9", 18.96, 135.99], ["M9", 18.96, 139.59],
+    ["M9", 62.16, 132.39], ["M9", 62.16, 135.99], ["M9", 62.16, 139.59],
+    ["M9", 105.36, 132.39], ["M9", 105.36, 135.99], ["M9", 105.36, 139.59],
+    ["M9", 148.56, 132.39], ["M9", 148.56, 135.99], ["M9", 148.56, 139.59],
+    ["M9", 191.76, 132.39], ["M9", 191.76, 135.99], ["M9", 191.76, 139.59],
+    ["M9", 234.96, 132.39], ["M9", 234.96, 135.99], ["M9", 234.96, 139.59],
+    ["M9", 278.16, 132.39], ["M9", 278.16, 135.99], ["M9", 278.16, 139.59],
+    ["M9", 321.36, 132.39], ["M9", 321.36, 135.99], ["M9", 321.36, 139.59],
+    ["M9", 18.96, 89.19], ["M9", 18.96, 92.79], ["M9", 18.96, 96.39],
+    ["M9", 62.16, 89.19], ["M9", 62.16, 92.79], ["M9", 62.16, 96.39],
+    ["M9", 105.36, 89.19], ["M9", 105.36, 92.79], ["M9", 105.36, 96.39],
+    ["M9", 148.56, 89.19], ["M9", 148.56, 92.79], ["M9", 148.56, 96.39],
+    ["M9", 191.76, 89.19], ["M9", 191.76, 92.79], ["M9", 191.76, 96.39],
+    ["M9", 234.96, 89.19], ["M9", 234.96, 92.79], ["M9", 234.96, 96.39],
+    ["M9", 278.16, 89.19], ["M9", 278.16, 92.79], ["M9", 278.16, 96.39],
+    ["M9", 321.36, 89.19], ["M9", 321.36, 92.79], ["M9", 321.36, 96.39],
+    ["M9", 18.96, 45.99], ["M9", 18.96, 49.59], ["M9", 18.96, 53.19],
+    ["M9", 62.16, 45.99], ["M9", 62.16, 49.59], ["M9", 62.16, 53.19],
+    ["M9", 105.36, 45.99], ["M9", 105.36, 49.59], ["M9", 105.36, 53.19],
+    ["M9", 148.56, 45.99], ["M9", 148.56, 49.59], ["M9", 148.56, 53.19],
+    ["M9", 191.76, 45.99], ["M9", 191.76, 49.59], ["M9", 191.76, 53.19],
+    ["M9", 234.96, 45.99], ["M9", 234.96, 49.59], ["M9", 234.96, 53.19],
+    ["M9", 278.16, 45.99], ["M9", 278.16, 49.59], ["M9", 278.16, 53.19],
+    ["M9", 321.36, 45.99], ["M9", 321.36, 49.59], ["M9", 321.36, 53.19],
+    ["M9", 18.96, 2.79], ["M9", 18.96, 6.39], ["M9", 18.96, 9.99],
+    ["M9", 62.16, 2.79], ["M9", 62.16, 6.39], ["M9", 62.16, 9.99],
+    ["M9", 105.36, 2.79], ["M9", 105.36, 6.39], ["M9", 105.36, 9.99],
+    ["M9", 148.56, 2.79], ["M9", 148.56, 6.39], ["M9", 148.56, 9.99],
+    ["M9", 191.76, 2.79], ["M9", 191.76, 6.39], ["M9", 191.76, 9.99],
+    ["M9", 234.96, 2.79], ["M9", 234.96, 6.39], ["M9", 234.96, 9.99],
+    ["M9", 278.16, 2.79], ["M9", 278.16, 6.39], ["M9", 278.16, 9.99],
+    ["M9", 321.36, 2.79], ["M9", 321.36, 6.39], ["M9", 321.36, 9.99],
+]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers so that scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.commit_request"]
+reason = "commit request, a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_shadow.commit_ack", "u_shadow.stripe_errors"]
+reason = "commit acknowledge and the three stripe error bits, levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.black*", "u_ring_node.field*"]
+reason = "ring register set, static while the commit request is pending and copied only under the synchronized request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/ring_decode_in_reset.patch"
+build = "make ECO=eco1 eco-source"
+fails = "bench:run/test=reset_ring"
+
+# FROZEN BASE
+# The ECO is made by metal alone on the routed base. Its pins connect to
+# existing and spare cells through M1 to M5 and the vias V1 to V5, where the
+# router joins a changed net to its old wire, so M6 to M9, the vias V6 to V9
+# and the pad layer must stay as the base has them. These carry the clock
+# tree's long wires, the M7 macro crossings and the M8 and M9 supply mesh,
+# and keeping them holds the ECO to the lower metal masks.
+[frozen]
+start = "$build/final/reef_hdrm.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 1 changes metal only, below M6"
+
+# An ECO script that decodes the wrong address bit must fail equivalence.
+[[fault]]
+patch = "tests/faults/eco1_wrong_address_bit.patch"
+build = "make ECO=eco1 eco-netlist"
+fails = "equiv"
