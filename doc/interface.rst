@@ -353,6 +353,17 @@ ignored on write.
      - 16
      - read-only
      - 0x4844
+   * - 0x22
+     - ``revision``
+     - 16
+     - read-only
+     - metal revision, 0 in the base design and 0x0001 after ECO 1
+
+``id`` reads 0x4844 in every release, so software reads ``revision`` to tell
+metal revisions apart. The value is set by tie cells in the layout and
+changes only with a metal revision. The base design does not decode 0x22,
+and a read there returns 0 as at an unused address. Writes to ``revision``
+are dropped in the base design and after ECO 1.
 
 Bits 4 to 6 of ``status`` are set in the ``clk`` domain by a malformed
 stripe and cleared there at each shadow copy and by the compute reset. They reach the ring through a

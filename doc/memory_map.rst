@@ -509,3 +509,43 @@ idle. Every slot of the table is used in every pass, 128 bits a slot.
    * - column records, stages 13 and 14
      - 2 x 64
      - the write of a pair waits for the m of its odd column
+
+Ring registers
+--------------
+
+The register ring has its own space of 256 addresses, apart from the
+macros. The fields of each register are given in the interface
+(``doc/interface.rst``, Registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - read, base design
+     - read, ECO 1
+   * - 0x00 to 0x0B, 0x10 to 0x1E
+     - settings (``black[b][c]``, ``ratio_s`` to ``filter_k``)
+     - value written
+     - value written
+   * - 0x20
+     - ``status``
+     - status bits
+     - status bits
+   * - 0x21
+     - ``id``
+     - 0x4844
+     - 0x4844
+   * - 0x22
+     - ``revision``
+     - 0
+     - 0x0001
+   * - any other
+     - unused
+     - 0
+     - 0
+
+Writes to 0x21, 0x22 and the unused addresses are dropped in both. The
+``revision`` value is set by tie cells in the layout and changes only with
+a metal revision. Software reads 0x22 to tell metal revisions apart, since
+``id`` stays 0x4844.

@@ -827,3 +827,116 @@ clock gates where the 1.06 GHz grade has them.
 it, the skew over the registers alone. The first spans the SRAM clock pins,
 which are hung ahead of their interface flops on purpose, so it is the
 second that measures the tree's balance.
+
+Spare cells
+-----------
+
+The base layers hold groups of spare gates, so that a late change of
+function can be made by metal alone (ECO 1 below). Each group is 14 gates
+and two tie cells, 16 cells and about 4.5 um of row, placed as one cluster.
+
+Cell mix
+~~~~~~~~
+
+The mix follows the changes that this design is likely to need late: a new
+register address or a wrong field decode, a changed select in a read or
+result mux, an enable or valid that must be gated, a flipped polarity, a
+counter bit or comparison that is off by one, and a net that grew too long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - for
+   * - ``AND4x1``, 2 ``NAND2x1``, 2 ``NOR2x1``
+     - address and state decode
+   * - ``AO21x1``, ``AO22x1``, ``OA21x2``
+     - mux and select changes, an OR into existing data
+   * - ``AND2x2``, ``OR2x2``
+     - gating an enable or a valid
+   * - 2 ``INVx1``
+     - polarity, and the true form of a register's QN
+   * - ``XOR2x1``
+     - counter bits and compares
+   * - ``BUFx2``
+     - a long ECO net
+   * - ``TIELOx1``, ``TIEHIx1``
+     - the group's inputs, and constants for a change
+
+Every input of a group is tied low by its own TIELO. The TIEHI drives
+nothing until a change needs a constant 1. The gates are RVT, the flavor
+of the logic around them, because a metal change cannot swap a flavor.
+
+We include no spare flip-flops. Every register of this block is a scan flop
+on a chain and a sink of the clock tree. A spare flop off the tree would
+have to be hung on a leaf net by the change, which alters that leaf's load
+and skew after the tree was signed off, and one on the tree would be a sink
+outside the chains that scan and equivalence must carry as an exception. A
+change that needs a register therefore needs new base layers.
+
+Pitch and count
+~~~~~~~~~~~~~~~
+
+An ECO net is driven by a spare gate of x1 drive and has no repeater. At SS
+an ``INVx1`` gains 6.4 ps of delay and 14.1 ps of transition per fF, and the
+platform's signal wire is 0.173 fF/um and 32.3 ohm/um. A net of length L
+then adds about 6.4 (0.173 L + 1) ps, plus 0.0028 L² ps in the wire itself.
+We hold one ECO net to about 55 ps, under 6% of the ``clk`` period of
+either grade, which gives L = 40 um. Its transition is then about 125 ps,
+well inside the 256 ps to which repair holds slew (320 ps less the 20%
+margin).
+
+A cell lies at most half a lattice step in x and half in y from the nearest
+group, so steps of no more than 40 um in both directions keep every cell
+within 40 um of a group along the routing. ``flow/spare_cells.tcl`` divides
+the logic band (328.8 x 95 um below the macro row) into 9 x 3 steps of
+36.5 x 31.6 um, so no cell is more than 34 um from a group, and puts three
+groups, 28 um apart, up each of the five macro channels, where the interface
+registers sit. The units whose function most often changes get two more
+groups each, one on either side of the middle of their registers: the ring
+node with its register set on the west side, the stall and ready logic, and
+the stripe and row counters of the input unit (``cursor*`` and
+``early*``). That makes 27 + 15 + 8 = 50 groups and 800 cells, about 1% of
+the placed cells.
+
+Placement and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are added after global placement, when the units' places are
+known, and the detailed placement makes them legal beside their points.
+After it they are fixed, so that the tree, repair, the routed ECO and power
+recovery leave them where they are. The gates and their tie nets are
+``dont_touch``, so timing repair, slew repair and power recovery neither
+size nor buffer them. They are on no clock net and in no scan chain.
+``scripts/check_floorplan.py`` counts the cells and groups and fails on a
+spare off its tie net, on a clock net or scan net, outside 0.5% to 1.5% of
+the placed cells, or not fixed in the final DEF. ``make spares-test`` sees
+it fail on a spare planted on ``clk`` and on one planted on a scan link.
+
+ECO 1
+~~~~~
+
+ECO 1 adds the read-only register ``revision`` at ring address 0x22, which
+reads 0x0001 (``doc/interface.rst``). The base layers stay frozen, and the
+RTL and bench changes are patches in ``eco/`` that make applies to a copy of
+``rtl/`` and ``tb/``. ``eco/eco1_revision.tcl`` runs on the base's routed
+database and finds the ring node's read data mux, the address register and
+the nearest spare group with the gates still free, by query. Seven gates of
+that group and its TIEHI decode 0x22 from the address register's QN outputs
+and OR the revision bit into bit 0 of the byte-2 read data at the D pin of
+``ring_out_data[0]``. The gate list is in the header of
+``eco/eco1_revision.patch``. Bits 1 to 15 of the register are 0, which the
+read path already gives at an unused address. A later change sets a bit
+with metal alone by wiring the same decode and a TIEHI into that bit's read
+data.
+
+The change connects and disconnects pins only. The nets that lose a pin
+lose their wires and are routed again, while the nets that only gain a pin
+(the address bits and the read select) keep their wires and are joined to
+the new pin. The global route of the change uses M2 to M5. The router then
+joins a changed net to its old wire on the layer where that wire runs, which
+can add a via up to M6. The change therefore touches M1 to M5 and the vias
+V1 to V5, and M6 to M9 stay as the base has them, with the clock tree's long
+wires, the M7 crossings and the supply mesh. The ECO's sign-off
+configurations hold those layers, the base layers, the pins and the clock
+tree to the base's final layout.
