@@ -20,7 +20,13 @@ independent of the clock ratio (``doc/verification.rst``, Ring timing and
 the clock ratio), was reviewed by reading ``git diff 1408ea4 -- tb/``
 beside the specification and the verification plan, hunting checks that
 were dropped, loosened or made unable to fail, and by running copies of the
-bench and of the RTL with planted faults. That added the cases T-1 to T-9. Each row names the test or run that covers the case. A row whose test
+bench and of the RTL with planted faults. That added the cases T-1 to T-9.
+The spare cells and ECO 1 of release 1.5 (``doc/spec.rst``, Spare cells)
+were reviewed from the requirements, that section, ``doc/interface.rst`` and
+the two patches in ``eco/``, by recomputing the pitch, count and reach,
+building likely late changes from one group, working the decode of 0x22
+gate by gate and reading the bench patch for checks that cannot fail. That
+added the cases S-1 to S-7. Each row names the test or run that covers the case. A row whose test
 has not run yet says so.
 
 .. list-table::
@@ -340,3 +346,65 @@ has not run yet says so.
        and did not give the search bound or the drain check.
      - ``doc/verification.rst`` updated.
      - None needed.
+   * - S-1
+     - medium (did not hold)
+     - The plan did not say which net the AO21 takes as the byte-2 read
+       select. A select qualified by the byte count alone would put the
+       revision bit into forwarded bytes (a write ``A0 22 FE FF`` forwarded
+       as ``A0 22 FF FF``, a packet for another node changed), and an OR
+       after a reset gate would load a 1 in reset.
+     - The select is input C1 of the read data mux, which synthesis builds
+       as ``read_insert`` and ``byte_count == 2`` together (traced in both
+       grades' netlists), and ``ring_out_data`` has no reset. The plan now
+       says so. Equivalence of the ECO's netlist with the patched RTL
+       proves the whole next state of ``ring_out_data[0]``.
+     - ``equiv`` of both ECO configurations.
+   * - S-2
+     - medium (did not hold)
+     - The read back after the write to 0x22 could not fail if a commit
+       were pending, because the write would then be refused whatever its
+       address.
+     - No commit is pending at the start of the frames run, where the
+       write stands, so a writable 0x22 would read back 0xFFFE. The bench
+       patch now says so, and the status check after the first set sees
+       that no dropped write raised a flag.
+     - Frames run of the patched bench, which failed on the base RTL at
+       both reads of 0x22.
+   * - S-3
+     - medium
+     - Without spare flops, a new writable register bit (a ring flop and
+       its shadow flop) or a new ``status`` bit from the ``clk`` domain (a
+       synchronizer) cannot be made by metal.
+     - Kept: spare flops would be tree sinks or hang on a leaf after the
+       tree is signed off. The plan now states which changes need new base
+       layers.
+     - None needed.
+   * - S-4
+     - low
+     - The 55 ps of one ECO net is 6.6% of 833 ps, not under 6%, and the
+       budget left out the load that a tapped net gains (about 7 fF, up to
+       45 ps through an x1 driver, against 26.8 ps of slack on the worst
+       ``clk`` paths of the fast grade).
+     - Figures corrected, and the plan says that a tap on a ``clk`` path
+       with less slack goes through the group's ``BUFx2``.
+     - The ECO configurations' slack check (ECO 1 is on ``ring_clk``).
+   * - S-5
+     - low
+     - Three units at two groups each give 48 groups, not 50.
+     - The input unit's counters count as two units (``cursor*`` and
+       ``early*``), as the flow has them. The plan says so.
+     - The floorplan check, which counts 50 groups.
+   * - S-6
+     - low
+     - A V5 via onto an M6 wire brings M6 enclosure, so the plan's claim
+       that M6 stays as the base has it could not hold.
+     - Seen in run e15a (``frozen`` failed on M6 with one new via on
+       ``_000328_``). The ECO may touch up to M6, and V6 and M7 up are
+       frozen.
+     - ``frozen`` of both ECO configurations.
+   * - S-7
+     - low
+     - The plan did not say on which grade ECO 1 is made. On one grade
+       alone, software would read two values at 0x22 for one revision.
+     - ECO 1 is made on both grades. The plan says so.
+     - Both ECO configurations.

@@ -872,7 +872,10 @@ on a chain and a sink of the clock tree. A spare flop off the tree would
 have to be hung on a leaf net by the change, which alters that leaf's load
 and skew after the tree was signed off, and one on the tree would be a sink
 outside the chains that scan and equivalence must carry as an exception. A
-change that needs a register therefore needs new base layers.
+change that needs a register therefore needs new base layers. That covers a
+new writable register bit and a new ``status`` bit taken from the ``clk``
+domain, which needs a synchronizer. Metal alone can add decoded constants
+and new logic on existing registers of either domain.
 
 Pitch and count
 ~~~~~~~~~~~~~~~
@@ -881,10 +884,13 @@ An ECO net is driven by a spare gate of x1 drive and has no repeater. At SS
 an ``INVx1`` gains 6.4 ps of delay and 14.1 ps of transition per fF, and the
 platform's signal wire is 0.173 fF/um and 32.3 ohm/um. A net of length L
 then adds about 6.4 (0.173 L + 1) ps, plus 0.0028 L² ps in the wire itself.
-We hold one ECO net to about 55 ps, under 6% of the ``clk`` period of
-either grade, which gives L = 40 um. Its transition is then about 125 ps,
+We hold one ECO net to about 55 ps, 5.9% of the ``clk`` period at 943 ps
+and 6.6% at 833 ps, which gives L = 40 um. Its transition is then about 125 ps,
 well inside the 256 ps to which repair holds slew (320 ps less the 20%
-margin).
+margin). An existing net that gains a pin at that distance takes about 7 fF
+more, which costs its driver up to about 45 ps, so a change on a ``clk``
+path with less slack than that must take the tap through the group's
+``BUFx2``. The ECO's sign-off times every changed path.
 
 A cell lies at most half a lattice step in x and half in y from the nearest
 group, so steps of no more than 40 um in both directions keep every cell
@@ -895,9 +901,10 @@ groups, 28 um apart, up each of the five macro channels, where the interface
 registers sit. The units whose function most often changes get two more
 groups each, one on either side of the middle of their registers: the ring
 node with its register set on the west side, the stall and ready logic, and
-the stripe and row counters of the input unit (``cursor*`` and
-``early*``). That makes 27 + 15 + 8 = 50 groups and 800 cells, about 1% of
-the placed cells.
+the stripe and row counters of the input unit, taken as two units (the
+cursor registers ``cursor*`` and the early stripe registers ``early*``).
+That makes 27 + 15 + 4 x 2 = 50 groups and 800 cells, about 1% of the
+placed cells.
 
 Placement and protection
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,14 +924,18 @@ ECO 1
 ~~~~~
 
 ECO 1 adds the read-only register ``revision`` at ring address 0x22, which
-reads 0x0001 (``doc/interface.rst``). The base layers stay frozen, and the
+reads 0x0001 (``doc/interface.rst``), on both grades, so that software sees
+one value for one metal revision. The base layers stay frozen, and the
 RTL and bench changes are patches in ``eco/`` that make applies to a copy of
 ``rtl/`` and ``tb/``. ``eco/eco1_revision.tcl`` runs on the base's routed
 database and finds the ring node's read data mux, the address register and
 the nearest spare group with the gates still free, by query. Seven gates of
 that group and its TIEHI decode 0x22 from the address register's QN outputs
 and OR the revision bit into bit 0 of the byte-2 read data at the D pin of
-``ring_out_data[0]``. The gate list is in the header of
+``ring_out_data[0]``. The other input of that OR is the read data mux's
+select of ``read_value[0]``, which is ``read_insert`` and ``byte_count ==
+2`` together, so forwarded bytes, the byte-3 read and packets for other
+nodes pass as before. There is no reset on ``ring_out_data``. The gate list is in the header of
 ``eco/eco1_revision.patch``. Bits 1 to 15 of the register are 0, which the
 read path already gives at an unused address. A later change sets a bit
 with metal alone by wiring the same decode and a TIEHI into that bit's read
@@ -934,9 +945,10 @@ The change connects and disconnects pins only. The nets that lose a pin
 lose their wires and are routed again, while the nets that only gain a pin
 (the address bits and the read select) keep their wires and are joined to
 the new pin. The global route of the change uses M2 to M5. The router then
-joins a changed net to its old wire on the layer where that wire runs, which
-can add a via up to M6. The change therefore touches M1 to M5 and the vias
-V1 to V5, and M6 to M9 stay as the base has them, with the clock tree's long
-wires, the M7 crossings and the supply mesh. The ECO's sign-off
-configurations hold those layers, the base layers, the pins and the clock
-tree to the base's final layout.
+joins a changed net to its old wire where that wire is nearest, which can
+put a V5 via, with its M6 enclosure, onto an M6 wire (run e15a). The change
+therefore touches M1 to M6 and the vias V1 to V5 at most, and M7 to M9 with
+the vias V6 to V9 stay as the base has them, with the macro crossings, the
+upper clock wiring and the supply mesh. The ECO's sign-off configurations
+hold those layers, the base layers, the pins and the clock tree to the
+base's final layout.

@@ -1,8 +1,9 @@
 ECO 1 testbench: the frames run reads revision (0x22) and expects 0x0001,
 then writes 0xFFFE to it and expects 0x0001 again, with id still 0x4844.
 The write flips every bit of the value, so a single bit that takes a write
-is seen. The status check after the first set still covers the flags of
-both dropped writes. 0x22 is no longer unused, so the unused-address read
+is seen. No commit is pending at this point of the frames run, so the write
+is not refused and would land if 0x22 were writable. The status check after
+the first set sees that neither dropped write raised a flag. 0x22 is no longer unused, so the unused-address read
 moves to 0x23. Every other run and check is unchanged.
 
 Apply with patch -p1 to a copy of the repository, together with

@@ -5,17 +5,17 @@ import sys
 
 FROZEN = '''
 # FROZEN BASE
-# The ECO is made by metal alone on the routed base. Its pins connect to
-# existing and spare cells through M1 to M5 and the vias V1 to V5, where the
-# router joins a changed net to its old wire, so M6 to M9, the vias V6 to V9
-# and the pad layer must stay as the base has them. These carry the clock
-# tree's long wires, the M7 macro crossings and the M8 and M9 supply mesh,
-# and keeping them holds the ECO to the lower metal masks.
+# The ECO is made by metal alone on the routed base. Its global route uses M2
+# to M5, and the router joins a net that gains a pin to its old wire where
+# that wire is nearest, which can put a V5 via onto an M6 wire. M7 to M9 and
+# the vias V6 to V9 must stay as the base has them: they carry the macro
+# crossings and the upper clock wiring on M7 and the M8 and M9 supply mesh,
+# and keeping them holds the ECO to the masks up to M6.
 [frozen]
 start = "$build/final/reef_hdrm.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "ECO 1 changes metal only, below M6"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 1 changes metal only, up to M6"
 '''
 
 FAULT = '''
