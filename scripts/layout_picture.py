@@ -24,6 +24,8 @@ LOGIC = 0xC8C8C8
 MACRO = 0x2F3E4E
 STRAP = {"M9": 0x8B6508}
 PIN = 0xE00000
+SPARE = 0x00A651
+SPARE_GROUP = re.compile(r"^(spare_g\d+)_")
 SKIPPED_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -128,6 +130,7 @@ def main():
 
     # CELLS AND MACROS
     labels = []
+    spare_groups = {}
     for name, master, x, y, orient in plan["cells"]:
         if SKIPPED_CELLS.match(name) or master not in sizes:
             continue
@@ -135,7 +138,11 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
         box = db.Box(round(x * scale), round(y * scale), round(x * scale + w * 1000), round(y * scale + h * 1000))
-        if w > 10 and h > 10:
+        group = SPARE_GROUP.match(name)
+        if group:
+            spare_groups.setdefault(group.group(1), db.Box())
+            spare_groups[group.group(1)] += box
+        elif w > 10 and h > 10:
             top.shapes(layer("macro")).insert(box)
             labels.append((name.split(".")[-2].replace("u_row_", "").replace("u_", ""), box))
         elif "$" in name or "_reg" in name or "[" in name:
@@ -145,6 +152,10 @@ def main():
             top.shapes(layer("logic")).insert(box)
     for text, box in labels:
         top.shapes(layer("macro name")).insert(db.Text(text, db.Trans(box.center())))
+
+    # Spare groups are drawn larger than they are, so that each shows.
+    for box in spare_groups.values():
+        top.shapes(layer("spare group")).insert(box.enlarged(1200, 1500))
 
     # STRAPS AND PINS
     # Straps are drawn as thin lines at their centres, so that the cells
@@ -164,10 +175,10 @@ def main():
 
     # DRAWING
     colors = {"die": 0x000000, "logic": LOGIC, "other registers": OTHER_REGISTERS, "macro": MACRO,
-              "macro name": 0xFFFFFF, "pin": PIN}
+              "macro name": 0xFFFFFF, "pin": PIN, "spare group": SPARE}
     colors.update(dict(UNITS))
     colors.update(STRAP)
-    order = ["die", "logic", "other registers"] + [prefix for prefix, _ in UNITS] + ["macro", "M8", "M9", "pin", "macro name"]
+    order = ["die", "logic", "other registers"] + [prefix for prefix, _ in UNITS] + ["macro", "M8", "M9", "spare group", "pin", "macro name"]
     with tempfile.NamedTemporaryFile(suffix=".oas") as handle:
         layout.write(handle.name)
         view = lay.LayoutView()
