@@ -85,6 +85,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # 2,519 and 83,959 with the bound. The clock-pin slew at TT, which sign-off
 # holds to 60 ps, was 42.6 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 65 -max_skew 20
+# The tree's buffers are LVT in both grades. With RVT buffers the 1.06 GHz
+# tree of release 1.5 had 485 to 495 ps of latency, its registers lay
+# 81.2 ps apart at FF with the derates, and hold repair put in 3,054 buffers
+# after the tree and 2,604 after the global route (run e15b); with LVT
+# buffers the latency was 328 to 339 ps, the spread 60.4 ps, and repair put in
+# 1,012 and 849 (run e15c). The 1.2 GHz grade has used them since release 1.3.
+CLOCK_BUFFERS = $(foreach size,4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+CTS_ARGS += -buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # SRAM clocks are hung 40 ps ahead of their interface flops at FF, plus the

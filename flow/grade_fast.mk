@@ -10,13 +10,10 @@ CLK_PERIOD_PS := 833
 # Cell flavors of synthesis and of the flow's libraries.
 VT_FLAVORS := RVT LVT
 
-# The tree's buffers are LVT. Built of RVT buffers at 833 ps the tree was
-# balanced at SS but spread the registers over 57.3 ps at FF, and hold repair
-# took 9,139 buffers (run t13a); with LVT buffers the spread was 32.9 ps and
-# hold repair took 3,250 (run t13c). The other tree settings are the 1.06 GHz
-# grade's (flow/config.mk).
-CLOCK_BUFFERS = $(foreach size,4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
-CTS_ARGS += -buf_list {$(CLOCK_BUFFERS)}
+# The tree's buffers are LVT, as in flow/config.mk. Built of RVT buffers at
+# 833 ps the tree was balanced at SS but spread the registers over 57.3 ps at
+# FF, and hold repair took 9,139 buffers (run t13a); with LVT buffers the
+# spread was 32.9 ps and hold repair took 3,250 (run t13c).
 
 # Removal at the ring reset synchronizer in shift mode was repaired to 10 ps
 # on estimated wires and measured 9.1 ps on the extracted ones (run t13a), so
