@@ -33,3 +33,13 @@ $(ECO_RESULTS)/6_final.odb: $(BASE_FINAL_DB) $(DIGESTS)/eco1
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_RESULTS)/6_final.odb
 eco-netlist: $(FINAL_NETLIST)
+
+# Paths through the changed cells, on the ECO's own parasitics at each corner.
+ECO_PATHS = REEF_DB=$(FINAL_DB) REEF_SDC=flow/reef_hdrm_func.sdc $(LAYOUT_TOOL) -exit scripts/eco_paths.tcl
+
+eco-paths: $(FINAL_DB) $(FINAL_SPEF_SS) $(FINAL_SPEF_FF)
+	REEF_LIBS="$(SLOW_LIBS) $(SRAM_LIBS)" REEF_SPEF=$(FINAL_SPEF_SS) REEF_CORNER=SS $(ECO_PATHS) > $(FINAL_DIR)/eco_paths_ss.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/eco_paths_ss.log; exit 1; }
+	REEF_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" REEF_SPEF=$(FINAL_SPEF_FF) REEF_CORNER=FF $(ECO_PATHS) > $(FINAL_DIR)/eco_paths_ff.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/eco_paths_ff.log; exit 1; }
+	grep -h "^eco paths: worst" $(FINAL_DIR)/eco_paths_ss.log $(FINAL_DIR)/eco_paths_ff.log
