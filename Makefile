@@ -209,7 +209,7 @@ include tools/eco.mk
 include tools/checks.mk
 include model/model.mk
 
-.PHONY: eco-source eco-synth eco-layout eco-netlist eco-config ci-eco spares-test synth place-global placed check-placed check-floorplan early equivalence \
+.PHONY: eco-source eco-synth eco-layout eco-netlist eco-paths eco-config ci-eco spares-test synth place-global placed check-placed check-floorplan early equivalence \
         timing-placed congestion picture clock-tree global-route route final views layout-picture \
         clock-report signoff signoff-grade drop-in drop-in-test grade-design ci-fast ci-flow ci-signoff ci-model ci clean-flow release-1.0 hold-buffers
 
