@@ -12,10 +12,11 @@ read_sdc $::env(REEF_SDC)
 set block [ord::get_db_block]
 
 # CHANGED CELLS
-# Every spare gate whose output now drives a net is part of the change.
+# Every spare gate or TIEHI whose output now drives a net is part of the
+# change. A group's TIELO drives its tie net in the base too.
 set changed {}
 foreach inst [$block getInsts] {
-    if {![string match spare_g* [$inst getName]]} {
+    if {![string match spare_g* [$inst getName]] || [string match *_tielo [$inst getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
