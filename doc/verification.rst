@@ -268,6 +268,22 @@ were read for this dependence:
 - The other ring steps (writes, reads, the cut packets and the ring reset
   with ``test_mode`` high) are timed on ``ring_clk`` alone.
 
+ECO 1
+-----
+
+The bench of ECO 1 is ``tb/reef_hdrm_tb.sv`` with ``eco/eco1_tb.patch``,
+which make applies to a copy. In the ``frames`` run it reads ``revision``
+(0x22) as 0x0001, writes 0xFFFE to it while no commit is pending and reads
+0x0001 again, and reads ``id`` as 0x4844 after both writes. The read of an
+unused address moves from 0x22 to 0x23. Every other run and check is that
+of the base bench. The ECO's sign-off configurations run this bench on the
+patched RTL and on the ECO's netlists, and its coverage and mutants on the
+patched RTL. It fails on the base RTL at both reads of 0x22 (``register 22
+reads 0000, expected 0001``). An ECO script that decodes a wrong address
+bit is a planted fault of both ECO configurations
+(``tests/faults/eco1_wrong_address_bit.patch``), which the equivalence check
+fails on ``u_ring_node.ring_out_data[0]``.
+
 Readings of the interface
 -------------------------
 
