@@ -101,8 +101,11 @@ export REEF_SRAM_CLOCK_AHEAD = 65
 # Hold is repaired 10 ps past zero, for the step from estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 10
 # Removal at the reset synchronizers in shift mode is repaired once, after the
-# tree (post_cts.tcl), and its buffers are then kept from later repairs.
-export REEF_SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# tree (post_cts.tcl), and its buffers are then kept from later repairs. The
+# repair aims at the routed ECO's hold margin: aimed at 10 ps on estimated
+# wires, it measured 9.1 ps on the 1.2 GHz grade (run t13a) and 9.95 ps on
+# the 1.06 GHz grade with the LVT tree (run s15a).
+export REEF_SHIFT_HOLD_MARGIN = 12
 # The routed ECO repairs hold to this margin at FF, and setup to its own
 # margin at SS, on its own SPEF read for each corner (flow/eco.tcl); sign-off
 # holds the layout to 10 ps of hold and 20 ps of setup.

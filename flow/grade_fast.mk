@@ -14,8 +14,3 @@ VT_FLAVORS := RVT LVT
 # 833 ps the tree was balanced at SS but spread the registers over 57.3 ps at
 # FF, and hold repair took 9,139 buffers (run t13a); with LVT buffers the
 # spread was 32.9 ps and hold repair took 3,250 (run t13c).
-
-# Removal at the ring reset synchronizer in shift mode was repaired to 10 ps
-# on estimated wires and measured 9.1 ps on the extracted ones (run t13a), so
-# the repair aims at the routed ECO's hold margin.
-export REEF_SHIFT_HOLD_MARGIN = 12
