@@ -361,7 +361,7 @@ signoff:
 	$(MAKE) --no-print-directory ECO=eco1 drop-in || touch $(SIGNOFF_BOTH_FAILED)
 	test ! -e $(SIGNOFF_BOTH_FAILED)
 
-signoff-grade: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
+signoff-grade: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views $(if $(ECO),$(ECO_SYNTH_NETLIST) $(ECO_DESIGN))
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) scan-shift || touch $(SIGNOFF_FAILED)
