@@ -106,6 +106,9 @@ export HOLD_SLACK_MARGIN = 10
 # wires, it measured 9.1 ps on the 1.2 GHz grade (run t13a) and 9.95 ps on
 # the 1.06 GHz grade with the LVT tree (run s15a).
 export REEF_SHIFT_HOLD_MARGIN = 12
+# Removal at the reset synchronizers in shift mode is repaired further on its
+# own, to 30 ps on estimated wires (post_cts.tcl).
+export REEF_RESET_REMOVAL_MARGIN = 30
 # The routed ECO repairs hold to this margin at FF, and setup to its own
 # margin at SS, on its own SPEF read for each corner (flow/eco.tcl); sign-off
 # holds the layout to 10 ps of hold and 20 ps of setup.

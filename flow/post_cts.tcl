@@ -408,6 +408,14 @@ read_sdc $::env(REEF_SHIFT_SDC)
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(REEF_SHIFT_HOLD_MARGIN)
+
+# The synchronizers' removal then gets a margin of its own, because the
+# routed tree moved it by up to 12.6 ps from this estimate (-0.65 ps at FF
+# on the 1.2 GHz grade at sign-off, run s15b). The data pins are set aside
+# for this repair, so that it only buffers the reset nets.
+set_false_path -hold -to [all_registers -data_pins]
+repair_timing -hold -hold_margin $::env(REEF_RESET_REMOVAL_MARGIN)
+unset_path_exceptions -hold -to [all_registers -data_pins]
 foreach port {rst_n ring_rst_n} {
     keep_reset_buffers $port
 }
