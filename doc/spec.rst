@@ -803,6 +803,15 @@ allowed.
 Clock tree
 ~~~~~~~~~~
 
+From release 1.5 both grades build the tree of LVT buffers. With spare cells
+in the base, the 1.06 GHz grade's RVT tree (485 to 495 ps of latency) left
+its registers 81.2 ps apart at FF with the derates, and hold repair put in
+5,658 buffers after the tree and the global route, against 2,487 in
+release 1.4 (runs e15b and r14b, ``runs/release_1_5.rst``). With LVT buffers
+the latency is 328 to 339 ps, the spread 60.4 ps and those hold buffers
+1,861 (run e15c), and the final layout has 2,025 hold buffers and a
+register skew of 20.3 ps at FF. The notes below are those of release 1.3.
+
 On the 1.06 GHz tree, RVT buffers in eight levels under the port carry the
 register tree; 575 leaf buffers draw 6.0 of the tree's 9.4 mW on the fast
 grade's workload (``scripts/clock_levels.py``, run t13a). Built the same way
