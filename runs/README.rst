@@ -630,3 +630,148 @@ is in the file named in the last column.
      - 0 (router and deck)
      - 94.01 mW; 107.46 mW
      - ``release_1_4.rst``
+   * - r14b
+     - ``730c917``
+     - release 1.4 (``d6c2085``) rebuilt to the global route, 1.06 GHz
+       grade, as the reference for the hold repair with spare cells
+     -
+     -
+     - 1,436 hold buffers after the tree, 1,051 after the global route
+     -
+     -
+     -
+     - ``release_1_5.rst``
+   * - e15b
+     - ``730c917``
+     - 1.06 GHz base with 800 spare cells and the RVT tree, routed; sign-off
+       stopped after every check to ``rtl`` had passed, because the cells
+       were over their target
+     - +25.4 (flow)
+     -
+     - +14.5 (flow); 6,199 hold buffers
+     -
+     - 0 (router)
+     - 86,220 cells
+     - ``release_1_5.rst``
+   * - e15a
+     - ``730c917`` with ``eco/``
+     - ECO 1 on the base of e15b, ``signoff run --only`` frozen and four
+       more: ``frozen`` failed on M6 (a V5 via joining an old M6 wire),
+       the rest passed
+     -
+     -
+     -
+     -
+     - 0 (router)
+     - 0 cells added
+     - ``release_1_5.rst``
+   * - e15d
+     - ``730c917``
+     - as e15b without the channel groups, to the clock tree
+     -
+     -
+     - 4,956 hold buffers after the tree
+     -
+     -
+     - 560 spare cells
+     - ``release_1_5.rst``
+   * - e15c
+     - ``730c917``
+     - as e15b with LVT tree buffers, to the global route
+     -
+     -
+     - 1,012 hold buffers after the tree, 849 after the global route
+     -
+     -
+     -
+     - ``release_1_5.rst``
+   * - s15a
+     - ``730c917``
+     - 1.06 GHz base with spares and the LVT tree, whole sign-off: every
+       check passed but ``goals``, on removal in shift mode (9.95 ps)
+     - +33.9 (sign-off)
+     - 0
+     - +13.8 func, +9.95 shift at FF
+     -
+     - 0 (router and deck)
+     - 82,386 cells, 94.58 mW
+     - ``release_1_5.rst``
+   * - s15b
+     - ``730c917``
+     - 1.2 GHz base with spares, whole sign-off: ``slack`` and ``goals``
+       failed on removal in shift mode (-0.65 ps), the rest passed
+     - +28.9 (sign-off)
+     - 0
+     - +14.5 func, -0.65 shift at FF
+     -
+     - 0 (router and deck)
+     - 86,560 cells, 107.16 mW
+     - ``release_1_5.rst``
+   * - s15d, s15e, s15f
+     - ``730c917``
+     - repair of the shift-mode removal in the routed ECO, three builds of
+       both grades, dropped
+     - -12.0 (flow, 1.2 GHz, s15e)
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_5.rst``
+   * - s15g, s15i
+     - ``730c917``
+     - 1.2 GHz base with the removal repaired after the tree to 30 ps
+       (s15g, sign-off stopped after ``slack``) and 60 ps (s15i,
+       ``--only slack``)
+     - +27.0 (sign-off, s15i)
+     -
+     - -2.3 and -2.25 shift at FF
+     -
+     -
+     - 86,872 and 86,933 cells
+     - ``release_1_5.rst``
+   * - f15
+     - ``730c917`` with ``eco/``
+     - the planted fault ``eco1_wrong_address_bit`` on the 1.06 GHz ECO,
+       ``--only equiv``: failed on ``u_ring_node.ring_out_data[0]`` in 103 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_5.rst``
+   * - e15e
+     - ``730c917`` with ``eco/``
+     - ECO 1 on the base of e15b, 1.06 GHz, ``signoff run --only``
+       bench, gatesim, equiv, rtl, frozen and slack: all passed
+     -
+     -
+     -
+     -
+     -
+     - 0 cells added
+     - ``release_1_5.rst``
+   * - s15h
+     - ``730c917``
+     - 1.06 GHz base at ``1ffbbed``, whole sign-off with ``--record``:
+       SIGNOFF PASS reef_hdrm-layout, 29 passed
+     - +33.7 (sign-off)
+     - 0
+     - +14.2 func, +10.2 shift at FF
+     -
+     - 0 (router and deck)
+     - 82,354 cells, 94.58 mW
+     - ``release_1_5.rst``
+   * - p15d
+     - ``730c917`` with ``eco/``
+     - ECO 1 on the 1.06 GHz base built before s15h (12 ps removal aim),
+       ``signoff run --only``
+       frozen, equiv, structure, placement, routing and drc: all passed
+     -
+     -
+     -
+     -
+     - 0 (router and deck)
+     - 0 cells added, removed, moved or resized
+     - ``release_1_5.rst``
