@@ -237,7 +237,7 @@ Runs and checks
   and for the ECO, and failed as it must on the moved pin.
 - ECO 1 on the 1.06 GHz grade: ``frozen`` (13 of 13), ``equiv``,
   ``structure``, ``placement``, ``routing`` and ``drc`` passed on the
-  current base (run p15d), and ``bench``, ``gatesim``, ``rtl`` and
+  base built just before s15h, with the 12 ps removal aim (run p15d), and ``bench``, ``gatesim``, ``rtl`` and
   ``slack`` on the base of e15b (run e15e).
 - CI (``.ci/run`` with an empty HOME) passed on a clean clone of
   ``a597c66`` in 10 min 14 s.
