@@ -239,8 +239,8 @@ Runs and checks
   ``structure``, ``placement``, ``routing`` and ``drc`` passed on the
   base built just before s15h, with the 12 ps removal aim (run p15d), and ``bench``, ``gatesim``, ``rtl`` and
   ``slack`` on the base of e15b (run e15e).
-- CI (``.ci/run`` with an empty HOME) passed on a clean clone of
-  ``a597c66`` in 10 min 14 s.
+- CI (``.ci/run`` with an empty HOME) passed on clean clones of
+  ``a597c66`` in 10 min 14 s and of ``911cadb`` in 10 min 2 s.
 
 Not run or not met
 ------------------

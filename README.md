@@ -98,7 +98,7 @@ tests the drop-in check on a fixture, and places the 1.2 GHz grade for its
 early sign-off. Last, it checks that the ECO configurations are those
 their bases give and valid, applies the patches of `eco/` to a copy, and
 runs `--only lock,design` on both ECO configurations. It took 10 minutes on
-a clean clone of `a597c66` with an empty HOME.
+a clean clone of `911cadb` with an empty HOME.
 
 With `GRADE` unset the 1.06 GHz grade is built in `build/reef_hdrm`, and
 with `GRADE=fast` the 1.2 GHz grade in `build/reef_hdrm_fast` (settings in
