@@ -78,7 +78,7 @@ module hdrm_input (
     // feeds normalization. The head keeps the last quad of a row for padding.
     // The room check ignores the quad that leaves at the same edge, which keeps
     // the cursor logic off the in_ready path. In the first row of a stripe the
-    // buffer also gives the width four quads before the cursor needs it.
+    // buffer also gives the width five quads before the cursor needs it.
     localparam DEPTH = 8;
 
     wire         accept;
@@ -170,8 +170,9 @@ module hdrm_input (
 
     // FIRST ROW WIDTH
     // Counted as the quads arrive, by the shaping rules of the cursor below, so
-    // that the slot bus carries W' from four slots before the end of the first
-    // row. The row buffers need it one group ahead to wrap their fetches.
+    // that the slot bus carries W' from five slots before the end of the first
+    // row. The row buffers take it one slot before they decide, at four slots
+    // before the end, whether their fetch wraps.
     reg  [8:0] early_count;
     reg        early_known;
     reg  [8:0] early_width;
@@ -518,14 +519,16 @@ module hdrm_input (
     end
 
     // INPUT OPEN
-    // Input closes as soon as the quad that ends the stripe is at the head, so
-    // that the next stripe waits outside during the flush. Quads of the next
-    // stripe taken before that wait in the buffer. It opens again in the last
-    // drain slot, so that the first quad is at the head when the stripe starts.
+    // Input closes at the edge that takes the quad that ends the stripe, so
+    // that no quad of the next stripe enters while the first-row count still
+    // belongs to this one. It opens again in the last drain slot, so that the
+    // first quad is at the head when the stripe starts.
     wire input_open;
     wire stripe_open;
+    wire closing;
 
-    assign stripe_open = !(head_fresh && head_quad[EOS]) && !tail_eos && !(cursor_pad && cursor_row_eos) && !(cursor_cap && cursor_at_last);
+    assign stripe_open = !(head_fresh && head_quad[EOS]) && !tail_eos && !(cursor_pad && cursor_row_eos);
+    assign closing     = accept && arrival_stripe_end;
     assign input_open  = (cursor_kind == KIND_LIVE && stripe_open) || (cursor_kind == KIND_IDLE && cursor_col == 8'd63);
 
     // STALL INPUTS
@@ -539,16 +542,16 @@ module hdrm_input (
     assign after_tail_done  = !consume && (tail_done || (drop && buffer_out_end));
     assign after_blocked    = after_at_last && !after_head_end && !after_tail_done;
 
-    // A fresh slot of the first row waits until four more quads or the width
+    // A fresh slot of the first row waits until five more quads or the width
     // are in, counted without this edge's arrival and with its departure.
     wire first_row_hold;
 
-    assign first_row_hold = cursor_first_row && !early_known && buffer_count < 4'd5;
+    assign first_row_hold = cursor_first_row && !early_known && buffer_count < 4'd6;
 
     // A slot that has begun its lane-0 cycle always completes, so the quad
     // is checked only where a slot starts.
     assign input_ok   = after_lane || !after_fresh || (after_head_fresh && !after_blocked && !first_row_hold);
-    assign input_room = buffer_count + {3'd0, accept} <= 4'd6 && input_open && !early_closed;
+    assign input_room = buffer_count + {3'd0, accept} <= 4'd6 && input_open && !early_closed && !closing;
 
     // STRIPE SHAPE AND STATUS
     assign stripe_last_col  = cursor_last_col;
