@@ -27,6 +27,7 @@ module reef_hdrm_tb;
 
     localparam int VALID_HIGH = 0;
     localparam int VALID_GAPS = 1;
+    localparam int VALID_THIRD = 2;          // in_valid high in every third cycle only
 
     localparam logic [7:0] ADDR_STATUS = 8'h20;
     localparam logic [7:0] ADDR_ID = 8'h21;
@@ -258,6 +259,53 @@ module reef_hdrm_tb;
         end
     endtask
 
+    // TALL STRIPE
+    // A stripe of tall_rows rows can go ahead of the loaded case, too long for
+    // a case file. Its rows repeat the first 16 rows of the case, its last row
+    // has tall_last quads and it carries no in_eos. Only the markers of
+    // its output are compared, because the C model has no vectors for it.
+    int tall_rows = 0;
+    int tall_last = 0;
+    int tall_in = 0;                         // input quads ahead of the case
+    int tall_out = 0;                        // output quads ahead of the case
+
+    task automatic set_tall(input int rows, input int last);
+        tall_rows = rows;
+        tall_last = last;
+        tall_in = rows > 0 ? (rows - 1) * stripe_width[0] + last : 0;
+        tall_out = rows * stripe_width[0];
+    endtask
+
+    function automatic logic [146:0] source_quad(input int index);
+        int width;
+        int row;
+        int column;
+        int length;
+        if (index >= tall_in) begin
+            return in_mem[index - tall_in][146:0];
+        end
+        width = stripe_width[0];
+        row = index / width;
+        if (row > tall_rows - 1) begin
+            row = tall_rows - 1;
+        end
+        column = index - row * width;
+        length = row == tall_rows - 1 ? tall_last : width;
+        if (column > width - 1) begin
+            return {1'b0, column == length - 1, 1'b0, in_mem[(row % 16) * width + width - 1][143:0]};
+        end
+        return {1'b0, column == length - 1, index == 0, in_mem[(row % 16) * width + column][143:0]};
+    endfunction
+
+    function automatic logic [66:0] expected_quad(input int index);
+        int width;
+        if (index >= tall_out) begin
+            return out_mem[index - tall_out][66:0];
+        end
+        width = stripe_width[0];
+        return {index == tall_out - 1, index % width == width - 1, index == 0, 64'h0};
+    endfunction
+
     // CYCLE COUNT AND RESET WINDOWS
 
     int  cycle = 0;
@@ -325,17 +373,22 @@ module reef_hdrm_tb;
     int src_idx = 0;
     int in_count = 0;
     int src_col = 0;                         // quads taken in the current row
+    int take_cycle = 0;                      // cycle of the last input transfer
+    int take_gap = 0;                        // cycles between the last two input transfers
+    int valid_phase = 0;                     // cycles since the source was restarted
     int src_stripe = 0;
     int first_in_cycle [MAX_STRIPES];
     logic [31:0] src_rng = 32'h1234_5678;
 
     always @(posedge clk) begin
         int next_idx;
+        int phase;
         logic [31:0] rng;
         next_idx = src_idx;
         rng = xorshift(src_rng);
+        phase = valid_phase + 1;
         if (in_valid && in_ready === 1'b1) begin
-            if (src_idx == in_first[src_stripe]) begin
+            if (src_idx - tall_in == in_first[src_stripe]) begin
                 first_in_cycle[src_stripe] <= cycle;
             end
             if (in_eol || in_eos) begin
@@ -347,10 +400,13 @@ module reef_hdrm_tb;
                 src_stripe <= src_stripe + 1;
             end
             in_count <= in_count + 1;
+            take_gap <= cycle - take_cycle;
+            take_cycle <= cycle;
             next_idx = src_idx + 1;
         end
         if (src_epoch != src_seen_epoch) begin
             src_seen_epoch <= src_epoch;
+            phase = 0;
             next_idx = src_first;
             src_col <= 0;
             src_stripe <= 0;
@@ -362,9 +418,11 @@ module reef_hdrm_tb;
         end
         src_idx <= next_idx;
         src_rng <= rng;
-        if (next_idx < src_limit && (valid_mode == VALID_HIGH || rng[3:0] > 4'd3)) begin
+        valid_phase <= phase;
+        if (next_idx < src_limit && (valid_mode == VALID_HIGH || valid_mode == VALID_GAPS && rng[3:0] > 4'd3
+                                     || valid_mode == VALID_THIRD && phase % 3 == 0)) begin
             in_valid <= 1'b1;
-            {in_eos, in_eol, in_sof, in_data} <= in_mem[next_idx][146:0];
+            {in_eos, in_eol, in_sof, in_data} <= source_quad(next_idx);
         end else begin
             // the interface lets the source drive anything while in_valid is low
             in_valid <= 1'b0;
@@ -520,6 +578,7 @@ module reef_hdrm_tb;
     int phase_width = 16;
     bit hold_seen = 1'b0;
     logic [66:0] hold_word = '0;
+    int ready_drop_after = -1;               // out_ready low for one cycle after this input quad
 
     function automatic int burst_length(input logic [31:0] r);
         case (r[2:0])
@@ -538,8 +597,11 @@ module reef_hdrm_tb;
         int next_idx;
         bit next_ready;
         int column;
+        int index;
         logic [31:0] rng;
         logic [66:0] got;
+        logic [66:0] expected;
+        logic [66:0] compared;
         next_idx = sink_idx;
         rng = xorshift(sink_rng);
         input_gap = in_valid && in_ready === 1'b1 ? 0 : input_gap + 1;
@@ -550,30 +612,33 @@ module reef_hdrm_tb;
             if (sink_idx >= sink_end) begin
                 fail($sformatf("case %s: output quad %h after the last expected one", case_name, got));
             end else begin
-                if (got !== out_mem[sink_idx][66:0]) begin
+                index = sink_idx - tall_out;
+                expected = expected_quad(sink_idx);
+                compared = index < 0 ? {3'b111, 64'h0} : '1;
+                if ((got & compared) !== (expected & compared)) begin
                     if (probe_mode) begin
                         probe_misses <= probe_misses + 1;
                     end else begin
                         if (data_misses < misses_shown) begin
                             $display("BENCH FAIL: case %s: output quad %0d (stripe %0d, row %0d, column %0d) is %h, expected %h",
-                                     case_name, sink_idx, sink_stripe, out_row, out_column, got, out_mem[sink_idx][66:0]);
+                                     case_name, sink_idx, sink_stripe, out_row, out_column, got, expected);
                         end
                         data_misses <= data_misses + 1;
                     end
                 end
-                if (sink_idx == out_first[sink_stripe]) begin
+                if (index == out_first[sink_stripe]) begin
                     first_out_cycle[sink_stripe] <= cycle;
                 end
-                if (out_mem[sink_idx][65]) begin
+                if (expected[65]) begin
                     out_row <= out_row + 1;
                     out_column <= 0;
                 end else begin
                     out_column <= out_column + 1;
                 end
-                if (out_mem[sink_idx][66]) begin
+                if (expected[66]) begin
                     out_row <= 0;
                 end
-                if (sink_idx == out_last[sink_stripe]) begin
+                if (index == out_last[sink_stripe]) begin
                     last_out_cycle[sink_stripe] <= cycle;
                     if (sink_stripe < MAX_STRIPES - 1) begin
                         sink_stripe <= sink_stripe + 1;
@@ -657,6 +722,9 @@ module reef_hdrm_tb;
                 next_ready = 1'b1;
             end
         endcase
+        if (in_valid && in_ready === 1'b1 && src_idx == ready_drop_after) begin
+            next_ready = 1'b0;
+        end
         out_ready <= next_ready;
         sink_rng <= rng;
 
@@ -710,6 +778,36 @@ module reef_hdrm_tb;
         end
     end
 
+    // STRIPE ORDER
+    // The first quad of a stripe may only be taken after the flush and drain of
+    // the stripe before, so no input transfer may come between the quad that
+    // ends a stripe and that stripe's out_eos quad. The check runs where
+    // order_checks is set.
+    bit order_checks = 1'b0;
+    bit stripe_closed = 1'b0;
+    int closed_by = 0;                       // source index of the quad that ended the stripe
+
+    always @(posedge clk) begin
+        bit closed;
+        closed = stripe_closed;
+        if (!rst_n || compute_in_reset) begin
+            closed = 1'b0;
+        end else begin
+            if (in_valid && in_ready === 1'b1 && order_checks && closed) begin
+                fail($sformatf("case %s: input quad %0d taken before the out_eos quad of the stripe that quad %0d ended",
+                               case_name, src_idx, closed_by));
+            end
+            if (out_valid === 1'b1 && out_ready && out_eos) begin
+                closed = 1'b0;
+            end
+            if (in_valid && in_ready === 1'b1 && (in_eos || tall_in > 0 && src_idx == tall_in - 1)) begin
+                closed = 1'b1;
+                closed_by <= src_idx;
+            end
+        end
+        stripe_closed <= closed;
+    end
+
     // WATCHDOG
 
     int activity = 0;
@@ -726,7 +824,7 @@ module reef_hdrm_tb;
             quiet_cycles <= quiet_cycles + 1;
             if (quiet_cycles > IDLE_LIMIT) begin
                 fatal($sformatf("watchdog: no transfer for %0d cycles (case %s, %0d of %0d quads in, %0d of %0d out)",
-                                IDLE_LIMIT, case_name, src_idx, in_len, sink_idx, sink_end));
+                                IDLE_LIMIT, case_name, src_idx, src_limit, sink_idx, sink_end));
             end
         end
     end
@@ -1294,9 +1392,45 @@ module reef_hdrm_tb;
         report_lane_counts();
     endtask
 
+    // The in_eol quad of the first row is held back for a number of cycles,
+    // by the source or by out_ready low, and the stripe must still match. The
+    // row buffers need the first-row width some slots before the row ends, and
+    // a gap of five cycles or more before the in_eol quad is where it can come
+    // too late, so the source's pause is checked to have made that gap.
+    localparam int FIRST_ROW_GAP = 5;
+
+    task automatic first_row_pause(input int pause, input bit by_sink, input int valid);
+        string what;
+        string holder;
+        holder = by_sink ? "sink" : "source";
+        what = $sformatf("first row with the in_eol quad held back %0d cycles by the %s", pause, holder);
+        ready_mode = READY_HIGH;
+        valid_mode = valid;
+        if (by_sink) begin
+            start_stream(0, in_len, 0, out_len);
+            wait_inputs(stripe_width[0] - 2);
+            ready_mode = READY_LOW;
+            tick(pause);
+            ready_mode = READY_HIGH;
+        end else begin
+            start_stream(0, stripe_width[0] - 1, 0, out_len);
+            wait_inputs(stripe_width[0] - 1);
+            tick(pause - 1);
+            src_limit = in_len;
+            wait_inputs(stripe_width[0]);
+            $display("%s: taken %0d cycles after the quad before it", what, take_gap);
+            if (take_gap < FIRST_ROW_GAP) begin
+                fail($sformatf("%s: taken only %0d cycles after the quad before it", what, take_gap));
+            end
+        end
+        finish_stream(what);
+    endtask
+
     task automatic test_small();
         run_case("w20", READY_HIGH, VALID_GAPS);
         run_case("w16", READY_LIGHT, VALID_HIGH);
+        first_row_pause(8, 1'b0, VALID_HIGH);
+        first_row_pause(5, 1'b1, VALID_THIRD);
     endtask
 
     task automatic test_frames();
@@ -1505,6 +1639,69 @@ module reef_hdrm_tb;
         ring_write(target, old_value);
     endtask
 
+    // A compute reset whose pin falls at a given fraction of the cycle after a
+    // rising edge of clk, while in_ready is high and the in_sof quad is
+    // offered. The source keeps the quad through the reset. A quad lost in an
+    // earlier trial is offered again, so that every phase gets its own verdict.
+    localparam int PHASE_RESET_CYCLES = 3;
+
+    bit reset_edge_checks = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset_edge_checks && rst_n === 1'b0 && in_valid && in_ready !== 1'b0) begin
+            fail($sformatf("input quad %0d taken at a rising edge of clk with rst_n low (in_ready %b)", src_idx,
+                           in_ready));
+        end
+    end
+
+    task automatic compute_reset_at_phase(input real fraction, input bit last);
+        string what;
+        int waited;
+        what = $sformatf("compute reset falling %0.0f%% into a cycle", fraction * 100.0);
+        waited = 0;
+        @(posedge clk);
+        #(fraction * period_ns);
+        while (!(in_ready === 1'b1 && in_valid && src_idx == 0)) begin
+            if (src_idx != 0) begin
+                fatal($sformatf("%s: the in_sof quad was taken before the reset", what));
+            end
+            if (waited > IDLE_LIMIT) begin
+                fatal($sformatf("%s: in_ready never rose with the in_sof quad offered", what));
+            end
+            waited = waited + 1;
+            @(posedge clk);
+            #(fraction * period_ns);
+        end
+        $display("%s: in_ready high with the in_sof quad offered, %0d cycles waited", what, waited);
+
+        // three cycles low
+        rst_n = 1'b0;
+        #(PHASE_RESET_CYCLES * period_ns);
+        rst_n = 1'b1;
+        tick();
+        if (src_idx != 0 && !last) begin
+            $display("%s: the in_sof quad was lost and is offered again", what);
+            src_epoch = src_epoch + 1;
+        end
+    endtask
+
+    task automatic test_reset_phases();
+        commit_and_check("compute resets at three phases");
+        ready_mode = READY_HIGH;
+        valid_mode = VALID_HIGH;
+        reset_edge_checks = 1'b1;
+        start_stream(0, 0, 0, out_len);
+        src_limit = in_len;
+        compute_reset_at_phase(0.1, 1'b0);
+        compute_reset_at_phase(0.5, 1'b0);
+        compute_reset_at_phase(0.9, 1'b1);
+
+        // the stripe with out_sof, under the committed set
+        finish_stream("stripe whose in_sof quad was offered at three compute resets");
+        reset_edge_checks = 1'b0;
+        wait_commit_done("compute resets at three phases");
+    endtask
+
     task automatic test_reset_compute();
         load_case("w16");
         program_set(1'b0);
@@ -1577,6 +1774,15 @@ module reef_hdrm_tb;
         compute_reset_in_lane(1'b0, 1'b1);
         compute_reset_in_lane(1'b1, 1'b1);
         check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after compute resets");
+    endtask
+
+    // Resets at three phases of the cycle, each while the in_sof quad waits.
+    // The block still takes a quad at the first edge with rst_n low, so this
+    // test fails and stands as a listed miss outside the twelve runs.
+    task automatic test_reset_entry();
+        load_case("w16");
+        program_set(1'b0);
+        test_reset_phases();
     endtask
 
     // One trial of a commit withdrawn by a ring reset while in_sof crosses. The
@@ -1932,6 +2138,72 @@ module reef_hdrm_tb;
         end
     endtask
 
+    // Stripes that end within their first row, each with the quads of the
+    // next stripe offered right behind its last quad. No shadow copy clears the
+    // error bits between stripes, so status must show those of all eight.
+    task automatic test_short_stripes();
+        logic [2:0] errors;
+        load_case("short_stripes");
+        if (in_stripes != 8 || in_first[4] != in_last[4]) begin
+            fatal("case short_stripes needs eight stripes, the fifth of one quad");
+        end
+        errors = 3'b000;
+        for (int s = 0; s < in_stripes; s++) begin
+            errors = errors | shaping_errors(in_first[s], in_last[s]);
+        end
+        program_changes(1'b0);
+        commit_and_check("short_stripes");
+        ready_mode = READY_HIGH;
+        valid_mode = VALID_HIGH;
+        order_checks = 1'b1;
+        ready_drop_after = in_last[4];
+
+        // in_valid low for two cycles before the last quad of stripe 2
+        start_stream(0, in_last[2], 0, out_len);
+        wait_inputs(in_last[2]);
+        tick();
+        src_limit = in_len;
+
+        // out_ready low for one cycle right after the lone quad of stripe 4
+        wait_inputs(in_last[4] + 1);
+
+        // stripes 5 to 7 with in_valid in every third cycle and out_ready bursts
+        valid_mode = VALID_THIRD;
+        ready_mode = READY_BURSTS;
+        finish_stream("short stripes back to back");
+        order_checks = 1'b0;
+        ready_drop_after = -1;
+
+        wait_commit_done("short_stripes");
+        tick(20);
+        check_reg(ADDR_STATUS, {9'b0, errors, 4'b0000}, 16'h0077, "status error bits after the short stripes");
+    endtask
+
+    // A stripe that reaches 4092 rows while quads of its last row are dropped,
+    // with the stripe of w16 right behind it. Its output is checked by count
+    // and markers only.
+    localparam int TALL_ROWS = 4092;
+    localparam int TALL_LAST = 23;
+
+    task automatic test_tall_drop();
+        load_case("w16");
+        program_changes(1'b0);
+        commit_and_check("tall stripe");
+        set_tall(TALL_ROWS, TALL_LAST);
+        ready_mode = READY_HIGH;
+        valid_mode = VALID_HIGH;
+        order_checks = 1'b1;
+        start_stream(0, tall_in + in_len, 0, tall_out + out_len);
+        finish_stream($sformatf("stripe of %0d rows, the last of %0d quads, then w16", TALL_ROWS, TALL_LAST));
+        order_checks = 1'b0;
+        set_tall(0, 0);
+
+        // length and height errors
+        wait_commit_done("tall stripe");
+        tick(20);
+        check_reg(ADDR_STATUS, 16'h0060, 16'h0077, "status error bits after the tall stripe");
+    endtask
+
     // MAIN
 
     initial begin
@@ -1997,8 +2269,13 @@ module reef_hdrm_tb;
             "stall_toggle": test_stall_toggle();
             "frames": test_frames();
             "reset_compute": test_reset_compute();
+            "reset_entry": test_reset_entry();
             "reset_ring": test_reset_ring();
-            "malformed": test_malformed();
+            "malformed": begin
+                test_malformed();
+                test_short_stripes();
+                test_tall_drop();
+            end
             "ramps_clip": run_case("ramps_clip", READY_LIGHT, VALID_GAPS);
             "ghosts_noise": begin
                 run_case("ghosts", READY_HIGH, VALID_HIGH);

@@ -286,6 +286,34 @@ static int case_malformed(const char *root)
     return status;
 }
 
+/* Stripes that end in their first row, each with the next stripe right
+   behind it: two quads, one row of 16, a lone quad with in_eos and no in_eol,
+   three quads and four quads, with stripes of 16 x 16 between them. */
+static int case_short_stripes(const char *root)
+{
+    struct hdrm_regs regs;
+    struct scene scene;
+    struct stream stream = {0};
+    int status;
+
+    settings_phone(&regs);
+    scene_natural(&scene, 256, 16, 11, &regs);
+
+    emit_row(&stream, &scene, 64, 0, 2, 1, 1);
+    stream.quads[0].sof = 1;
+    emit_stripe(&stream, &scene, 80, 16, 0);
+    emit_row(&stream, &scene, 96, 0, 16, 1, 1);
+    emit_stripe(&stream, &scene, 112, 16, 0);
+    emit_row(&stream, &scene, 128, 0, 1, 0, 1);
+    emit_row(&stream, &scene, 144, 0, 3, 1, 1);
+    emit_row(&stream, &scene, 160, 0, 4, 1, 1);
+    emit_stripe(&stream, &scene, 176, 16, 0);
+
+    status = write_case(root, "short_stripes", &regs, 1, &stream, 1);
+    free(stream.quads);
+    return status;
+}
+
 int main(int argc, char **argv)
 {
     const char *root = argc > 1 ? argv[1] : "tests/cases";
@@ -301,6 +329,7 @@ int main(int argc, char **argv)
     status |= case_noise(root);
     status |= case_frames(root);
     status |= case_malformed(root);
+    status |= case_short_stripes(root);
     if (status)
         fprintf(stderr, "hdrm_gen: failed\n");
     return status ? 1 : 0;
