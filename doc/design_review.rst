@@ -26,8 +26,14 @@ were reviewed from the requirements, that section, ``doc/interface.rst`` and
 the two patches in ``eco/``, by recomputing the pitch, count and reach,
 building likely late changes from one group, working the decode of 0x22
 gate by gate and reading the bench patch for checks that cannot fail. That
-added the cases S-1 to S-7. Each row names the test or run that covers the case. A row whose test
-has not run yet says so.
+added the cases S-1 to S-7. The front-end changes of release 1.6 were
+reviewed from ``doc/interface.rst`` and the slot bus table of the
+specification, by working the first row's width, a stripe's end with the
+next stripe right behind it and row 4092 cycle by cycle through
+``hdrm_input`` and the row buffer's fetch, and by recomputing the port
+budgets for a path from ``rst_n`` to ``in_ready``. That added the cases F-1
+to F-4. Each row names the test or run that covers the case. A row whose
+test has not run yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +192,7 @@ has not run yet says so.
    * - L-4
      - medium
      - Counted over a whole stripe, from its first input to its last output,
-       two lanes give 0.399 quads a cycle at W = 256 and H' = 32, because the
+       two lanes give 0.398 quads a cycle at W = 256 and H' = 32, because the
        eight flush passes count.
      - The specification states the sustained figure's window (first to
        last output transfer) and the whole-stripe formula. The whole-stripe
@@ -408,3 +414,47 @@ has not run yet says so.
        alone, software would read two values at 0x22 for one revision.
      - ECO 1 is made on both grades. The plan says so.
      - Both ECO configurations.
+   * - F-1
+     - high
+     - A first row whose ``in_eol`` quad comes 5 or more cycles after the
+       quad before it: ``slot_width`` carried W' from column W' - 5, but the
+       row buffer takes ``group_count_less`` at column W' - 6 to decide at
+       W' - 5 whether its fetch wraps, so the first level-1 and level-2 rows
+       were built from wrong taps.
+     - A fresh first-row slot waits for five quads beyond the head, so W'
+       is on the slot bus from column W' - 6. The whole stripe takes one
+       cycle more.
+     - Bench run ``small`` (source and sink cases).
+   * - F-2
+     - high
+     - A quad of the next stripe taken at the edge after a stripe's ending
+       quad (``in_ready`` is registered) reopened the input and restarted
+       the first-row count while the stripe's first row was still on the
+       cursor: a hang after a stripe of two quads, wrong data after a
+       one-row stripe.
+     - ``input_room`` also closes at the edge that takes the ending quad, so
+       the next stripe's first quad is taken at the end of the drain.
+     - Bench run ``malformed`` (case ``short_stripes``).
+   * - F-3
+     - medium
+     - Row 4092 with seven or more quads past W: the input closed at the
+       cursor's last column of pass 4091, before the tail's ``in_eol``
+       quad could enter, and the dropped tail never ended.
+     - The input stays open until the quad that ends row 4092.
+     - Bench run ``malformed`` (4,092 rows).
+   * - F-4
+     - high
+     - ``rst_n`` falls between two edges while ``in_ready`` is high: the
+       registered ``in_ready`` is still high at the next edge, the source
+       completes a transfer, and the reset clears the input buffer. Gating
+       ``in_ready`` with ``rst_n`` needs a path from pin to pin inside both
+       port budgets, which count from the mean clock arrival and capture on
+       the early one: 943 - 380 - 425 - 30 - 66 = 42 ps at 1.06 GHz and
+       -68 ps at 1.2 GHz, where 66 ps is the early-to-late spread of the
+       reference register's clock in the 1.06 GHz layout. In run t16a such a gate missed setup by
+       78.6 ps and 220.2 ps after routing. Keeping the quad instead needs a
+       register that lasts through the reset, and no such register is known
+       after power-up.
+     - None within the port budgets. The interface states what a source
+       and a sink see at a compute reset.
+     - ``make reset-entry``, which fails and stands in ``signoff/pending``.

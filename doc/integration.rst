@@ -313,14 +313,21 @@ can come straight from the chip's reset tree, and either may be asserted
 alone at any time. All other flops reset synchronously, so each clock must
 run while its reset is low.
 
-- A compute reset holds ``in_ready`` and ``out_valid`` low from the first
-  rising edge of ``clk`` with ``rst_n`` low until the third rising edge after
-  ``rst_n`` rises. The pipeline is cleared whatever ``out_ready`` does. The
-  shadow set keeps its value, and a pending commit stays pending.
-- A ring reset stops forwarding and decoding until the third rising edge of
-  ``ring_clk`` after ``ring_rst_n`` rises. The node then waits for one cycle
-  with ``ring_in_valid`` low, so a packet cut by the reset is dropped. The
-  ring-side set keeps its value, and a pending commit is withdrawn.
+- A compute reset reaches the macro's registers at a rising edge of ``clk``
+  no later than the third after ``rst_n`` falls. ``in_ready`` and
+  ``out_valid`` still show their earlier values at that edge, so a transfer
+  can complete there, and an input quad taken then or earlier is lost with
+  the stripe in progress. From the next edge both are low until the third
+  rising edge after ``rst_n`` rises. A source therefore restarts the
+  interrupted stripe, or the frame, after the reset. The pipeline is cleared
+  whatever ``out_ready`` does. The shadow set keeps its value, and a pending
+  commit stays pending.
+- A ring reset stops forwarding at once and decoding after its first rising
+  edge of ``ring_clk``, until the third rising edge after ``ring_rst_n``
+  rises. A write whose packet ends at that first edge still lands. The node
+  then waits for one cycle with ``ring_in_valid`` low, so a packet cut by
+  the reset is dropped. The ring-side set keeps its value, and a pending
+  commit is withdrawn.
 
 Neither register set is reset. After power-up, software must program the
 ring before the first frame.
@@ -333,8 +340,8 @@ frame boundary. A frame's setup is:
 
 1. Write every register from 0x00 to 0x1E, all of them at least once after
    power-up.
-2. Send a commit. ``status`` bit 0 reads 1 until the compute side has copied
-   the set, and writes are refused meanwhile.
+2. Send a commit. ``status`` bit 0 reads 1 until 40 to 50 ns after the
+   compute side has copied the set, and writes are refused meanwhile.
 3. Start the frame with ``in_sof`` on its first quad. The copy happens at
    the start of pass 0 of that stripe, after the previous stripe's flush,
    which still uses the old set.
@@ -364,10 +371,10 @@ the owner of the tone mapper is to confirm the rule (R2-2 in
 
 With two lanes the macro takes one quad every two cycles, so ``in_ready`` is
 high about every other cycle in steady state and ``out_valid`` offers a quad
-at most every other cycle. ``in_ready`` falls within 3 cycles of
-``out_ready`` falling. After the last row of a stripe the macro takes no
-input for eight flush passes of W slots and a drain of 64 slots, at two
-cycles a slot.
+at most every other cycle. The first three rising edges that see
+``out_ready`` low can still accept an input quad, and the fourth cannot.
+After the last row of a stripe the macro takes no input for eight flush
+passes of W slots and a drain of 64 slots, at two cycles a slot.
 
 Stripes
 -------
@@ -401,13 +408,17 @@ merge of the whole frame.
      - 120
      - none
 
-The ``O_k`` hold for the model's test frame. They rest on the row filter's
-cap from k = 3 up, and a scene with no low score past a stripe edge needs
-more: up to about 97 quads at k = 4, which a stripe can still carry, while
-at k = 5 and 6 such a scene can show a seam (``doc/spec.rst``, Stripes and
-overlap). At ``filter_k`` = 7 no overlap hides the filter's restart inside a
-256-quad stripe: the model's test frame shows seams of up to 5 codes at
-124 quads of overlap, so that gain is for frames merged as one stripe.
+Every ``O_k`` is a figure for the model's test frames and not a bound. A
+frame whose score steps at a stripe edge needs more from k = 2 up. Its kept
+regions equal the whole frame with 32, 52 and 100 quads of overlap at k = 2,
+3 and 4, which a 256-quad stripe can still carry, and at k = 5 and 6 it
+shows a seam at every overlap up to 124 quads. Even the larger overlaps are
+not a bound for every scene, because the row filter's fraction residue can
+change a weight by 1 wherever the score moves (Reef-HDRM specification,
+Stripes and overlap). At ``filter_k`` = 7 no overlap hides the filter's
+restart inside a 256-quad stripe: the model's test frame shows seams of up
+to 5 codes at 124 quads of overlap, so that gain is for frames merged as one
+stripe.
 
 Power
 -----

@@ -139,13 +139,13 @@ edge of ``clk`` at which valid and ready are both high. The merged bus keeps
 ``out_ready`` depend on ``out_valid``: a sink that waits for ``out_valid``
 before raising ``out_ready`` deadlocks the block, because the first output
 quad needs eight input rows and the block stops taking input while
-``out_ready`` is low. The block may lower ``in_ready`` at any time, and the
-source may change ``in_valid`` and the data freely while no transfer happens.
+``out_ready`` is low. The block may lower ``in_ready`` at any time. Once the
+source raises ``in_valid``, it keeps ``in_valid``, the data and the markers
+until the transfer.
 
-``in_ready`` falls at most 3 cycles after ``out_ready`` falls. Counting the
-cycle in which ``out_ready`` is first seen low at a rising edge as 1, the
-edge at the end of cycle 3 is the last one that can accept an input quad.
-No quad is lost or repeated, whatever the pattern of ``out_ready``.
+The first three rising edges of ``clk`` that see ``out_ready`` low can still
+accept an input quad, and the fourth cannot. No quad is lost or repeated,
+whatever the pattern of ``out_ready``.
 
 Stripe shape
 ------------
@@ -169,17 +169,23 @@ Malformed stripes
 A stripe of another shape is shaped at the input, merged as a well-formed
 stripe, and recorded in ``status``:
 
-- The first row sets W. A first row that reaches 256 quads without
-  ``in_eol`` ends there (W = 256), and the quads up to the next ``in_eol``
-  are dropped. A first row that ends below 16 quads or not on a multiple of
-  4 is padded with copies of its last quad up to the next legal width.
-  Either sets ``width_error``.
-- A later row that ends early is padded with copies of its last quad. A
-  later row that reaches W quads without ``in_eol`` ends there, and the quads
-  up to the next ``in_eol`` are dropped. Either sets ``length_error``.
+- The first row sets W', its padded width. A first row that reaches 256
+  quads without ``in_eol`` ends there (W' = 256), and the quads up to the
+  next ``in_eol`` are dropped. A first row that ends below 16 quads or not on
+  a multiple of 4 is padded with copies of its last quad up to the next legal
+  width. Either sets ``width_error``. A first row whose 256th quad carries
+  ``in_eos`` without ``in_eol`` ends the stripe there, with W' = 256 and no
+  ``width_error``.
+- Later rows are measured against W'. A later row that ends early is padded
+  with copies of its last quad. A later row that reaches W' quads without
+  ``in_eol`` ends there, and the quads up to the next ``in_eol`` are dropped.
+  Either sets ``length_error``.
 - A stripe whose ``in_eos`` row gives a height below 16 or not a multiple of
   4 is padded with copies of its last row. A stripe that reaches 4092 rows
-  without ``in_eos`` ends there. Either sets ``height_error``.
+  without ``in_eos`` ends there. Either sets ``height_error``. A stripe that
+  reaches 4092 rows while the quads past W' of its last row are dropped ends
+  after the drop, with ``height_error`` unless a dropped quad carries
+  ``in_eos``.
 - ``in_eos`` on a quad without ``in_eol`` ends the row and the stripe there.
 - ``in_sof`` on any quad but the first of a stripe is ignored.
 
@@ -190,10 +196,12 @@ carries the shaped stripe, W' quads by H' rows.
 Stripe sequence
 ---------------
 
-The block takes the rows of a stripe back to back. After the last row it
-runs eight flush passes of W slots (2W cycles) with ``in_ready`` low, then
-64 drain slots (128 cycles), and then takes the first quad of the next
-stripe. Output row r
+The block takes the rows of a stripe back to back. The quad that ends the
+stripe (``in_eos``, or ``in_eol`` on row 4092) closes the input: ``in_ready``
+is low from the next rising edge of ``clk``. The block then runs eight flush
+passes of W slots (2W cycles), then 64 drain slots (128 cycles), and raises
+``in_ready`` again in the last drain slot, so the first quad of the next
+stripe is taken at the end of the drain and never earlier. Output row r
 leaves eight passes after input row r arrived.
 
 Register ring
@@ -222,13 +230,15 @@ changes only the data bytes of a read addressed to it.
 
 Reef-HDRM's node id is 0xA. A packet addressed to another id is forwarded
 unchanged. Every packet is four bytes. A packet of another length, an
-operation code of 3 or a header with bits 3 and 2 set is forwarded unchanged
-and sets ``packet_error`` when it is addressed to 0xA. Because forwarding
-adds one stage only, a read to 0xA that turns out shorter or longer than four
-bytes still has bytes 2 and 3 replaced. Writes and commits act at the end of
-the packet, so a packet of the wrong length never writes. A write to a read-only or unused address is
-dropped. A read of an unused address returns 0. A read returns the register
-in bytes 2 and 3 of the forwarded packet. A commit ignores bytes 1 to 3.
+operation code of 3 or a header with bit 3 or bit 2 set is forwarded
+unchanged and sets ``packet_error`` when it is addressed to 0xA. Because
+forwarding adds one stage only, a read to 0xA that turns out shorter or
+longer than four bytes still has bytes 2 and 3 replaced. Writes and commits
+act at the end of the packet. A packet of the wrong length never writes or
+commits, and sets ``packet_error`` alone, also while a commit is pending. A
+write to a read-only or unused address is dropped. A read of an unused
+address returns 0. A read returns the register in bytes 2 and 3 of the
+forwarded packet. A commit ignores bytes 1 to 3.
 
 Writes land in the ring-side register set. A commit raises a request that
 crosses to ``clk``. The compute side copies the whole set into its shadow
@@ -236,8 +246,13 @@ registers at the start of pass 0 of the next stripe that starts with
 ``in_sof``, that is when the quad with ``in_sof`` leaves the input buffer
 after the previous stripe's flush, and acknowledges. The request stays
 pending until the acknowledge is back in the ring domain and has fallen
-again, about three ``ring_clk`` cycles after the copy is acknowledged, so a
-second commit can never be mistaken for the first. While a commit is
+again, so a second commit can never be mistaken for the first.
+``commit_pending`` falls four to five ``ring_clk`` cycles (40 to 50 ns) after
+the copy, with ``clk`` at 943 ps or 833 ps. The acknowledge crosses on two
+``ring_clk`` edges and the request falls at the third. The compute side
+lowers the acknowledge within three ``clk`` cycles of that (2.8 ns at 943 ps,
+2.5 ns at 833 ps), before the next ``ring_clk`` edge, and its fall crosses on
+two more edges. While a commit is
 pending, writes are refused (dropped, ``write_refused`` set), reads and
 forwarding go on, and a second commit is ignored. The flush passes of the
 previous stripe therefore always use the old settings.
@@ -376,20 +391,30 @@ Resets
 Each domain has its own reset, and either may be asserted alone at any time.
 
 Compute reset (``rst_n`` low): the pipeline, the input buffer, the output register, the stripe
-state and the ``clk`` side of the commit handshake are cleared. ``in_ready``
-and ``out_valid`` are low from the first rising edge of ``clk`` with
-``rst_n`` low until the reset ends, on the third rising edge after ``rst_n``
-rises. A quad in flight is lost, and a stripe that was in progress is
-abandoned: the first quad accepted after the reset starts a new stripe. The
+state and the ``clk`` side of the commit handshake are cleared. The reset
+reaches them at a rising edge of ``clk`` no later than the third after
+``rst_n`` falls, because its assertion is bounded to 2 ns after the pin's
+380 ps budget. ``in_ready`` and ``out_valid`` are registered, so at that edge
+they still show the values of the edge before, and a source or sink can
+complete a transfer there. An input quad taken at that edge or earlier is
+lost with the stripe in progress, and so is every quad in flight. From the
+next edge on, ``in_ready`` and ``out_valid`` are low until the reset ends,
+on the third rising edge after ``rst_n`` rises. The first quad accepted after
+the reset starts a new stripe. The
 shadow set keeps its value. A pending commit stays pending and completes at
 the next stripe with ``in_sof``. The reset acts whatever ``out_ready`` is,
 because every clock gate is enabled while it is asserted.
 
-Ring reset (``ring_rst_n`` low): nothing is forwarded and nothing is decoded
-while it lasts. It ends on the third rising edge of ``ring_clk`` after
+Ring reset (``ring_rst_n`` low): nothing is forwarded while it lasts, and
+nothing is decoded after its first rising edge of ``ring_clk``. A write whose
+idle cycle falls on the first rising edge with ``ring_rst_n`` low still lands,
+as it would without the reset. A commit or packet error there is cleared by
+the reset. The reset ends on the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises. After it, the node ignores ``ring_in_valid`` until it has
 seen one cycle with ``ring_in_valid`` low, so a packet cut by the reset is
-neither decoded nor forwarded. The ring-side set is not reset. A commit
+neither decoded nor forwarded. ``ring_in_valid`` low at the third edge counts
+as the idle cycle. A packet whose first byte comes at or before the third
+edge is dropped whole. The ring-side set is not reset. A commit
 that was pending is withdrawn: it either took effect in full before the
 compute side saw the withdrawal, or not at all. ``commit_pending`` and
 bits 1 and 2 of ``status`` read 0 after a ring reset.

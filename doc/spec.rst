@@ -128,7 +128,7 @@ pyramid's support and by the row filter's restart. The stripe DMA gives
 each inner edge an overlap of ``O_k`` quads, rounded up to a multiple of 4,
 and keeps only the part of each stripe beyond it. ``O_k`` per gain k is in
 the table below, from the stripe test of the C model (``make model-test``).
-The figures hold for that test's frame; they are not a bound for every
+Every O_k is a figure for the test's two frames and not a bound for every
 scene. At k = 7 no overlap that leaves a kept region in a 256-quad stripe
 hides the restart, so k = 7 is meant for frames merged as one stripe.
 
@@ -143,13 +143,23 @@ k = 3 to 7. The pyramid's support adds about 8 quads (the k = 0 row). A
 which leaves a kept region of 8 quads. So:
 
 - k = 0 to 4: the uncapped bound and the pyramid's support (at most about
-  97 quads, at k = 4) fit in the overlap that a stripe can carry, so an
-  overlap of that size holds for any scene. The table's smaller O_k for
-  k = 3 and 4 rest on the cap, as below.
+  97 quads, at k = 4) fit in the overlap that a stripe can carry, and from
+  k = 2 up a frame whose score steps at a stripe edge needs about that much.
+  In a frame of 256 x 16 quads whose short weight steps from 0 to 128 at
+  the first column of the right-hand stripe, the kept regions equal the
+  whole frame with 32, 52 and 100 quads of overlap at k = 2, 3 and 4. With
+  the table's 16 quads at k = 2, 256 samples in the first four kept columns
+  of that stripe differ, and the table's 36 and 60 quads fall short at k = 3
+  and 4 as well. Even the larger overlaps are not a bound for every scene,
+  because the filter's fraction residue can change w by 1 wherever the
+  score moves, however far from the edge (C model and test vectors, Model
+  tests).
 - k = 5 and 6: the uncapped bound does not fit, and the table's O_k rest on
   the cap, which makes two runs of the filter equal wherever both meet a
   score that caps them. The test frame meets such scores often. A scene with
-  no low score for more than O_k quads past a stripe edge can show a seam.
+  no low score for more than O_k quads past a stripe edge can show a seam,
+  and the frame with a score step above differs at every overlap up to 124
+  quads.
 - k = 7: no overlap that a stripe can carry hides the restart. In the model's
   stripe test, 5,413 samples of the frame differ from the whole-frame merge
   at an overlap of 124 quads, by at most 5 codes of the 16-bit output. This
@@ -272,11 +282,13 @@ slots.
 The sustained figure counts a stripe's output quads over the cycles from its
 first to its last output transfer. Over a whole stripe, from its first input
 transfer to its last output, the eight flush passes and the pyramid lag count
-as well::
+as well. With ``in_valid`` and ``out_ready`` held high the bench measures ten
+cycles more than these give, on both stripes of its workload run (256 x 32
+and 256 x 256 quads)::
 
-    whole = W H' / (2 (W (H' + 8) + 36))      quads a cycle
+    whole = W H' / (2 (W (H' + 8) + 36) + 10)      quads a cycle
 
-That is 0.399 for W = 256 and H' = 32, and 0.485 for H' = 256. It reaches
+That is 0.398 for W = 256 and H' = 32, and 0.485 for H' = 256. It reaches
 0.47 only from H' = 128 at W = 256, because the flush passes take eight rows'
 time whatever the stripe's height. With four lanes the same stripes gave
 twice these figures (0.7965 measured at H' = 32).
@@ -340,8 +352,9 @@ one lane cycle at each rising edge with ``run`` high and holds otherwise.
    * - ``slot_width``
      - 9
      - W' of the stripe (16 to 256); 256 in the first row until the front
-       end has seen the row's end, which is at least four slots before the
-       row's last slot
+       end has seen the row's end, which is at least five slots before the
+       row's last slot, because the row buffers decide at four slots before
+       it whether their fetch wraps
    * - ``slot_last_row``
      - 1
      - this pass carries the stripe's last row H' - 1 (live or pad)
@@ -388,8 +401,9 @@ yet. The input buffer takes the quads that arrive before ``in_ready``
 falls. The output needs no skid buffer with two lanes: a quad reaches the
 output register at most every other cycle, and ``run`` follows
 ``out_ready`` one cycle later, so the next quad never arrives while the
-register still holds one that the tone mapper has not taken. ``in_ready`` falls within 3 cycles of
-``out_ready`` falling. The stall is never pipelined further. Every clock
+register still holds one that the tone mapper has not taken. The first three
+rising edges that see ``out_ready`` low can still accept an input quad, and
+the fourth cannot. The stall is never pipelined further. Every clock
 gate is enabled while the synchronized compute reset is asserted, so a reset
 with ``out_ready`` low still clears the pipeline.
 

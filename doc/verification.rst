@@ -93,8 +93,9 @@ Figures
 its first to its last output transfer, both included. ``stripe_throughput``
 counts from the first input transfer of the stripe instead, so it includes
 the eight-row fill and the flush. With several stripes the bench prints the
-lowest value. A run fails when a throughput figure is below 0.47 or the stall
-bound is broken.
+lowest value of each. A run fails when the ``throughput`` of any stripe is
+below 0.47 or the stall bound is broken. ``stripe_throughput`` is reported
+and held to no limit.
 
 Runs
 ----
@@ -128,8 +129,10 @@ Runs
    * - ``small``
      - ``w20``, ``w16``
      - W = 20 with random ``in_valid`` gaps, then W = 16 with rare
-       ``out_ready`` drops
-     -
+       ``out_ready`` drops, then W = 16 twice with the ``in_eol`` quad of
+       the first row held back, 8 cycles by the source and 5 cycles by the
+       sink (a quad offered every third cycle)
+     - F-1
      -
    * - ``stall_bursts``
      - ``w20``, ``w64``, ``natural_w256``
@@ -199,8 +202,16 @@ Runs
        copy clears them), not cleared by writing ones. The ten stripes
        cover each shaping rule, among them a first row of 10 quads
        followed by rows of 16 (W' = 16, ``width_error`` alone) and a stripe
-       of 6 rows (H' = 16)
-     -
+       of 6 rows (H' = 16). Then stripes that end in their first row (two
+       quads, one row of 16 with a pause before its last quad, a lone quad
+       with ``in_eos``, three and four quads), each with the next stripe
+       offered right behind it, with no input transfer allowed between a
+       stripe's ending quad and its ``out_eos`` quad (case
+       ``short_stripes``). Last, a stripe of 4091 rows of 16 quads and a
+       row of 23 quads without ``in_eos``, then W = 16: output count and
+       markers, ``length_error`` and ``height_error``, and the next stripe
+       bit-exact.
+     - F-2, F-3
      -
    * - ``ramps_clip``
      - ``ramps_clip``
@@ -268,11 +279,24 @@ were read for this dependence:
 - The other ring steps (writes, reads, the cut packets and the ring reset
   with ``test_mode`` high) are timed on ``ring_clk`` alone.
 
+Reset entry
+-----------
+
+The ``reset_entry`` test lowers ``rst_n`` 10%, 50% and 90% into a cycle
+while ``in_ready`` is high and the ``in_sof`` quad of W = 16 is offered, and
+fails when an input transfer completes at a rising edge with ``rst_n`` low.
+It fails on the current RTL at all three phases, because ``in_ready`` is
+registered (review case F-4), so it is not one of the twelve sign-off runs.
+``make reset-entry`` runs it at both periods, and it stands in
+``signoff/pending`` as ``reset-entry``.
+
 ECO 1
 -----
 
-The bench of ECO 1 is ``tb/reef_hdrm_tb.sv`` with ``eco/eco1_tb.patch``,
-which make applies to a copy. In the ``frames`` run it reads ``revision``
+ECO 1 was made on the layouts of release 1.5 and is no longer part of the
+build. Its files stay in ``eco/`` and ``signoff/`` and run at commit
+``a09a793``. The bench of ECO 1 is ``tb/reef_hdrm_tb.sv`` with
+``eco/eco1_tb.patch``, which make applies to a copy. In the ``frames`` run it reads ``revision``
 (0x22) as 0x0001, writes 0xFFFE to it while no commit is pending and reads
 0x0001 again, and reads ``id`` as 0x4844 after both writes. The read of an
 unused address moves from 0x22 to 0x23. Every other run and check is that
@@ -289,20 +313,9 @@ Readings of the interface
 
 Where ``doc/interface.rst`` leaves room, the bench takes these readings:
 
-- Stall counting as given above: the cycle that ends at edge 0 is cycle 1,
-  so edge 2 is the last that can accept a quad.
-- The ring node acts normally from the third ``ring_clk`` edge after
-  ``ring_rst_n`` rises. If ``ring_in_valid`` is low at that edge, it counts
-  as the idle cycle, so a packet whose first byte is sampled at the fourth
-  edge is decoded. A packet that starts at the third edge itself is not
-  sent, because its outcome is not defined.
-- A later row shorter than W' sets ``length_error``. That includes the rows
-  of a stripe whose first row was padded (rows of 18 quads give width and
-  length errors) and a last row cut by ``in_eos`` without ``in_eol``.
-- A packet with a header error or a length other than four does not act. A
-  three-byte write and a write with header bit 2 set must leave the register
-  unchanged. A five-byte write carries the value already held, because the
-  node may act on byte 3 before it sees the fifth byte.
+- A three-byte write and a write with header bit 2 set must leave the
+  register unchanged. A five-byte write carries the value already held, so
+  the bench does not see whether it writes.
 - Reads are sent as four-byte packets only (and one two-byte read for
   ``packet_error``), because a read's data bytes are replaced as they pass.
 - Writing ones to ``status`` bits 4 to 6 leaves them set.
@@ -334,12 +347,12 @@ The same file list runs in the four-state simulator (``tools/README.rst``).
 Results
 -------
 
-Every run ran on the two-lane RTL of commit ``0882e6a`` with the bench of
-commit ``93650e3``, and again with the same lines and figures on the RTL of
-``44e8000``, which drops the output skid entry, built by Verilator with the RTL, the SRAM models of
-``tb/models`` and the kit's cell models. All twelve runs pass. The four-state
-simulator printed the same lines for every run. Cycles count ``clk`` cycles,
-and seconds are the run alone, without the build.
+Every run ran on the RTL of commit ``7d2d56b`` with the bench of commit
+``a961ad3``, built by the simulator in its Verilator mode with the RTL, the
+SRAM models of ``tb/models`` and the kit's cell models. All twelve runs pass
+at 943 ps and at 833 ps. Cycles count ``clk`` cycles at 943 ps. Seconds are
+wall time with four runs at a time beside two layout runs, so they are
+longer than a run alone.
 
 .. list-table::
    :header-rows: 1
@@ -351,68 +364,69 @@ and seconds are the run alone, without the build.
      - notes
    * - ``workload``
      - pass
-     - 159,392
-     - 1.61
+     - 159,403
+     - 10.48
      - ``throughput`` 0.5000, ``stripe_throughput`` 0.3984,
        ``throughput_tall`` 0.5000, ``stripe_throughput_tall`` 0.4846
    * - ``sustained_w16``
      - pass
      - 2,690
-     - 0.03
+     - 0.10
      - ``throughput_w16`` 0.5010
    * - ``sustained_w64``
      - pass
-     - 12,287
-     - 0.16
+     - 12,298
+     - 0.86
      - ``throughput_w64`` 0.5001
    * - ``small``
      - pass
-     - 5,511
-     - 0.04
+     - 7,537
+     - 0.29
      -
    * - ``stall_bursts``
      - pass
-     - 126,815
-     - 1.00
+     - 181,608
+     - 5.88
      - ``stall_cycles`` 1, every column phase hit in both lane cycles
    * - ``stall_toggle``
      - pass
      - 22,743
-     - 0.23
+     - 0.87
      - falls and rises in both lane cycles
    * - ``frames``
      - pass
      - 13,920
-     - 0.15
+     - 0.31
      -
    * - ``reset_compute``
      - pass
-     - 11,460
-     - 0.10
+     - 11,470
+     - 0.68
      - four resets, in lane 0 and lane 1, with ``out_ready`` high and low
    * - ``reset_ring``
      - pass
-     - 26,751
-     - 0.29
+     - 26,757
+     - 1.29
      - four ring resets, in lane 0 and lane 1
    * - ``malformed``
      - pass
-     - 25,871
-     - 0.30
-     - error bits of all ten stripes as expected
+     - 169,530
+     - 11.35
+     - error bits of all ten stripes as expected, then the short stripes
+       and the stripe of 4,092 rows
    * - ``ramps_clip``
      - pass
-     - 5,087
-     - 0.05
+     - 5,097
+     - 0.23
      -
    * - ``ghosts_noise``
      - pass
      - 12,043
-     - 0.12
+     - 0.53
      -
 
-All twelve runs take about 4.1 s together. The whole-stripe figures match
-the formula of ``doc/spec.rst`` (0.399 at 32 rows and 0.485 at 256 rows).
+The whole-stripe figures match
+the formula of ``doc/spec.rst`` (0.398 at 32 rows and 0.485 at 256 rows).
 The lane that the bench infers from the ports was confirmed at 21,437 rises
 of ``out_valid`` in ``stall_bursts`` and contradicted at 2, where a slot
 waited for its input quad.
