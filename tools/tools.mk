@@ -2,7 +2,11 @@
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := /usr/local/bin/laypnr
 EQUIVALENCE_TOOL := eqcheck
-SYNTH_EFFORT ?= medium
+# The 1.2 GHz grade is synthesized at high effort: at medium its netlist of
+# commit 7d2d56b missed 833 ps by 1 ps in synthesis and by 77 ps after
+# routing, and at high effort it met 833 ps with 2 ps to spare and routed
+# with 24.9 ps (run t16c).
+SYNTH_EFFORT ?= $(if $(filter fast,$(GRADE)),high,medium)
 EQUIVALENCE_WALL ?= 900
 
 # SYNTHESIS
@@ -66,7 +70,7 @@ $(DETAIL_ROUTED): $(GLOBAL_ROUTED) $(DIGESTS)/detail_route
 	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
 	$(LAYOUT_MAKE) $(DETAIL_ROUTED)
 
-$(BASE_FINAL_DB): $(DETAIL_ROUTED)
+$(FINAL_DB): $(DETAIL_ROUTED)
 	rm -f $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
 	$(LAYOUT_MAKE) finish
 
