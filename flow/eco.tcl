@@ -95,3 +95,29 @@ proc eco_repair {spef setup_margin hold_margin label} {
 }
 
 eco_repair $eco_spef $setup_margin $hold_margin "the repair"
+
+# REMOVAL IN SHIFT MODE
+# The synchronizers' removal in shift mode is repaired once more on the routed
+# wires, to the margin of the repair after the tree, because that repair
+# times it on estimates: the 1.2 GHz grade's base measured -2.3 ps at FF at
+# sign-off with a 30 ps aim there (run s15g). Data pins are set aside as in
+# post_cts.tcl, so only reset nets get buffers. Only hold is repaired, since
+# setup in shift mode is judged with the functional exceptions still read.
+# The constraints propagate the clocks only where the session says that the
+# tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(REEF_SHIFT_SDC)
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -to [all_registers -data_pins]
+set removal_margin $::env(REEF_RESET_REMOVAL_MARGIN)
+lassign [eco_time $eco_spef "before the removal repair in shift mode"] shift_setup shift_hold
+if {$shift_hold < $removal_margin} {
+    set before [eco_cells]
+    remove_fillers
+    repair_timing -hold -hold_margin $removal_margin -verbose
+    detailed_placement
+    eco_route $before
+    eco_time $eco_spef "after the removal repair in shift mode"
+}
+unset_path_exceptions -hold -to [all_registers -data_pins]
+read_sdc $::env(REEF_FUNC_SDC)
