@@ -22,22 +22,8 @@ endif
 export REEF_GRADE := $(GRADE)
 export REEF_CLK_PERIOD_PS := $(CLK_PERIOD_PS)
 
-# ECO
-# ECO=eco1 selects the first metal-only change on the grade's frozen base
-# (eco/): its patched copy of rtl/ and tb/, the synthesis of that copy for the
-# equivalence check, the routed database that the change makes from the
-# base's, its views and its sign-off configuration. The base is built by the
-# same rules in either case.
-ECO ?=
-ifeq ($(ECO),)
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 SIGNOFF_NAME := $(GRADE_NAME)-layout
-else ifeq ($(ECO),eco1)
-SIGNOFF_CONFIG := signoff/$(GRADE_NAME)_eco1.toml
-SIGNOFF_NAME := $(GRADE_NAME)_eco1-layout
-else
-$(error ECO is unset for the base or eco1 for the first ECO, not '$(ECO)')
-endif
 FLOW_BUILD ?= $(BUILD)/$(GRADE_NAME)
 # The layout repeats exactly only at the same thread count, and the signed
 # layout was built with 8.
@@ -85,21 +71,8 @@ DETAIL_PLACED := $(LAYOUT_RESULTS)/3_place.odb
 CLOCK_TREE := $(LAYOUT_RESULTS)/4_cts.odb
 GLOBAL_ROUTED := $(LAYOUT_RESULTS)/5_1_grt.odb
 DETAIL_ROUTED := $(LAYOUT_RESULTS)/5_2_route.odb
-BASE_FINAL_DB := $(LAYOUT_RESULTS)/6_final.odb
-ECO_DIR := $(FLOW_BUILD)/eco1
-ECO_SOURCE := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/eco1
-ECO_PATCHES := eco/eco1_revision.patch eco/eco1_tb.patch
-ifeq ($(ECO),)
-FINAL_DB := $(BASE_FINAL_DB)
+FINAL_DB := $(LAYOUT_RESULTS)/6_final.odb
 FINAL_DIR := $(FLOW_BUILD)/final
-else
-FINAL_DB := $(ECO_RESULTS)/6_final.odb
-FINAL_DIR := $(ECO_DIR)/final
-endif
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
@@ -158,7 +131,7 @@ FORCE:
 $(DIGESTS)/grade.txt: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' "grade $(GRADE_NAME)" "clk period $(CLK_PERIOD_PS) ps" "flavors $(VT_FLAVORS)" \
-	    "synthesis dont use $(SYNTH_DONT_USE)" "layout dont use $(FLOW_DONT_USE)" > $@.new
+	    "synthesis dont use $(SYNTH_DONT_USE)" "synthesis effort $(SYNTH_EFFORT)" "layout dont use $(FLOW_DONT_USE)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 $(DIGESTS)/synth: $(RTL_FILES) flow/reef_hdrm_func.sdc tools/synth.tcl $(DIGESTS)/grade.txt FORCE
 	$(write_digest)
@@ -182,34 +155,11 @@ $(DIGESTS)/shift_sdc: flow/write_mode_sdc.tcl flow/reef_hdrm_shift.sdc FORCE
 	$(write_digest)
 $(DIGESTS)/scan_chains: flow/write_scan_chains.tcl flow/scan_flops.tcl FORCE
 	$(write_digest)
-$(DIGESTS)/eco1: eco/eco1_revision.tcl flow/global_route.tcl FORCE
-	$(write_digest)
-$(DIGESTS)/eco1_source: $(ECO_PATCHES) $(RTL_FILES) tb/reef_hdrm_tb.sv FORCE
-	$(write_digest)
-
-# ECO SOURCES
-# The ECO's patches are applied to a copy of rtl/ and tb/, never to the
-# project's own files, and its design description reads that copy.
-ECO_BASE_DESIGN := $(if $(GRADE),design_$(GRADE).json,design.json)
-
-$(ECO_DIR)/src.applied: $(DIGESTS)/eco1_source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
-
-$(ECO_DESIGN): $(ECO_DIR)/src.applied $(ECO_BASE_DESIGN) scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py $(ECO_BASE_DESIGN) --source $(ECO_SOURCE) --out $@
-
-eco-source: $(ECO_DESIGN)
-
 include tools/tools.mk
-include tools/eco.mk
 include tools/checks.mk
 include model/model.mk
 
-.PHONY: eco-source eco-synth eco-layout eco-netlist eco-paths eco-config ci-eco spares-test synth place-global placed check-placed check-floorplan early equivalence \
+.PHONY: spares-test synth place-global placed check-placed check-floorplan early equivalence \
         timing-placed congestion picture clock-tree global-route route final views layout-picture \
         clock-report signoff signoff-grade drop-in drop-in-test grade-design ci-fast ci-flow ci-signoff ci-model ci clean-flow release-1.0 hold-buffers
 
@@ -293,26 +243,7 @@ grade-design: design.json design_fast.json signoff/$(TOP)_fast.toml flow/grade_f
 ci-fast: grade-design drop-in-test
 	$(MAKE) --no-print-directory GRADE=fast early
 
-# THE ECO IN CI
-# Both ECO configurations must be those that scripts/eco_config.py writes
-# from their bases' and be valid, the patches must apply to a copy, and the
-# lock and design checks must pass on the patched copy.
-ECO_CONFIGS := signoff/$(TOP)_eco1.toml signoff/$(TOP)_fast_eco1.toml
-
-eco-config:
-	$(PYTHON) scripts/eco_config.py signoff/$(TOP).toml --out signoff/$(TOP)_eco1.toml
-	$(PYTHON) scripts/eco_config.py signoff/$(TOP)_fast.toml --grade fast --out signoff/$(TOP)_fast_eco1.toml
-
-ci-eco: scripts/eco_config.py
-	$(PYTHON) scripts/eco_config.py signoff/$(TOP).toml --out signoff/$(TOP)_eco1.toml --check
-	$(PYTHON) scripts/eco_config.py signoff/$(TOP)_fast.toml --grade fast --out signoff/$(TOP)_fast_eco1.toml --check
-	for config in $(ECO_CONFIGS); do signoff validate $$config || exit 1; done
-	$(MAKE) --no-print-directory GRADE= ECO=eco1 eco-source
-	$(MAKE) --no-print-directory GRADE=fast ECO=eco1 eco-source
-	signoff run signoff/$(TOP)_eco1.toml -D build=$(BUILD)/$(TOP) --only lock,design --out $(BUILD)/ci_eco/$(TOP)
-	signoff run signoff/$(TOP)_fast_eco1.toml -D build=$(BUILD)/$(TOP)_fast --only lock,design --out $(BUILD)/ci_eco/$(TOP)_fast
-
-ci: ci-model ci-flow ci-signoff ci-fast ci-eco
+ci: ci-model ci-flow ci-signoff ci-fast
 
 # SIGN-OFF
 # Every stage is rebuilt from the RTL. The sign-off command judges the result,
@@ -345,23 +276,18 @@ release-1.0: $(RELEASE_1_0_NETLIST)
 hold-buffers: $(RELEASE_1_0_NETLIST) $(FINAL_NETLIST) scripts/hold_buffers.py
 	$(PYTHON) scripts/hold_buffers.py --before $(RELEASE_1_0_NETLIST) --after $(FINAL_NETLIST)
 
-# make signoff signs off both grades' bases and then ECO 1 on each, one after
-# the other, and compares the grades' LEFs of the bases and of the ECO, whose
-# views are the hand-off; make signoff-grade signs off the configuration that
-# GRADE and ECO select.
+# make signoff signs off both grades, one after the other, and compares
+# their LEFs; make signoff-grade signs off the grade that GRADE selects.
 SIGNOFF_BOTH_FAILED = $(BUILD)/signoff.failed
 
 signoff:
 	rm -f $(SIGNOFF_BOTH_FAILED)
-	$(MAKE) --no-print-directory GRADE= ECO= signoff-grade || touch $(SIGNOFF_BOTH_FAILED)
-	$(MAKE) --no-print-directory GRADE=fast ECO= signoff-grade || touch $(SIGNOFF_BOTH_FAILED)
-	$(MAKE) --no-print-directory GRADE= ECO=eco1 signoff-grade || touch $(SIGNOFF_BOTH_FAILED)
-	$(MAKE) --no-print-directory GRADE=fast ECO=eco1 signoff-grade || touch $(SIGNOFF_BOTH_FAILED)
-	$(MAKE) --no-print-directory ECO= drop-in || touch $(SIGNOFF_BOTH_FAILED)
-	$(MAKE) --no-print-directory ECO=eco1 drop-in || touch $(SIGNOFF_BOTH_FAILED)
+	$(MAKE) --no-print-directory GRADE= signoff-grade || touch $(SIGNOFF_BOTH_FAILED)
+	$(MAKE) --no-print-directory GRADE=fast signoff-grade || touch $(SIGNOFF_BOTH_FAILED)
+	$(MAKE) --no-print-directory drop-in || touch $(SIGNOFF_BOTH_FAILED)
 	test ! -e $(SIGNOFF_BOTH_FAILED)
 
-signoff-grade: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views $(if $(ECO),$(ECO_SYNTH_NETLIST) $(ECO_DESIGN))
+signoff-grade: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(OWN_CHECK) scan-shift || touch $(SIGNOFF_FAILED)
@@ -377,16 +303,15 @@ signoff-grade: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) views $(if $(ECO),$(EC
 # and shapes, obstruction layers, and the supply feeds of both sign-off
 # configurations. The check is then seen to fail on a copy of the fast LEF
 # with one pin moved by 0.864 um (four M5 tracks).
-DROP_IN_VIEWS := $(if $(ECO),$(ECO)/final,final)
-DROP_IN_REFERENCE := $(BUILD)/$(TOP)/$(DROP_IN_VIEWS)/$(TOP).lef
-DROP_IN_GRADE := $(BUILD)/$(TOP)_fast/$(DROP_IN_VIEWS)/$(TOP).lef
-DROP_IN_DIR := $(BUILD)/drop_in$(if $(ECO),_$(ECO))
+DROP_IN_REFERENCE := $(BUILD)/$(TOP)/final/$(TOP).lef
+DROP_IN_GRADE := $(BUILD)/$(TOP)_fast/final/$(TOP).lef
+DROP_IN_DIR := $(BUILD)/drop_in
 
 drop-in:
 	test -e $(DROP_IN_REFERENCE) || $(MAKE) --no-print-directory GRADE= views
 	test -e $(DROP_IN_GRADE) || $(MAKE) --no-print-directory GRADE=fast views
 	$(PYTHON) scripts/compare_lef.py $(DROP_IN_REFERENCE) $(DROP_IN_GRADE) \
-	    --config signoff/$(TOP)$(if $(ECO),_$(ECO)).toml signoff/$(TOP)_fast$(if $(ECO),_$(ECO)).toml
+	    --config signoff/$(TOP).toml signoff/$(TOP)_fast.toml
 	mkdir -p $(DROP_IN_DIR)
 	$(PYTHON) tests/drop_in/move_pin.py $(DROP_IN_GRADE) 'in_data[0]' 0.864 > $(DROP_IN_DIR)/moved_pin.lef
 	! $(PYTHON) scripts/compare_lef.py $(DROP_IN_REFERENCE) $(DROP_IN_DIR)/moved_pin.lef > $(DROP_IN_DIR)/moved_pin.log
