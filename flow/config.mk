@@ -109,6 +109,9 @@ export REEF_SHIFT_HOLD_MARGIN = 12
 # Removal at the reset synchronizers in shift mode is repaired further on its
 # own, to 30 ps on estimated wires (post_cts.tcl).
 export REEF_RESET_REMOVAL_MARGIN = 30
+# Buffers ahead of the rst_n synchronizer's reset pins (post_cts.tcl); the
+# 1.2 GHz grade sets its own.
+export REEF_RESET_SYNC_DELAY = 0
 # The routed ECO repairs hold to this margin at FF, and setup to its own
 # margin at SS, on its own SPEF read for each corner (flow/eco.tcl); sign-off
 # holds the layout to 10 ps of hold and 20 ps of setup.

@@ -14,3 +14,8 @@ VT_FLAVORS := RVT LVT
 # 833 ps the tree was balanced at SS but spread the registers over 57.3 ps at
 # FF, and hold repair took 9,139 buffers (run t13a); with LVT buffers the
 # spread was 32.9 ps and hold repair took 3,250 (run t13c).
+
+# Two buffers ahead of the rst_n synchronizer's reset pins: removal in shift
+# mode at FF measured 6.8 ps at sign-off against the 10 ps goal (run p16a),
+# and a BUFx2 adds about 11 ps there.
+export REEF_RESET_SYNC_DELAY = 2

@@ -400,8 +400,59 @@ proc keep_reset_buffers {port_name} {
     puts "Reset port $port_name: $kept buffers kept from later repairs"
 }
 
+# The rst_n synchronizer's own reset pins then get REEF_RESET_SYNC_DELAY
+# buffers in a chain of their own. On the 1.2 GHz grade its clock leaf comes
+# 34 ps after the register that the port budget counts from, and the flow's
+# sessions, which hold both corners, read its removal in shift mode at FF as
+# met by at least 53 ps where sign-off measured 6.8 ps (run p16a), so their
+# repairs never buffer it.
+proc delay_reset_sync {port_name count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set front [list [[$block findBTerm $port_name] getNet]]
+    set pins {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "RESETN"} {
+                    lappend pins $iterm
+                } elseif {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    if {![llength $pins]} {
+        error "Reset port $port_name: no synchronizer reset pin behind its buffers"
+    }
+    set net [[lindex $pins 0] getNet]
+    set box [[[lindex $pins 0] getInst] getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master "${port_name}_sync_delay_$index"]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block "${port_name}_sync_delayed_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        set net $delayed
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "Reset port $port_name: [llength $pins] synchronizer reset pins behind $count buffers"
+}
+
 foreach port {rst_n ring_rst_n} {
     buffer_reset_port $port
+}
+if {$::env(REEF_RESET_SYNC_DELAY) > 0} {
+    delay_reset_sync rst_n $::env(REEF_RESET_SYNC_DELAY)
 }
 global_connect
 read_sdc $::env(REEF_SHIFT_SDC)
