@@ -433,7 +433,7 @@ test has not run yet says so.
        cursor: a hang after a stripe of two quads, wrong data after a
        one-row stripe.
      - ``input_room`` also closes at the edge that takes the ending quad, so
-       the next stripe's first quad is taken at the end of the drain.
+       the next stripe's first quad is taken after the drain.
      - Bench run ``malformed`` (case ``short_stripes``).
    * - F-3
      - medium

@@ -68,13 +68,7 @@ Hand-off views
 
 ``make views`` writes every view from the final database of the layout
 (``6_final.odb``) into ``build/reef_hdrm/final/``, and ``make signoff``
-builds them before it judges the layout. From release 1.5 the hand-off views
-are those of ECO 1: ``make ECO=eco1 views`` writes them from the ECO's final
-database into ``build/reef_hdrm/eco1/final/`` (``build/reef_hdrm_fast/eco1/final/``
-for the fast grade) with the same names, and the base's views can still be
-built as before. ECO 1 changes no pin, outline, feed point or timing arc
-class, so the LEF and Liberty views of the ECO and its base differ only in
-the figures. ``make final`` writes the GDS, the
+builds them before it judges the layout. ``make final`` writes the GDS, the
 DEF that sign-off reads, the netlist, the SS parasitics and the SDC. Each
 corner is extracted and timed in a session of its own, so the fast view
 carries no slow delays.
@@ -352,11 +346,11 @@ frame.
 
 Software tells the block's metal revisions apart by reading ``revision`` at
 0x22 once after the ring reset. ``id`` (0x21) reads 0x4844 in every
-release. The base layout of release 1.5 reads 0 at 0x22, as at any unused
-address, and ECO 1 reads 0x0001. The value comes from tie cells, so each
-later metal-only change can set it without new base layers. Both speed
-grades carry the same revision for the same change. Writes to 0x22 are
-dropped, and like any write they are refused while a commit is pending.
+release. The layouts of release 1.6 carry no metal revision and read 0 at
+0x22, as at any unused address. ECO 1 of release 1.5 read 0x0001 there. The
+value comes from tie cells, so a metal-only change can set it without new
+base layers, on both speed grades alike. Writes to 0x22 are dropped, and
+like any write they are refused while a commit is pending.
 
 Neighbors
 ---------

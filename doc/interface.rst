@@ -200,8 +200,9 @@ The block takes the rows of a stripe back to back. The quad that ends the
 stripe (``in_eos``, or ``in_eol`` on row 4092) closes the input: ``in_ready``
 is low from the next rising edge of ``clk``. The block then runs eight flush
 passes of W slots (2W cycles), then 64 drain slots (128 cycles), and raises
-``in_ready`` again in the last drain slot, so the first quad of the next
-stripe is taken at the end of the drain and never earlier. Output row r
+``in_ready`` again as the drain ends, so the first quad of the next stripe
+is taken after the drain and never earlier (at W = 64 with ``out_ready``
+high, 1,167 cycles after the stripe's ending quad). Output row r
 leaves eight passes after input row r arrived.
 
 Register ring
@@ -368,17 +369,10 @@ ignored on write.
      - 16
      - read-only
      - 0x4844
-   * - 0x22
-     - ``revision``
-     - 16
-     - read-only
-     - metal revision, 0 in the base design and 0x0001 after ECO 1
-
-``id`` reads 0x4844 in every release, so software reads ``revision`` to tell
-metal revisions apart. The value is set by tie cells in the layout and
-changes only with a metal revision. The base design does not decode 0x22,
-and a read there returns 0 as at an unused address. Writes to ``revision``
-are dropped in the base design and after ECO 1.
+``id`` reads 0x4844 in every release. Address 0x22 is kept for a metal
+revision register (``revision``), which a metal-only change sets from tie
+cells. The current layouts carry no such change, so 0x22 is an unused
+address: a read returns 0 and a write is dropped.
 
 Bits 4 to 6 of ``status`` are set in the ``clk`` domain by a malformed
 stripe and cleared there at each shadow copy and by the compute reset. They reach the ring through a

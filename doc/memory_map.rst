@@ -522,30 +522,23 @@ macros. The fields of each register are given in the interface
 
    * - address
      - register
-     - read, base design
-     - read, ECO 1
+     - read
    * - 0x00 to 0x0B, 0x10 to 0x1E
      - settings (``black[b][c]``, ``ratio_s`` to ``filter_k``)
-     - value written
      - value written
    * - 0x20
      - ``status``
      - status bits
-     - status bits
    * - 0x21
      - ``id``
      - 0x4844
-     - 0x4844
    * - 0x22
-     - ``revision``
+     - kept for ``revision``, a metal revision register; unused in the
+       current layouts
      - 0
-     - 0x0001
    * - any other
      - unused
      - 0
-     - 0
 
-Writes to 0x21, 0x22 and the unused addresses are dropped in both. The
-``revision`` value is set by tie cells in the layout and changes only with
-a metal revision. Software reads 0x22 to tell metal revisions apart, since
-``id`` stays 0x4844.
+Writes to 0x21, 0x22 and the unused addresses are dropped. ECO 1 of release
+1.5 set ``revision`` to 0x0001 by metal alone on that release's layouts.

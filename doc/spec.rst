@@ -946,7 +946,10 @@ it fail on a spare planted on ``clk`` and on one planted on a scan link.
 ECO 1
 ~~~~~
 
-ECO 1 adds the read-only register ``revision`` at ring address 0x22, which
+ECO 1 was made on the base layers of release 1.5, and its files run at
+commit ``a09a793``. The layouts of release 1.6 come from new RTL, so ECO 1
+is not applied to them, and 0x22 reads 0 there. As made, ECO 1 adds the
+read-only register ``revision`` at ring address 0x22, which
 reads 0x0001 (``doc/interface.rst``), on both grades, so that software sees
 one value for one metal revision. The base layers stay frozen, and the
 RTL and bench changes are patches in ``eco/`` that make applies to a copy of
