@@ -775,3 +775,92 @@ is in the file named in the last column.
      - 0 (router and deck)
      - 0 cells added, removed, moved or resized
      - ``release_1_5.rst``
+   * - t16a
+     - ``7d2d56b`` with ``in_ready`` gated by ``rst_n``
+     - both grades to GDS, trial: the gate, and the routed ECO's first
+       removal step on ideal clocks
+     - -78.6 and -220.2 (``rst_n`` to ``in_ready``, routed, before the
+       ECO); -200.5 final (1.06 GHz)
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - ``release_1_6.rst``
+   * - t16b
+     - ``7d2d56b``
+     - both grades to GDS at medium synthesis effort
+     - +25.5 (1.06 GHz); -77.4 (1.2 GHz, 250 ends)
+     -
+     - +14.5, +14.4
+     -
+     - 0 (router)
+     -
+     - ``release_1_6.rst``
+   * - t16c
+     - ``7d2d56b``
+     - 1.2 GHz grade to GDS at high synthesis effort; the RTL of
+       ``a09a793`` at medium effort as a control (+25.2)
+     - +24.9
+     -
+     - +14.3
+     -
+     - 0 (router)
+     - 74,782 synthesized cells
+     - ``release_1_6.rst``
+   * - t16d
+     - ``7d2d56b``
+     - both grades to GDS with the routed removal step; 1.06 GHz layout
+       signed off as s16a
+     - +25.5 and +24.9 (flow)
+     -
+     - +14.5 and +14.3 (flow)
+     -
+     - 0 (router)
+     - 83,889 and 83,246 cells
+     - ``release_1_6.rst``
+   * - p16a
+     - ``7d2d56b``
+     - 1.2 GHz layout of t16d, ``--only slack,goals``: removal in shift
+       mode at FF +6.8 ps against 10
+     - +28.1 (sign-off)
+     -
+     - +14.2 func, +6.8 shift at FF
+     -
+     -
+     -
+     - ``release_1_6.rst``
+   * - t16e
+     - ``7d2d56b``
+     - 1.2 GHz grade to GDS with two buffers ahead of the ``rst_n``
+       synchronizer (``63d39d6``); ``--only slack,goals`` as p16b: removal
+       +33.7 ps
+     - +25.1 (flow), +28.1 (sign-off)
+     -
+     - +13.8 (sign-off)
+     -
+     - 0 (router)
+     - 83,242 cells
+     - ``release_1_6.rst``
+   * - s16a
+     - ``7d2d56b``
+     - 1.06 GHz layout of t16d, whole sign-off with ``--record``:
+       SIGNOFF PASS reef_hdrm-layout, 29 passed
+     - +32.9 (sign-off)
+     - 0
+     - +14.4 func, +11.8 shift at FF
+     -
+     - 0 (router and deck)
+     - 83,889 cells, 94.76 mW
+     - ``release_1_6.rst``
+   * - s16b
+     - ``7d2d56b``
+     - 1.2 GHz layout of t16e, whole sign-off with ``--record``:
+       SIGNOFF PASS reef_hdrm_fast-layout, 29 passed
+     - +28.1 (sign-off)
+     - 0
+     - +13.8 func and shift at FF
+     -
+     - 0 (router and deck)
+     - 83,242 cells, 106.73 mW
+     - ``release_1_6.rst``
