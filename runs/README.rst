@@ -864,3 +864,15 @@ is in the file named in the last column.
      - 0 (router and deck)
      - 83,242 cells, 106.73 mW
      - ``release_1_6.rst``
+   * - rel16
+     - ``7d2d56b``
+     - release run of ``e556fe7`` from a clean clone: SIGNOFF PASS on both
+       grades, layouts byte for byte those of s16a and s16b, every figure
+       equal to ``runs/signoff.csv``
+     - +32.9 and +28.1 (sign-off)
+     - 0
+     - +11.8 and +13.8 at FF
+     -
+     - 0 (router and deck)
+     - 83,889 and 83,242 cells
+     - ``release_1_6.rst``

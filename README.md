@@ -20,11 +20,12 @@ unit. The 1.2 GHz grade is in `runs/layout_fast.png`.
 
 ## Targets and results
 
-Release 1.6 mends the input front end and lays out both grades again from
-RTL `7d2d56b` (`runs/release_1_6.rst`). The figures come from the whole
-sign-off runs s16a (1.06 GHz) and s16b (1.2 GHz) of the layouts of commit
-`63d39d6`, and from the own checks that `make signoff-grade` ran after
-them. The SRAM views are typical only, so slacks at SRAM pins and the SRAM
+Release 1.6 is commit `e556fe7`. It mends the input front end and lays out
+both grades again from RTL `7d2d56b` (`runs/release_1_6.rst`). The figures
+come from the whole sign-off runs s16a (1.06 GHz) and s16b (1.2 GHz) of the
+layouts of commit `63d39d6`, and from the own checks that `make
+signoff-grade` ran after them. The release run of `e556fe7` rebuilt both
+layouts byte for byte and passed with the same figures. The SRAM views are typical only, so slacks at SRAM pins and the SRAM
 power are estimates. Release 1.5's figures are in `runs/release_1_5.rst`.
 
 | target | goal (943 ps / 833 ps) | 1.06 GHz grade | 1.2 GHz grade | source |
@@ -69,8 +70,6 @@ open, not failed, and `--release` admits none.
   them, and 0x22 reads 0 as an unused address. Its patches, script,
   configurations and planted fault stay in `eco/`, `signoff/` and
   `tests/faults/`, outside the build and CI, and run at commit `a09a793`.
-- The release run of 1.6 (`make signoff SIGNOFF_FLAGS=--release` from a
-  clean clone) has not been made.
 - The QN inverters and the unbanked lane registers (`runs/release_1_2.rst`),
   three control mutants equivalent by reasoning only, and T-3 and T-5 of
   the ring reset run (`doc/design_review.rst`).
@@ -147,7 +146,7 @@ SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder.
 | 1.3 | `1408ea4` | adds the 1.2 GHz grade | 1.06 GHz PASS, 1.2 GHz FAIL on the listed ring reset run | `runs/release_1_3.rst` |
 | 1.4 | `d6c2085` | ring reset run independent of the clock ratio | SIGNOFF PASS, both grades | `runs/release_1_4.rst` |
 | 1.5 | `a09a793` | spare cells in both grades, ECO 1 by metal alone | not made; the 1.06 GHz base passed (run s15h) | `runs/release_1_5.rst` |
-| 1.6 | in progress | the input front end mended, both grades laid out again | not made | `runs/release_1_6.rst` |
+| 1.6 | `e556fe7` | the input front end mended, both grades laid out again, ECO 1 left at 1.5 | SIGNOFF PASS, both grades | `runs/release_1_6.rst` |
 
 `runs/README.rst` tables every run that decided something.
 
