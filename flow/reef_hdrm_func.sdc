@@ -88,10 +88,14 @@ set_input_delay {*}$ring_outside -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 
 # rst_n asserts asynchronously and its release is retimed by two flops, so its
-# paths are bounded, not clocked. The bound counts from the budgeted arrival,
-# which behind the tree stands on the mean clock arrival (about 470 ps), and
-# it also covers the test bypass into the datapath, which test_mode holds off
-# but which the timer still traces through the merged gates.
+# paths are bounded, not clocked. They end at the two flops of the port order
+# (hdrm_reset_sync), which sample the synchronizer at a clock edge: every
+# register behind them takes the reset from those clocked flops, so the bound
+# sets only the edge at which the order starts, never the order itself. The
+# bound counts from the budgeted arrival, which behind the tree stands on the
+# mean clock arrival (about 470 ps), and it also covers the test bypass into
+# the datapath, which test_mode holds off but which the timer still traces
+# through the merged gates.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 # Removal at the rst_n synchronizer is covered by its two flops.
 set_false_path -hold -from [get_ports rst_n]

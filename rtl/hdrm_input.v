@@ -97,6 +97,14 @@ module hdrm_input (
     assign buffer_out     = buffer[147*read_index +: 147];
     assign buffer_out_end = buffer_out[EOL] || buffer_out[EOS];
 
+    // RESET ORDER
+    // No quad is taken at an edge at which this unit takes the compute reset:
+    // in_ready takes that reset one edge earlier (hdrm_reset_sync, PORT
+    // ORDER). The assertion acts in simulation only.
+    always @(posedge clk) begin
+        no_quad_at_reset: assert (!(reset === 1'b1 && accept === 1'b1));
+    end
+
     genvar entry;
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry

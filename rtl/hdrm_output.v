@@ -2,7 +2,8 @@
 module hdrm_output (
     input             clk,
     input             run,
-    input             reset,
+    input             reset,       // the compute reset of the logic behind the port
+    input             port_reset,  // the same, one edge earlier
     input             scan_en,
     input             lane,
     input             pix_valid,
@@ -98,8 +99,9 @@ module hdrm_output (
         out_quad[63:0] <= pix_quad[63:0];
     end
 
+    // out_valid takes the reset one edge before the output register.
     always @(posedge clk) begin
-        if (reset) begin
+        if (port_reset) begin
             out_valid <= 1'b0;
         end else begin
             out_valid <= (out_valid && !out_ready) || deliver;

@@ -38,21 +38,28 @@ module reef_hdrm #(
     endgenerate
 
     // RESETS
+    // The compute reset reaches in_ready and out_valid (port_reset) one edge
+    // before the logic behind them (reset), and leaves both at the same edge.
     wire reset;
+    wire port_reset;
     wire ring_reset;
 
-    hdrm_reset_sync u_reset_sync (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .reset     (reset)
+    hdrm_reset_sync #(
+        .PORT_ORDER (1)
+    ) u_reset_sync (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .reset      (reset),
+        .port_reset (port_reset)
     );
 
     hdrm_reset_sync u_ring_reset_sync (
-        .clk       (ring_clk),
-        .rst_n     (ring_rst_n),
-        .test_mode (test_mode),
-        .reset     (ring_reset)
+        .clk        (ring_clk),
+        .rst_n      (ring_rst_n),
+        .test_mode  (test_mode),
+        .reset      (ring_reset),
+        .port_reset ()
     );
 
     // SETTINGS
@@ -133,6 +140,7 @@ module reef_hdrm #(
     hdrm_stall u_stall (
         .clk        (clk),
         .reset      (reset),
+        .port_reset (port_reset),
         .out_ready  (out_ready),
         .input_ok   (input_ok),
         .input_room (input_room),
@@ -256,6 +264,7 @@ module reef_hdrm #(
         .clk          (clk),
         .run          (run),
         .reset        (reset),
+        .port_reset   (port_reset),
         .scan_en      (scan_en),
         .lane         (lane),
         .pix_valid    (pix_valid),

@@ -6,7 +6,8 @@ module reset_xprop_tb;
     localparam real CLK_NS = 0.943;
     localparam real RING_NS = 10.0;
     localparam int RESET_RING_CYCLES = 4;    // both resets low this long, about 42 clk cycles
-    localparam int SYNC_EDGES = 3;           // a reset ends on the third edge after release
+    localparam int CLK_SYNC_EDGES = 4;       // the compute reset ends on the fourth edge after release
+    localparam int RING_SYNC_EDGES = 3;      // the ring reset on the third
     localparam int CHECK_RING_CYCLES = 64;
     localparam int REPORTED = 8;
 
@@ -113,12 +114,12 @@ module reset_xprop_tb;
             begin
                 @(negedge clk);
                 rst_n = 1'b1;
-                repeat (SYNC_EDGES) @(posedge clk);
+                repeat (CLK_SYNC_EDGES) @(posedge clk);
                 clk_checking = 1;
             end
             begin
                 ring_rst_n = 1'b1;
-                repeat (SYNC_EDGES) @(posedge ring_clk);
+                repeat (RING_SYNC_EDGES) @(posedge ring_clk);
                 ring_checking = 1;
             end
         join
