@@ -157,3 +157,7 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[fault]]
 patch = "tests/faults/ring_decode_in_reset.patch"
 fails = "bench:run/test=reset_ring"
+
+[[fault]]
+patch = "tests/faults/ready_reset_with_logic.patch"
+fails = "bench:run/test=reset_compute"

@@ -165,3 +165,7 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [[fault]]
 patch = "tests/faults/ring_decode_in_reset.patch"
 fails = "bench:run/test=reset_ring,period_ns=0.833"
+
+[[fault]]
+patch = "tests/faults/ready_reset_with_logic.patch"
+fails = "bench:run/test=reset_compute,period_ns=0.833"

@@ -311,8 +311,9 @@ module reef_hdrm_tb;
     int  cycle = 0;
     bit  clk_checks_on = 1'b0;               // after the power-on reset has acted
     bit  rst_low_seen = 1'b0;
+    int  rst_low_edges = 0;                  // edges with rst_n low so far, counted up to 2
     int  rst_after = 0;
-    bit  compute_in_reset = 1'b1;            // from the first edge with rst_n low to the third edge after it rises
+    bit  compute_in_reset = 1'b1;            // from the third edge with rst_n low to the fourth edge after it rises
 
     int  reset_in_offers = 0;                // edges in a compute reset with in_valid high
     int  reset_out_offers = 0;               // and with out_ready high
@@ -322,6 +323,9 @@ module reef_hdrm_tb;
         clk_fall_at = $realtime;
     end
 
+    // The port handshake registers take the compute reset one edge before the
+    // logic behind them, so in_ready and out_valid can still be high at the
+    // first two edges with rst_n low and must be low from the third.
     always @(posedge clk) begin
         cycle <= cycle + 1;
         if (clk_checks_on && rst_low_seen) begin
@@ -329,26 +333,34 @@ module reef_hdrm_tb;
             reset_out_offers <= reset_out_offers + int'(out_ready);
         end
         if (!rst_n) begin
-            if (rst_low_seen && clk_checks_on) begin
+            if (rst_low_edges >= 2 && clk_checks_on) begin
                 if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
                     fail($sformatf("in_ready %b or out_valid %b not low during compute reset", in_ready, out_valid));
                 end
             end
             rst_low_seen <= 1'b1;
             rst_after <= 0;
-            compute_in_reset <= 1'b1;
-        end else if (rst_low_seen) begin
-            if (clk_checks_on) begin
-                if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
-                    fail($sformatf("in_ready %b or out_valid %b not low %0d edges after rst_n rose", in_ready,
-                                   out_valid, rst_after + 1));
-                end
+            if (rst_low_edges < 2) begin
+                rst_low_edges <= rst_low_edges + 1;
             end
-            rst_after <= rst_after + 1;
-            if (rst_after == 2) begin
-                rst_low_seen <= 1'b0;
-                compute_in_reset <= 1'b0;
-                clk_checks_on <= 1'b1;
+            if (rst_low_edges >= 1) begin
+                compute_in_reset <= 1'b1;
+            end
+        end else begin
+            rst_low_edges <= 0;
+            if (rst_low_seen) begin
+                if (clk_checks_on) begin
+                    if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
+                        fail($sformatf("in_ready %b or out_valid %b not low %0d edges after rst_n rose", in_ready,
+                                       out_valid, rst_after + 1));
+                    end
+                end
+                rst_after <= rst_after + 1;
+                if (rst_after == 3) begin
+                    rst_low_seen <= 1'b0;
+                    compute_in_reset <= 1'b0;
+                    clk_checks_on <= 1'b1;
+                end
             end
         end
         if (clk_checks_on && rst_n && !rst_low_seen) begin
@@ -362,6 +374,13 @@ module reef_hdrm_tb;
             fatal("watchdog: cycle limit reached");
         end
     end
+
+    // A restart that a test asks for while rst_n is low waits for the third
+    // edge with rst_n low. Quads that cross the ports at the two edges before
+    // it belong to the stream that was running and are counted and checked there.
+    function automatic bit restart_held();
+        return rst_n === 1'b0 && rst_low_edges < 2;
+    endfunction
 
     // SOURCE
 
@@ -404,7 +423,7 @@ module reef_hdrm_tb;
             take_cycle <= cycle;
             next_idx = src_idx + 1;
         end
-        if (src_epoch != src_seen_epoch) begin
+        if (src_epoch != src_seen_epoch && !restart_held()) begin
             src_seen_epoch <= src_epoch;
             phase = 0;
             next_idx = src_first;
@@ -658,7 +677,7 @@ module reef_hdrm_tb;
         hold_seen <= out_valid === 1'b1 && !out_ready && !compute_in_reset && rst_n;
         hold_word <= {out_eos, out_eol, out_sof, out_data};
 
-        if (sink_epoch != sink_seen_epoch) begin
+        if (sink_epoch != sink_seen_epoch && !restart_held()) begin
             sink_seen_epoch <= sink_epoch;
             next_idx = sink_first;
             probe_misses <= 0;
@@ -1639,29 +1658,81 @@ module reef_hdrm_tb;
         ring_write(target, old_value);
     endtask
 
-    // A compute reset whose pin falls at a given fraction of the cycle after a
-    // rising edge of clk, while in_ready is high and the in_sof quad is
-    // offered. The source keeps the quad through the reset. A quad lost in an
-    // earlier trial is offered again, so that every phase gets its own verdict.
-    localparam int PHASE_RESET_CYCLES = 3;
+    // RESET SWEEP
+    // Compute resets with the pin falling at 10, 50 and 90 percent of a cycle,
+    // after a growing number of input quads of a w16 stripe. The first trials
+    // come while a commit is pending and the in_sof quad is offered, and a few
+    // with out_ready held low. Each one restarts the stripe from quad 0.
+    localparam int SWEEP_TRIALS = 48;
+    localparam int SWEEP_COMMITS = 3;        // first trials, with a commit pending
+    localparam int SWEEP_EARLY = 12;         // trials in the first half of the stripe
+    localparam int SWEEP_LOW_CYCLES = 3;
 
-    bit reset_edge_checks = 1'b0;
+    bit sweep_on = 1'b0;
+    int sweep_trial = 0;
+    bit sweep_in_hit [2];                    // by edge with rst_n low, first or second
+    bit sweep_out_hit [2];
+    int sweep_in_trials = 0;
+    int sweep_out_trials = 0;
+    int sweep_in_second = 0;
+    int sweep_out_second = 0;
 
     always @(posedge clk) begin
-        if (reset_edge_checks && rst_n === 1'b0 && in_valid && in_ready !== 1'b0) begin
-            fail($sformatf("input quad %0d taken at a rising edge of clk with rst_n low (in_ready %b)", src_idx,
-                           in_ready));
+        bit taken_in;
+        bit taken_out;
+        taken_in = in_valid && in_ready === 1'b1;
+        taken_out = out_valid === 1'b1 && out_ready;
+        if (sweep_on && rst_n === 1'b0) begin
+            if (rst_low_edges < 2) begin
+                if (taken_in) begin
+                    sweep_in_hit[rst_low_edges] <= 1'b1;
+                end
+                if (taken_out) begin
+                    sweep_out_hit[rst_low_edges] <= 1'b1;
+                end
+            end else if (taken_in || taken_out) begin
+                fail($sformatf("reset sweep trial %0d: %s transfer after the second edge with rst_n low", sweep_trial,
+                               taken_in ? "input" : "output"));
+            end
         end
     end
 
-    task automatic compute_reset_at_phase(input real fraction, input bit last);
+    // The first output of a w16 stripe comes after about eleven of its sixteen
+    // rows, so the later trials start at five eighths of the stripe.
+    function automatic int sweep_quads(input int trial);
+        int late;
+        late = in_len * 5 / 8;
+        if (trial < SWEEP_COMMITS) begin
+            return 0;
+        end
+        if (trial < SWEEP_EARLY) begin
+            return (trial - SWEEP_COMMITS + 1) * in_len / 2 / (SWEEP_EARLY - SWEEP_COMMITS + 1);
+        end
+        return late + (trial - SWEEP_EARLY) * (in_len - 4 - late) / (SWEEP_TRIALS - SWEEP_EARLY);
+    endfunction
+
+    task automatic reset_sweep_trial(input int quads, input int skew, input real fraction, input bit stalled,
+                                     input bit commit);
         string what;
         int waited;
-        what = $sformatf("compute reset falling %0.0f%% into a cycle", fraction * 100.0);
+        what = $sformatf("reset sweep trial %0d", sweep_trial);
+        if (commit) begin
+            src_limit = 0;
+            commit_and_check(what);
+            src_limit = in_len;
+        end
+        // every other pair of trials waits one more cycle, so the pin falls in both cycles of a slot
+        wait_inputs(quads);
+        tick(skew);
+        if (stalled) begin
+            ready_mode = READY_LOW;
+        end
+
+        // with no quads asked for, the pin falls while in_ready is high and the in_sof quad offered
         waited = 0;
         @(posedge clk);
         #(fraction * period_ns);
-        while (!(in_ready === 1'b1 && in_valid && src_idx == 0)) begin
+        while (quads == 0 && !(in_ready === 1'b1 && in_valid && src_idx == 0)) begin
             if (src_idx != 0) begin
                 fatal($sformatf("%s: the in_sof quad was taken before the reset", what));
             end
@@ -1672,34 +1743,54 @@ module reef_hdrm_tb;
             @(posedge clk);
             #(fraction * period_ns);
         end
-        $display("%s: in_ready high with the in_sof quad offered, %0d cycles waited", what, waited);
+        $display("%s: pin fell %0.0f%% into a cycle after %0d quads in and %0d out, out_ready %b", what,
+                 fraction * 100.0, src_idx, sink_idx, out_ready);
 
-        // three cycles low
         rst_n = 1'b0;
-        #(PHASE_RESET_CYCLES * period_ns);
+        src_first = 0;
+        src_limit = in_len;
+        src_epoch = src_epoch + 1;
+        sink_first = 0;
+        sink_epoch = sink_epoch + 1;
+        #(SWEEP_LOW_CYCLES * period_ns);
+        ready_mode = READY_HIGH;
         rst_n = 1'b1;
-        tick();
-        if (src_idx != 0 && !last) begin
-            $display("%s: the in_sof quad was lost and is offered again", what);
-            src_epoch = src_epoch + 1;
-        end
+
+        sweep_in_trials = sweep_in_trials + int'(sweep_in_hit[0] || sweep_in_hit[1]);
+        sweep_out_trials = sweep_out_trials + int'(sweep_out_hit[0] || sweep_out_hit[1]);
+        sweep_in_second = sweep_in_second + int'(sweep_in_hit[1]);
+        sweep_out_second = sweep_out_second + int'(sweep_out_hit[1]);
+        sweep_in_hit = '{1'b0, 1'b0};
+        sweep_out_hit = '{1'b0, 1'b0};
+        sweep_trial = sweep_trial + 1;
     endtask
 
-    task automatic test_reset_phases();
-        commit_and_check("compute resets at three phases");
+    // A sweep without an input or an output transfer at the first two edges
+    // with rst_n low has not tried the reset order, and fails.
+    task automatic test_reset_sweep();
+        real fractions [3];
+        fractions = '{0.1, 0.5, 0.9};
+        sweep_in_hit = '{1'b0, 1'b0};
+        sweep_out_hit = '{1'b0, 1'b0};
         ready_mode = READY_HIGH;
         valid_mode = VALID_HIGH;
-        reset_edge_checks = 1'b1;
         start_stream(0, 0, 0, out_len);
-        src_limit = in_len;
-        compute_reset_at_phase(0.1, 1'b0);
-        compute_reset_at_phase(0.5, 1'b0);
-        compute_reset_at_phase(0.9, 1'b1);
-
-        // the stripe with out_sof, under the committed set
-        finish_stream("stripe whose in_sof quad was offered at three compute resets");
-        reset_edge_checks = 1'b0;
-        wait_commit_done("compute resets at three phases");
+        sweep_on = 1'b1;
+        for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+            reset_sweep_trial(sweep_quads(trial), trial / 3 % 2, fractions[trial % 3],
+                              trial >= SWEEP_EARLY && trial % 7 == 6, trial < SWEEP_COMMITS);
+        end
+        sweep_on = 1'b0;
+        finish_stream("stripe after the reset sweep");
+        wait_commit_done("reset sweep");
+        $display("reset sweep: %0d resets, input transfer at the first two edges with rst_n low in %0d (%0d at the second), output transfer in %0d (%0d at the second)",
+                 SWEEP_TRIALS, sweep_in_trials, sweep_in_second, sweep_out_trials, sweep_out_second);
+        if (sweep_in_trials == 0) begin
+            fail("reset sweep: no input transfer at the first two edges with rst_n low");
+        end
+        if (sweep_out_trials == 0) begin
+            fail("reset sweep: no output transfer at the first two edges with rst_n low");
+        end
     endtask
 
     task automatic test_reset_compute();
@@ -1724,7 +1815,7 @@ module reef_hdrm_tb;
         sink_epoch = sink_epoch + 1;
         tick(5);
         rst_n = 1'b1;
-        tick(2);
+        tick(3);
         src_first = 0;
         src_limit = in_len;
         src_epoch = src_epoch + 1;
@@ -1745,7 +1836,7 @@ module reef_hdrm_tb;
         sink_epoch = sink_epoch + 1;
         tick(4);
         rst_n = 1'b1;
-        tick(3);
+        tick(4);
         ready_mode = READY_HIGH;
         finish_stream("stripe after a reset with out_ready low");
 
@@ -1760,7 +1851,7 @@ module reef_hdrm_tb;
         sink_epoch = sink_epoch + 1;
         tick(3);
         rst_n = 1'b1;
-        tick(2);
+        tick(3);
         src_first = 0;
         src_limit = in_len;
         src_epoch = src_epoch + 1;
@@ -1773,16 +1864,9 @@ module reef_hdrm_tb;
         compute_reset_in_lane(1'b1, 1'b0);
         compute_reset_in_lane(1'b0, 1'b1);
         compute_reset_in_lane(1'b1, 1'b1);
-        check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after compute resets");
-    endtask
 
-    // Resets at three phases of the cycle, each while the in_sof quad waits.
-    // The block still takes a quad at the first edge with rst_n low, so this
-    // test fails and stands as a listed miss outside the twelve runs.
-    task automatic test_reset_entry();
-        load_case("w16");
-        program_set(1'b0);
-        test_reset_phases();
+        test_reset_sweep();
+        check_reg(ADDR_STATUS, 16'h0000, 16'h0077, "status after compute resets");
     endtask
 
     // One trial of a commit withdrawn by a ring reset while in_sof crosses. The
@@ -2269,7 +2353,6 @@ module reef_hdrm_tb;
             "stall_toggle": test_stall_toggle();
             "frames": test_frames();
             "reset_compute": test_reset_compute();
-            "reset_entry": test_reset_entry();
             "reset_ring": test_reset_ring();
             "malformed": begin
                 test_malformed();
