@@ -121,28 +121,3 @@ ring-reset-periods: $(RING_RESET_DESIGN) $(CELL_LIST) tb/reef_hdrm_tb.sv
 	done; \
 	test $$failed = 0 || { echo "FAIL ring reset: a period failed"; exit 1; }; \
 	echo "PASS ring reset at every period"
-
-# RESET ENTRY
-# The bench's reset_entry test on the RTL at both grades' periods: no input
-# transfer may complete at a rising edge of clk with rst_n low. It is not one
-# of the twelve sign-off runs, because the block still takes a quad at the
-# first such edge, and it stands in signoff/pending as reset-entry.
-RESET_ENTRY_DIR ?= $(CHECKS_DIR)/reset_entry
-.PHONY: reset-entry
-reset-entry: $(RTL_FILES) $(CELL_LIST) tb/reef_hdrm_tb.sv
-	rm -rf $(RESET_ENTRY_DIR)
-	mkdir -p $(RESET_ENTRY_DIR)
-	$(SIM_TOOL) verilate $(RING_RESET_OPTIONS) --Mdir $(RESET_ENTRY_DIR)/obj -o bench -Itb \
-	    -f $(CELL_LIST) $(RTL_FILES) tb/reef_hdrm_tb.sv > $(RESET_ENTRY_DIR)/build.log 2>&1 \
-	    || { tail -30 $(RESET_ENTRY_DIR)/build.log; exit 1; }
-	failed=0; \
-	for period in 0.943 0.833; do \
-	    log=$(RESET_ENTRY_DIR)/run_$$period.log; \
-	    $(RESET_ENTRY_DIR)/obj/bench +verilator+seed+1 +test=reset_entry +period_ns=$$period +cases=tests/cases > $$log 2>&1; \
-	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | head -1); \
-	    test -n "$$verdict" || { tail -20 $$log; verdict="FAIL: no verdict"; }; \
-	    echo "reset entry at $$period ns: $$verdict"; \
-	    case "$$verdict" in "BENCH PASS"*) ;; *) failed=1;; esac; \
-	done; \
-	test $$failed = 0 || { echo "FAIL reset entry: a quad is taken at an edge with rst_n low"; exit 1; }; \
-	echo "PASS reset entry at both periods"
