@@ -30,9 +30,9 @@ added the cases S-1 to S-7. The front-end changes of release 1.6 were
 reviewed from ``doc/interface.rst`` and the slot bus table of the
 specification, by working the first row's width, a stripe's end with the
 next stripe right behind it and row 4092 cycle by cycle through
-``hdrm_input`` and the row buffer's fetch, and by recomputing the port
-budgets for a path from ``rst_n`` to ``in_ready``. That added the cases F-1
-to F-4. Each row names the test or run that covers the case. A row whose
+``hdrm_input`` and the row buffer's fetch, and by working a compute reset
+edge by edge through ``hdrm_stall`` and ``hdrm_input``. That added the cases
+F-1 to F-4. Each row names the test or run that covers the case. A row whose
 test has not run yet says so.
 
 .. list-table::
@@ -444,17 +444,17 @@ test has not run yet says so.
      - Bench run ``malformed`` (4,092 rows).
    * - F-4
      - high
-     - ``rst_n`` falls between two edges while ``in_ready`` is high: the
-       registered ``in_ready`` is still high at the next edge, the source
-       completes a transfer, and the reset clears the input buffer. Gating
-       ``in_ready`` with ``rst_n`` needs a path from pin to pin inside both
-       port budgets, which count from the mean clock arrival and capture on
-       the early one: 943 - 380 - 425 - 30 - 66 = 42 ps at 1.06 GHz and
-       -68 ps at 1.2 GHz, where 66 ps is the early-to-late spread of the
-       reference register's clock in the 1.06 GHz layout. In run t16a such a gate missed setup by
-       78.6 ps and 220.2 ps after routing. Keeping the quad instead needs a
-       register that lasts through the reset, and no such register is known
-       after power-up.
-     - None within the port budgets. The interface states what a source
-       and a sink see at a compute reset.
-     - ``make reset-entry``, which fails and stands in ``signoff/pending``.
+     - ``rst_n`` falls between two edges while ``in_ready`` is high. The
+       registered ``in_ready`` and the input buffer took the compute
+       reset at the same edge, so ``in_ready`` still showed the value of
+       the edge before, the source completed a transfer, and the buffer
+       took the quad while it was being reset. In the layout the reset
+       net, bounded but not clocked, could even reach ``in_ready`` an
+       edge after the buffer.
+     - Two clocked flops in the reset synchronizer order the reset.
+       ``in_ready`` and ``out_valid`` take it one edge before the logic
+       behind them and leave it at the same edge, so they are low at
+       every edge at which that logic acts on the reset.
+     - Assertion ``no_quad_at_reset`` in ``hdrm_input`` in every RTL run.
+       Bench run ``reset_compute`` (reset sweep). Fault
+       ``ready_reset_with_logic``.

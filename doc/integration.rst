@@ -307,15 +307,17 @@ can come straight from the chip's reset tree, and either may be asserted
 alone at any time. All other flops reset synchronously, so each clock must
 run while its reset is low.
 
-- A compute reset reaches the macro's registers at a rising edge of ``clk``
-  no later than the third after ``rst_n`` falls. ``in_ready`` and
-  ``out_valid`` still show their earlier values at that edge, so a transfer
-  can complete there, and an input quad taken then or earlier is lost with
-  the stripe in progress. From the next edge both are low until the third
-  rising edge after ``rst_n`` rises. A source therefore restarts the
-  interrupted stripe, or the frame, after the reset. The pipeline is cleared
-  whatever ``out_ready`` does. The shadow set keeps its value, and a pending
-  commit stays pending.
+- A compute reset is sampled at a rising edge of ``clk`` no later than the
+  third after ``rst_n`` falls. ``in_ready`` and ``out_valid`` take it at
+  the next edge and the logic behind them at the edge after that, so a
+  transfer can still complete at the sampling edge and the next one, but
+  never at an edge at which the logic is in reset. An input quad taken at
+  those two edges is lost with the stripe in progress, and an output quad
+  taken there is whole. A source therefore restarts the interrupted stripe,
+  or the frame, after the reset. The reset ends on the fourth rising edge
+  after ``rst_n`` rises, and the first transfer can complete at the fifth.
+  The pipeline is cleared whatever ``out_ready`` does. The shadow set keeps
+  its value, and a pending commit stays pending.
 - A ring reset stops forwarding at once and decoding after its first rising
   edge of ``ring_clk``, until the third rising edge after ``ring_rst_n``
   rises. A write whose packet ends at that first edge still lands. The node

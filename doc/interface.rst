@@ -385,19 +385,37 @@ Resets
 Each domain has its own reset, and either may be asserted alone at any time.
 
 Compute reset (``rst_n`` low): the pipeline, the input buffer, the output register, the stripe
-state and the ``clk`` side of the commit handshake are cleared. The reset
-reaches them at a rising edge of ``clk`` no later than the third after
-``rst_n`` falls, because its assertion is bounded to 2 ns after the pin's
-380 ps budget. ``in_ready`` and ``out_valid`` are registered, so at that edge
-they still show the values of the edge before, and a source or sink can
-complete a transfer there. An input quad taken at that edge or earlier is
-lost with the stripe in progress, and so is every quad in flight. From the
-next edge on, ``in_ready`` and ``out_valid`` are low until the reset ends,
-on the third rising edge after ``rst_n`` rises. The first quad accepted after
-the reset starts a new stripe. The
-shadow set keeps its value. A pending commit stays pending and completes at
-the next stripe with ``in_sof``. The reset acts whatever ``out_ready`` is,
-because every clock gate is enabled while it is asserted.
+state and the ``clk`` side of the commit handshake are cleared. The fall of
+``rst_n`` is sampled at a rising edge of ``clk`` (edge S below), the first,
+second or third after the fall, because its path to the sampling flop is
+bounded to 2 ns after the pin's 380 ps budget. In a zero-delay simulation S
+is the first edge with ``rst_n`` low. The reset then acts in a fixed order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - ports and logic
+   * - S
+     - ``in_ready`` and ``out_valid`` show the values of the edge before, and
+       a transfer can complete on either bus.
+   * - S + 1
+     - ``in_ready`` and ``out_valid`` take the reset. They still show the
+       values of edge S, so a transfer can complete once more.
+   * - S + 2 on
+     - ``in_ready`` and ``out_valid`` are low, and the logic behind them is
+       in reset.
+
+No quad is therefore taken at an edge at which the logic behind the port
+acts on the reset. An input quad taken at S or S + 1 is lost with the stripe
+in progress, as is every quad in flight. An output quad taken at S or S + 1
+is whole and correct. The reset ends for the ports and the logic together on
+the fourth rising edge after ``rst_n`` rises, and the first transfer can
+complete at the fifth. The first quad accepted after the reset starts a new
+stripe. The shadow set keeps its value. A pending commit stays pending and
+completes at the next stripe with ``in_sof``. The reset acts whatever
+``out_ready`` is, because every clock gate is enabled while it is asserted.
 
 Ring reset (``ring_rst_n`` low): nothing is forwarded while it lasts, and
 nothing is decoded after its first rising edge of ``ring_clk``. A write whose

@@ -47,9 +47,11 @@ Checks made in every run:
   number of input quads taken equal to the number sent, so no quad is lost
   or repeated
 - ``out_valid`` and the quad held until the transfer
-- ``in_ready`` and ``out_valid`` low at every rising edge after the first
-  edge with ``rst_n`` low, up to and including the third edge after
+- ``in_ready`` and ``out_valid`` low at every rising edge from the third
+  edge with ``rst_n`` low up to and including the fourth edge after
   ``rst_n`` rises
+- no input transfer at an edge at which the input unit takes the compute
+  reset (assertion ``no_quad_at_reset`` in ``hdrm_input``, RTL runs only)
 - ``ring_out_valid`` and ``ring_out_data`` against the prediction at every
   ``ring_clk`` edge, including the reset windows
 - the stall bound whenever ``out_ready`` falls (below)
@@ -171,8 +173,9 @@ Runs
        that start in a lane-0 and a lane-1 cycle, each with ``out_ready``
        high and held low and each longer than a ``ring_clk`` cycle, with
        quad 0 offered throughout, ``out_ready`` high when the reset ends and
-       a ring write running across its end (the write must land)
-     - DR-04
+       a ring write running across its end (the write must land); then the
+       reset sweep (Reset entry)
+     - DR-04, F-4
      -
    * - ``reset_ring``
      - ``frames``
@@ -282,13 +285,42 @@ were read for this dependence:
 Reset entry
 -----------
 
-The ``reset_entry`` test lowers ``rst_n`` 10%, 50% and 90% into a cycle
-while ``in_ready`` is high and the ``in_sof`` quad of W = 16 is offered, and
-fails when an input transfer completes at a rising edge with ``rst_n`` low.
-It fails on the current RTL at all three phases, because ``in_ready`` is
-registered (review case F-4), so it is not one of the twelve sign-off runs.
-``make reset-entry`` runs it at both periods, and it stands in
-``signoff/pending`` as ``reset-entry``.
+The rule that no port accepts a transfer while the logic behind it is in
+reset is checked inside the block. The input unit's assertion
+``no_quad_at_reset`` fails a run when an input transfer completes at an
+edge at which ``hdrm_input`` takes the compute reset. The bench may not
+reach into the design, so the assertion lives in the RTL, and it is absent
+from the netlists: the gate-level runs check the edges at the pins only.
+
+A quad that crosses either bus at the first two edges with ``rst_n`` low
+belongs to the stream that was running. The bench counts it there and checks
+an output quad against the expected one. A restart that a test asks for
+while ``rst_n`` is low takes effect from the third edge.
+
+The reset sweep at the end of ``reset_compute`` drives the cases that the
+assertion guards. It makes 48 resets of three cycles on a W = 16 stripe:
+
+- ``rst_n`` falls 10%, 50% and 90% into a cycle in turn, and every other
+  pair of trials waits one more cycle so the fall lands in both cycles of
+  a slot
+- the first three with a commit pending and the ``in_sof`` quad offered
+- nine after 13 to 116 input quads, before any output
+- 36 after 160 to 250 input quads, 30 of them with outputs flowing, and five
+  with ``out_ready`` held low
+- each restarts the stripe from quad 0, and a whole stripe is streamed and
+  checked at the end
+
+The sweep fails on a transfer at any later edge with ``rst_n`` low, and
+fails unless an input quad and an output quad crossed at the first two
+edges in at least one trial each. At both periods an input quad crossed
+there in 45 trials (24 of them at the second edge) and an output quad in
+27 (14 at the second).
+
+On the RTL before the reset order, with the assertion added, the assertion
+fired 26 times in ``reset_compute``. Sign-off plants the fault
+``ready_reset_with_logic`` (``in_ready`` reset with the logic), which must
+fail ``reset_compute``. The windows assume ``rst_n`` low for at least two
+edges, which every test keeps, and the sweep runs one seed.
 
 ECO 1
 -----
@@ -347,12 +379,11 @@ The same file list runs in the four-state simulator (``tools/README.rst``).
 Results
 -------
 
-Every run ran on the RTL of commit ``7d2d56b`` with the bench of commit
-``a961ad3``, built by the simulator in its Verilator mode with the RTL, the
-SRAM models of ``tb/models`` and the kit's cell models. All twelve runs pass
-at 943 ps and at 833 ps. Cycles count ``clk`` cycles at 943 ps. Seconds are
-wall time with four runs at a time beside two layout runs, so they are
-longer than a run alone.
+Every run ran on the RTL of commit ``4979009`` with the bench of commit
+``941072b``, built by Verilator with the RTL, the SRAM models of
+``tb/models`` and the kit's cell models. All twelve runs pass at 943 ps and
+at 833 ps, and no assertion fails. Cycles count ``clk`` cycles at 943 ps.
+Seconds are wall time with six runs at a time beside a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -365,64 +396,65 @@ longer than a run alone.
    * - ``workload``
      - pass
      - 159,403
-     - 10.48
+     - 1.20
      - ``throughput`` 0.5000, ``stripe_throughput`` 0.3984,
        ``throughput_tall`` 0.5000, ``stripe_throughput_tall`` 0.4846
    * - ``sustained_w16``
      - pass
      - 2,690
-     - 0.10
+     - 0.02
      - ``throughput_w16`` 0.5010
    * - ``sustained_w64``
      - pass
      - 12,298
-     - 0.86
+     - 0.11
      - ``throughput_w64`` 0.5001
    * - ``small``
      - pass
      - 7,537
-     - 0.29
+     - 0.05
      -
    * - ``stall_bursts``
      - pass
      - 181,608
-     - 5.88
+     - 1.23
      - ``stall_cycles`` 1, every column phase hit in both lane cycles
    * - ``stall_toggle``
      - pass
      - 22,743
-     - 0.87
+     - 0.16
      - falls and rises in both lane cycles
    * - ``frames``
      - pass
      - 13,920
-     - 0.31
+     - 0.13
      -
    * - ``reset_compute``
      - pass
-     - 11,470
-     - 0.68
-     - four resets, in lane 0 and lane 1, with ``out_ready`` high and low
+     - 28,841
+     - 0.24
+     - four resets, in lane 0 and lane 1, with ``out_ready`` high and low;
+       the sweep's 48 resets (Reset entry)
    * - ``reset_ring``
      - pass
      - 26,757
-     - 1.29
+     - 0.18
      - four ring resets, in lane 0 and lane 1
    * - ``malformed``
      - pass
      - 169,530
-     - 11.35
+     - 1.23
      - error bits of all ten stripes as expected, then the short stripes
        and the stripe of 4,092 rows
    * - ``ramps_clip``
      - pass
      - 5,097
-     - 0.23
+     - 0.06
      -
    * - ``ghosts_noise``
      - pass
      - 12,043
-     - 0.53
+     - 0.08
      -
 
 The whole-stripe figures match
