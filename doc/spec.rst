@@ -424,7 +424,9 @@ acknowledge (clk to ring, two-flop synchronizer), the ring register set
 three stripe error bits (ring side, two-flop synchronizers, quasi-static).
 Each domain has one reset synchronizer, bypassed by ``test_mode``. All other
 flops reset synchronously or not at all, because ASAP7 has no scan flop with
-an asynchronous reset.
+an asynchronous reset. The ``clk`` synchronizer ends in two clocked stages,
+so that ``in_ready`` and ``out_valid`` take the reset one edge before the
+logic behind them and leave it at the same edge.
 
 Floorplan
 ---------
