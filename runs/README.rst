@@ -876,3 +876,46 @@ is in the file named in the last column.
      - 0 (router and deck)
      - 83,889 and 83,242 cells
      - ``release_1_6.rst``
+   * - t17a
+     - ``4979009``
+     - both grades to GDS with the reset order in the RTL
+     - +25.4 and +24.9 (flow)
+     -
+     - +14.5 and +14.4 (flow)
+     -
+     - 0 (router)
+     - 74,504 and 74,521 synthesized cells
+     - ``reset_order.rst``
+   * - p17a
+     - ``4979009``
+     - layouts of t17a, ``--only slack,electrical``
+     - +33.8 and +22.2 (sign-off)
+     -
+     - +14.1 and +11.7 at FF
+     -
+     -
+     -
+     - ``reset_order.rst``
+   * - s17a
+     - ``4979009``
+     - 1.06 GHz layout of t17a, whole sign-off with ``--record``:
+       SIGNOFF PASS reef_hdrm-layout, 29 passed
+     - +33.8 (sign-off)
+     - 0
+     - +14.1 func and shift, removal +17.9 in shift at FF
+     -
+     - 0 (router and deck)
+     - 83,478 cells, 94.47 mW
+     - ``reset_order.rst``
+   * - s17b
+     - ``4979009``
+     - 1.2 GHz layout of t17a, whole sign-off with ``--record``:
+       SIGNOFF PASS reef_hdrm_fast-layout, 29 passed; ``make drop-in``
+       passed
+     - +22.2 (sign-off)
+     - 0
+     - +14.2 func and shift, removal +11.7 in shift at FF
+     -
+     - 0 (router and deck)
+     - 86,575 cells, 108.53 mW
+     - ``reset_order.rst``

@@ -26,19 +26,19 @@ reef_hdrm-layout,bench_throughput,0.5
 reef_hdrm-layout,bench_throughput_tall,0.5
 reef_hdrm-layout,bench_throughput_w16,0.501
 reef_hdrm-layout,bench_throughput_w64,0.5001
-reef_hdrm-layout,cell_area_um2,14120
+reef_hdrm-layout,cell_area_um2,14105
 reef_hdrm-layout,core_area_um2,59382.5
 reef_hdrm-layout,die_area_um2,61601.7
-reef_hdrm-layout,excepted_endpoints,1292
+reef_hdrm-layout,excepted_endpoints,1294
 reef_hdrm-layout,exceptions,16
-reef_hdrm-layout,hold_slack_ns,0.011775
+reef_hdrm-layout,hold_slack_ns,0.014085
 reef_hdrm-layout,max_delays_ns,7.943
 reef_hdrm-layout,period_ns,0.943
-reef_hdrm-layout,power_mw,94.7566
-reef_hdrm-layout,setup_slack_ns,0.032919
-reef_hdrm-layout,synth_cells,74589
-reef_hdrm-layout,timed_endpoints,92348
-reef_hdrm-layout,wire_length_um,676483
+reef_hdrm-layout,power_mw,94.4694
+reef_hdrm-layout,setup_slack_ns,0.033842
+reef_hdrm-layout,synth_cells,74504
+reef_hdrm-layout,timed_endpoints,92357
+reef_hdrm-layout,wire_length_um,666015
 reef_hdrm_fast-layout,bench_stall_cycles,1
 reef_hdrm_fast-layout,bench_stripe_throughput,0.3984
 reef_hdrm_fast-layout,bench_stripe_throughput_tall,0.4846
@@ -46,16 +46,16 @@ reef_hdrm_fast-layout,bench_throughput,0.5
 reef_hdrm_fast-layout,bench_throughput_tall,0.5
 reef_hdrm_fast-layout,bench_throughput_w16,0.501
 reef_hdrm_fast-layout,bench_throughput_w64,0.5001
-reef_hdrm_fast-layout,cell_area_um2,14196.2
+reef_hdrm_fast-layout,cell_area_um2,14490
 reef_hdrm_fast-layout,core_area_um2,59382.5
 reef_hdrm_fast-layout,die_area_um2,61601.7
-reef_hdrm_fast-layout,excepted_endpoints,1292
+reef_hdrm_fast-layout,excepted_endpoints,1294
 reef_hdrm_fast-layout,exceptions,16
-reef_hdrm_fast-layout,hold_slack_ns,0.013824
+reef_hdrm_fast-layout,hold_slack_ns,0.011745
 reef_hdrm_fast-layout,max_delays_ns,7.833
 reef_hdrm_fast-layout,period_ns,0.833
-reef_hdrm_fast-layout,power_mw,106.726
-reef_hdrm_fast-layout,setup_slack_ns,0.028056
-reef_hdrm_fast-layout,synth_cells,74772
-reef_hdrm_fast-layout,timed_endpoints,92348
-reef_hdrm_fast-layout,wire_length_um,658406
+reef_hdrm_fast-layout,power_mw,108.529
+reef_hdrm_fast-layout,setup_slack_ns,0.022206
+reef_hdrm_fast-layout,synth_cells,74511
+reef_hdrm_fast-layout,timed_endpoints,92357
+reef_hdrm_fast-layout,wire_length_um,657090

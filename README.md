@@ -14,54 +14,47 @@ hold 800 spare cells in 50 groups for metal-only changes.
 ![Layout of reef_hdrm, 1.06 GHz grade](runs/layout.png)
 
 The 1.06 GHz grade as drawn by `scripts/layout_picture.py` from the layout
-of commit `63d39d6` (run t16d, signed off in run s16a). SRAMs are dark, M9
+of commit `4979009` (run t17a, signed off in run s17a). SRAMs are dark, M9
 straps brown, pins red, spare groups green, and registers are coloured by
 unit. The 1.2 GHz grade is in `runs/layout_fast.png`.
 
 ## Targets and results
 
-Release 1.6 is commit `e556fe7`. It mends the input front end and lays out
-both grades again from RTL `7d2d56b` (`runs/release_1_6.rst`). The figures
-come from the whole sign-off runs s16a (1.06 GHz) and s16b (1.2 GHz) of the
-layouts of commit `63d39d6`, and from the own checks that `make
-signoff-grade` ran after them. The release run of `e556fe7` rebuilt both
-layouts byte for byte and passed with the same figures. The SRAM views are typical only, so slacks at SRAM pins and the SRAM
-power are estimates. Release 1.5's figures are in `runs/release_1_5.rst`.
+Release 1.6 is commit `e556fe7` (`runs/release_1_6.rst`). Since then the
+compute reset reaches `in_ready` and `out_valid` one edge before the logic
+behind them, and both grades were laid out again from RTL `4979009`
+(`runs/reset_order.rst`). The figures below come from the whole sign-off
+runs s17a (1.06 GHz) and s17b (1.2 GHz) of those layouts, and from the own
+checks that `make signoff-grade` ran after them. No release run has been
+made of this RTL yet. The SRAM views are typical only, so slacks at SRAM
+pins and the SRAM power are estimates. Release 1.6's figures are in
+`runs/release_1_6.rst`.
 
 | target | goal (943 ps / 833 ps) | 1.06 GHz grade | 1.2 GHz grade | source |
 | --- | --- | --- | --- | --- |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | s16a, s16b |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | s17a, s17b |
 | throughput with ready held high | at least 0.47 at two lanes | 0.5000, 0.5001 at W = 64, 0.5010 at W = 16 | 0.5000, 0.5001 at W = 64, 0.5010 at W = 16 | `bench_throughput`, `_w64`, `_w16` |
 | stall bound | `in_ready` low at most 3 cycles after `out_ready` falls | 1 cycle | 1 cycle | `bench_stall_cycles` |
-| power on the workload at TT | at most 100 mW / 112 mW | 94.76 mW | 106.73 mW | power |
-| setup, `clk` at SS | at least +20 ps / +10 ps | +32.9 ps | +28.1 ps | slack |
-| hold and removal at FF, both modes | at least +10 ps | +14.4 ps func, +11.8 ps removal in shift mode | +13.8 ps func and shift, removal in shift mode +33.7 ps (`rst_n`) and +21.6 ps (`ring_rst_n`) | slack |
-| placed cells | at most 85,000 / 95,000 | 83,889 | 83,242 | placement, `scripts/check_slvt.py` |
-| static IR drop | at most 2.5% (limit 3%) | 1.23% | 1.46% | ir |
-| spare cells | 0.5% to 1.5% of the placed cells | 768 in 48 groups, 0.95% | 784 in 49 groups, 0.98% | `make check-floorplan` |
-| SLVT share | at most 35% | 0% (LVT 15.9%) | 0% (LVT 25.7%) | `scripts/check_slvt.py` |
+| power on the workload at TT | at most 100 mW / 112 mW | 94.47 mW | 108.53 mW | power |
+| setup, `clk` at SS | at least +20 ps / +10 ps | +33.8 ps | +22.2 ps | slack |
+| hold and removal at FF, both modes | at least +10 ps | +14.1 ps func and shift, removal +17.9 ps in shift mode | +14.2 ps func and shift, removal +11.7 ps (`rst_n`) in shift mode | slack |
+| placed cells | at most 85,000 / 95,000 | 83,478 | 86,575 | placement, `scripts/check_slvt.py` |
+| static IR drop | at most 2.5% (limit 3%) | 1.46% | 1.27% | ir |
+| spare cells | 0.5% to 1.5% of the placed cells | 800 in 50 groups, 0.98% | 800 in 50 groups, 0.99% | `make check-floorplan` |
+| SLVT share | at most 35% | 0% (LVT 17.9%) | 0% (LVT 23.3%) | `scripts/check_slvt.py` |
 | bench on the RTL, gate-level bench | every run passes | 12 of 12, 24 of 24 | 12 of 12, 24 of 24 | bench, gatesim |
 | coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 100%, 100%; 30 of 30, 17 of 20 | 100%, 100%; 30 of 30, 17 of 20 | coverage, mutants |
 | drop-in | LEF and feeds equal to the 1.06 GHz grade's | reference | equal | `make drop-in` |
-| SRAM clock offset at FF | at least 40 ps | 61.2 ps | 58.1 ps | `make clock-report` |
-| hold buffers on scan links | at most half of 1.0's 5,416 | 39 | 72 | `make hold-buffers` |
-| scan | 8 chains, shift through all | 22,188 flops in 8 chains | the same | `make scan-shift` |
-| no input transfer at an edge with `rst_n` low | none | a quad is taken at the first edge | the same | `make reset-entry`, listed |
+| SRAM clock offset at FF | at least 40 ps | 57.0 ps | 53.2 ps | `make clock-report` |
+| hold buffers on scan links | at most half of 1.0's 5,416 | 56 | 47 | `make hold-buffers` |
+| scan | 8 chains, shift through all | 22,190 flops in 8 chains | the same | `make scan-shift` |
+| no transfer at an edge at which the logic behind the port is in reset | none | none in 48 swept resets and every other reset of the runs | the same | bench run `reset_compute`, assertion `no_quad_at_reset` |
 
 ## Open
 
 `signoff/pending` lists the known misses. Sign-off reports a listed item as
 open, not failed, and `--release` admits none.
 
-- `reset-entry`: when `rst_n` falls between two edges while `in_ready` is
-  high, the registered `in_ready` is still high at the next edge, and the
-  quad taken there is lost with the stripe (interface, Resets). Gating
-  `in_ready` with `rst_n` needs a pin-to-pin path inside the port budgets,
-  which leave 42 ps at 943 ps and -68 ps at 833 ps before any gate, and in
-  a trial such a gate missed setup by 78.6 and 220.2 ps after routing (run
-  t16a, review case F-4). Keeping the quad through the reset instead needs
-  a register that is unknown after power-up. The bench's `reset_entry`
-  test, outside the twelve sign-off runs, fails at both periods.
 - `model-stripe`: at `filter_k` = 7 no overlap hides the row filter's
   restart (specification, Stripes and overlap). It is a key of the
   project's own that sign-off does not judge.
@@ -77,11 +70,13 @@ open, not failed, and `--release` admits none.
   register needs new base layers (specification, Spare cells). The
   floorplan check looks for spares on clock and scan nets only in the
   placed DEF, and only at their own pins.
-- The spare-cell script drops a focus group that falls inside a macro, and
-  the input unit's cursor registers were placed in the macro channel band
-  in these layouts: the 1.06 GHz grade has 768 spare cells in 48 groups and
-  the 1.2 GHz grade 784 in 49, against the plan's 800 in 50 (specification,
-  Spare cells). The 0.5% to 1.5% target is met.
+- The spare-cell script drops a focus group that falls inside a macro. In
+  release 1.6 two groups were dropped that way. Both layouts of `4979009`
+  place all 50 groups, but nothing keeps the input unit's cursor
+  registers, which the groups follow, out of the macro channel band.
+- The windows of the bench assume `rst_n` low for at least two edges, and
+  the assertion `no_quad_at_reset` acts on the RTL only: the gate-level
+  runs check the reset edges at the pins.
 - The bench's random-gap source and the every-third-cycle source drop
   `in_valid` before a transfer, which the interface no longer allows a
   source to do. The runs pass with it, but they test beyond the rule.
@@ -117,7 +112,6 @@ files it reads changes, not their dates.
 | `SIGNOFF_FLAGS=--release` or `--record` | sign-off with the release bars, or writing `runs/signoff.csv` |
 | `make views` | the hand-off views (`doc/integration.rst`) |
 | `make spares-test` | the floorplan check seen to fail on spares planted on `clk` and a scan link |
-| `make reset-entry` | the bench's `reset_entry` test at both periods, a listed miss |
 | `make layout-picture` | the plan of the final DEF |
 | `make scan-shift`, `reset-xprop`, `clock-report`, `hold-buffers` | own checks, run by `make signoff` |
 | `make ring-reset-periods` | the ring reset run at eight periods from 800 to 1000 ps |
