@@ -97,7 +97,7 @@ signoff/reef_hdrm.toml -D targets=placement --only
 lock,design,bench,mutants,coverage,placement,goals` on the detailed
 placement. It then checks `design_fast.json` and the fast configuration,
 tests the drop-in check on a fixture, and places the 1.2 GHz grade for its
-early sign-off. It took 9 minutes 43 s on a clean clone of `e556fe7` with
+early sign-off. It took 9 minutes 53 s on a clean clone of `a260bd0` with
 an empty HOME.
 
 With `GRADE` unset the 1.06 GHz grade is built in `build/reef_hdrm`, and
