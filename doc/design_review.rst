@@ -454,7 +454,9 @@ test has not run yet says so.
      - Two clocked flops in the reset synchronizer order the reset.
        ``in_ready`` and ``out_valid`` take it one edge before the logic
        behind them and leave it at the same edge, so they are low at
-       every edge at which that logic acts on the reset.
+       every edge at which that logic acts on the reset, given that
+       ``rst_n`` stays high for eight cycles after it rises (interface,
+       Resets).
      - Assertion ``no_quad_at_reset`` in ``hdrm_input`` in every RTL run.
        Bench run ``reset_compute`` (reset sweep). Fault
        ``ready_reset_with_logic``.

@@ -304,8 +304,9 @@ Resets
 
 Each domain has its own reset synchronizer, so ``rst_n`` and ``ring_rst_n``
 can come straight from the chip's reset tree, and either may be asserted
-alone at any time. All other flops reset synchronously, so each clock must
-run while its reset is low.
+alone at any time, but once ``rst_n`` rises it must stay high for at least
+eight ``clk`` cycles before it falls again (interface, Resets). All other
+flops reset synchronously, so each clock must run while its reset is low.
 
 - A compute reset is sampled at a rising edge of ``clk`` no later than the
   third after ``rst_n`` falls. ``in_ready`` and ``out_valid`` take it at
@@ -315,7 +316,9 @@ run while its reset is low.
   those two edges is lost with the stripe in progress, and an output quad
   taken there is whole. A source therefore restarts the interrupted stripe,
   or the frame, after the reset. The reset ends on the fourth rising edge
-  after ``rst_n`` rises, and the first transfer can complete at the fifth.
+  after ``rst_n`` rises in a zero-delay simulation and no later than the
+  seventh in the layouts, and the first transfer can complete at the edge
+  after that.
   The pipeline is cleared whatever ``out_ready`` does. The shadow set keeps
   its value, and a pending commit stays pending.
 - A ring reset stops forwarding at once and decoding after its first rising

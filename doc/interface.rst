@@ -382,7 +382,9 @@ set them. A status write is not refused while a commit is pending.
 Resets
 ------
 
-Each domain has its own reset, and either may be asserted alone at any time.
+Each domain has its own reset, and either may be asserted alone at any time,
+but once ``rst_n`` rises it must stay high for at least eight ``clk`` cycles
+before it falls again.
 
 Compute reset (``rst_n`` low): the pipeline, the input buffer, the output register, the stripe
 state and the ``clk`` side of the commit handshake are cleared. The fall of
@@ -407,15 +409,29 @@ is the first edge with ``rst_n`` low. The reset then acts in a fixed order:
      - ``in_ready`` and ``out_valid`` are low, and the logic behind them is
        in reset.
 
-No quad is therefore taken at an edge at which the logic behind the port
-acts on the reset. An input quad taken at S or S + 1 is lost with the stripe
-in progress, as is every quad in flight. An output quad taken at S or S + 1
-is whole and correct. The reset ends for the ports and the logic together on
-the fourth rising edge after ``rst_n`` rises, and the first transfer can
-complete at the fifth. The first quad accepted after the reset starts a new
+No quad is therefore taken at an edge at which the logic behind the port acts
+on the reset. An input quad taken at S or S + 1 is lost with the stripe in
+progress, as is every quad in flight. An output quad taken at S or S + 1 is
+whole and correct. The reset ends for the ports and the logic together on the
+fourth rising edge after ``rst_n`` rises in a zero-delay simulation, and no
+later than the seventh in the layouts (below). The first transfer can complete
+at the edge after that. The first quad accepted after the reset starts a new
 stripe. The shadow set keeps its value. A pending commit stays pending and
 completes at the next stripe with ``in_sof``. The reset acts whatever
 ``out_ready`` is, because every clock gate is enabled while it is asserted.
+
+The eight cycles cover the release. The rise of ``rst_n`` reaches the
+synchronizer by the third rising edge of ``clk`` after it, since its path is
+bounded as the fall's is, and the synchronizer's first flop may take it one
+edge later, at the fourth. The two stages that end the synchronizer and order
+the reset (specification, Clocks and resets) take the rise two edges after
+that flop, so by the sixth edge at 943 ps and at 833 ps, and the reset ends at
+the seventh. Up to the sixth edge both stages sample the synchronizer's
+output, so a new fall that reached the logic's stage before that edge and the
+ports' stage after it would release ``in_ready`` and ``out_valid`` for one
+cycle while the logic behind them takes the reset again. A fall seven cycles
+after the rise comes after the sixth edge whatever its route, and the eighth
+cycle is margin.
 
 Ring reset (``ring_rst_n`` low): nothing is forwarded while it lasts, and
 nothing is decoded after its first rising edge of ``ring_clk``. A write whose
