@@ -121,3 +121,23 @@ ring-reset-periods: $(RING_RESET_DESIGN) $(CELL_LIST) tb/reef_hdrm_tb.sv
 	done; \
 	test $$failed = 0 || { echo "FAIL ring reset: a period failed"; exit 1; }; \
 	echo "PASS ring reset at every period"
+
+# RESET RELEASE
+# The release study of the clk reset synchronizer (runs/reset_release.rst):
+# the model of rtl/hdrm_reset_sync.v with routed nets that
+# scripts/reset_release_model.py writes, swept over the time from the rise
+# of rst_n to a new fall and over the skew between the routes to the two
+# order stages, at 943 and 833 ps. It fails on a fault edge at a gap of
+# RESET_RELEASE_LIMIT clk cycles or more (the interface's limit), or if no
+# sweep finds one at all.
+RESET_RELEASE_DIR ?= $(CHECKS_DIR)/reset_release
+RESET_RELEASE_LIMIT ?= 8
+.PHONY: reset-release
+reset-release: rtl/hdrm_reset_sync.v scripts/reset_release_model.py tests/reset_release/reset_release_tb.sv $(CELL_LIST)
+	rm -rf $(RESET_RELEASE_DIR)
+	mkdir -p $(RESET_RELEASE_DIR)
+	$(PYTHON) scripts/reset_release_model.py --rtl rtl/hdrm_reset_sync.v --out $(RESET_RELEASE_DIR)/model.v
+	$(SIM_TOOL) sim $(SIM_OPTIONS) -f $(CELL_LIST) $(RESET_RELEASE_DIR)/model.v tests/reset_release/reset_release_tb.sv \
+	    --top reset_release_tb +limit_cycles=$(RESET_RELEASE_LIMIT) > $(RESET_RELEASE_DIR)/run.log 2>&1; \
+	    status=$$?; grep -E "^(routes:|falls, |gaps, )" $(RESET_RELEASE_DIR)/run.log; (exit $$status); \
+	    $(call check_result,$(RESET_RELEASE_DIR)/run.log,reset release)
