@@ -214,7 +214,7 @@ spares-test: $(PLACED_DEF) $(FLOORPLAN_DEF) scripts/check_floorplan.py tests/spa
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-ci-flow: check-placed check-floorplan spares-test early equivalence
+ci-flow: check-placed check-floorplan spares-test early equivalence reset-release
 
 ci-signoff: $(CI_DEF)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(CI_SIGNOFF_BUILD) -D targets=placement --only lock,design,bench,mutants,coverage,placement,goals
