@@ -322,6 +322,17 @@ fired 26 times in ``reset_compute``. Sign-off plants the fault
 fail ``reset_compute``. The windows assume ``rst_n`` low for at least two
 edges, which every test keeps, and the sweep runs one seed.
 
+The release of the reset is studied apart from the bench. In a zero-delay
+run both order stages of the synchronizer take the release from the same
+value at the same edge, so a new fall of ``rst_n`` soon after the rise
+cannot show what different routes to the two stages do. ``make
+reset-release`` runs a model of ``hdrm_reset_sync`` with delays on those
+routes and on ``rst_n`` in a bench of its own
+(``tests/reset_release/reset_release_tb.sv``). It fails if a fall at eight
+``clk`` cycles or more after the rise (interface, Resets) releases
+``in_ready`` while the logic takes the reset, and if no sweep with the
+longer route to ``port_stage`` finds the case at all. ``make ci`` runs it.
+
 ECO 1
 -----
 

@@ -919,3 +919,15 @@ is in the file named in the last column.
      - 0 (router and deck)
      - 86,575 cells, 108.53 mW
      - ``reset_order.rst``
+   * - r18a
+     - ``4979009``
+     - reset release study (``make reset-release``) on the routed model of
+       the ``clk`` reset synchronizer: longest rise-to-fall gap with a
+       fault edge 5.60 cycles, under the interface's eight
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_release.rst``

@@ -49,6 +49,7 @@ pins and the SRAM power are estimates. Release 1.6's figures are in
 | hold buffers on scan links | at most half of 1.0's 5,416 | 56 | 47 | `make hold-buffers` |
 | scan | 8 chains, shift through all | 22,190 flops in 8 chains | the same | `make scan-shift` |
 | no transfer at an edge at which the logic behind the port is in reset | none | none in 48 swept resets and every other reset of the runs | the same | bench run `reset_compute`, assertion `no_quad_at_reset` |
+| a new fall of `rst_n` that releases the ports alone | none at 8 cycles or more after the rise | none; the longest gap that does is 5.60 cycles at 943 ps | 5.54 cycles at 833 ps | `make reset-release` (run r18a) |
 
 ## Open
 
@@ -77,6 +78,12 @@ open, not failed, and `--release` admits none.
 - The windows of the bench assume `rst_n` low for at least two edges, and
   the assertion `no_quad_at_reset` acts on the RTL only: the gate-level
   runs check the reset edges at the pins.
+- A new fall of `rst_n` less than eight `clk` cycles after it rose is
+  outside the interface (Resets): at the edge at which the two order stages
+  take the release, both sample the synchronizer, and no constraint relates
+  their routes. The limit rests on a count of edges and on the RTL model of
+  run r18a (`runs/reset_release.rst`); neither layout's routes to the two
+  stages were measured.
 - The bench's random-gap source and the every-third-cycle source drop
   `in_valid` before a transfer, which the interface no longer allows a
   source to do. The runs pass with it, but they test beyond the rule.
@@ -95,7 +102,8 @@ on planted spares, proves the placed netlist equal to
 the RTL, and runs the early sign-off on the placement and `signoff run
 signoff/reef_hdrm.toml -D targets=placement --only
 lock,design,bench,mutants,coverage,placement,goals` on the detailed
-placement. It then checks `design_fast.json` and the fast configuration,
+placement, and runs the reset release study (`make reset-release`). It
+then checks `design_fast.json` and the fast configuration,
 tests the drop-in check on a fixture, and places the 1.2 GHz grade for its
 early sign-off. It took 9 minutes 53 s on a clean clone of `a260bd0` with
 an empty HOME.
@@ -115,6 +123,7 @@ files it reads changes, not their dates.
 | `make layout-picture` | the plan of the final DEF |
 | `make scan-shift`, `reset-xprop`, `clock-report`, `hold-buffers` | own checks, run by `make signoff` |
 | `make ring-reset-periods` | the ring reset run at eight periods from 800 to 1000 ps |
+| `make reset-release` | the reset release study on a routed model of the `clk` reset synchronizer (`RESET_RELEASE_LIMIT`, 8 cycles) |
 | `make path-classes`, `flop-table` | setup paths by cause, flops by clock gate |
 
 The project needs the sign-off command `signoff`, and only its SIGNOFF PASS
