@@ -931,3 +931,15 @@ is in the file named in the last column.
      -
      -
      - ``reset_release.rst``
+   * - rel17
+     - ``4979009``
+     - release run of ``7daf1b9`` from a clean clone: SIGNOFF PASS on both
+       grades, every recorded figure equal to ``runs/signoff.csv``, both
+       layout pictures byte for byte those of t17a
+     - +33.8 and +22.2 (sign-off)
+     - 0
+     - +14.1 and +14.2 at FF
+     -
+     - 0 (router and deck)
+     - 83,478 and 86,575 cells
+     - ``release_1_7.rst``

@@ -20,19 +20,20 @@ unit. The 1.2 GHz grade is in `runs/layout_fast.png`.
 
 ## Targets and results
 
-Release 1.6 is commit `e556fe7` (`runs/release_1_6.rst`). Since then the
-compute reset reaches `in_ready` and `out_valid` one edge before the logic
-behind them, and both grades were laid out again from RTL `4979009`
-(`runs/reset_order.rst`). The figures below come from the whole sign-off
-runs s17a (1.06 GHz) and s17b (1.2 GHz) of those layouts, and from the own
-checks that `make signoff-grade` ran after them. No release run has been
-made of this RTL yet. The SRAM views are typical only, so slacks at SRAM
-pins and the SRAM power are estimates. Release 1.6's figures are in
-`runs/release_1_6.rst`.
+Release 1.7 is commit `7daf1b9` (`runs/release_1_7.rst`). It holds the
+layouts of RTL `4979009`, in which the compute reset reaches `in_ready` and
+`out_valid` one edge before the logic behind them (`runs/reset_order.rst`),
+and the interface's limit on a new fall of `rst_n`
+(`runs/reset_release.rst`). The figures below come from the whole sign-off
+runs s17a (1.06 GHz) and s17b (1.2 GHz) of those layouts and from the own
+checks that `make signoff-grade` ran after them; the release run rel17, on
+a clean clone of `7daf1b9`, passed both grades with the same figures. The
+reset release row comes from run r18a at `1a5fc40`. The SRAM views are
+typical only, so slacks at SRAM pins and the SRAM power are estimates.
 
 | target | goal (943 ps / 833 ps) | 1.06 GHz grade | 1.2 GHz grade | source |
 | --- | --- | --- | --- | --- |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | s17a, s17b |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | s17a, s17b; release run rel17 |
 | throughput with ready held high | at least 0.47 at two lanes | 0.5000, 0.5001 at W = 64, 0.5010 at W = 16 | 0.5000, 0.5001 at W = 64, 0.5010 at W = 16 | `bench_throughput`, `_w64`, `_w16` |
 | stall bound | `in_ready` low at most 3 cycles after `out_ready` falls | 1 cycle | 1 cycle | `bench_stall_cycles` |
 | power on the workload at TT | at most 100 mW / 112 mW | 94.47 mW | 108.53 mW | power |
@@ -150,6 +151,7 @@ SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder.
 | 1.4 | `d6c2085` | ring reset run independent of the clock ratio | SIGNOFF PASS, both grades | `runs/release_1_4.rst` |
 | 1.5 | `a09a793` | spare cells in both grades, ECO 1 by metal alone | not made; the 1.06 GHz base passed (run s15h) | `runs/release_1_5.rst` |
 | 1.6 | `e556fe7` | the input front end mended, both grades laid out again, ECO 1 left at 1.5 | SIGNOFF PASS, both grades | `runs/release_1_6.rst` |
+| 1.7 | `7daf1b9` | the compute reset ordered (RTL `4979009`), both grades laid out again, the limit on a new fall of `rst_n` | SIGNOFF PASS, both grades | `runs/release_1_7.rst` |
 
 `runs/README.rst` tables every run that decided something.
 
