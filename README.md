@@ -106,8 +106,8 @@ lock,design,bench,mutants,coverage,placement,goals` on the detailed
 placement, and runs the reset release study (`make reset-release`). It
 then checks `design_fast.json` and the fast configuration,
 tests the drop-in check on a fixture, and places the 1.2 GHz grade for its
-early sign-off. It took 9 minutes 53 s on a clean clone of `a260bd0` with
-an empty HOME.
+early sign-off. It took 19 minutes 42 s on a clean clone of `4e2ff26` with an
+empty HOME.
 
 With `GRADE` unset the 1.06 GHz grade is built in `build/reef_hdrm`, and
 with `GRADE=fast` the 1.2 GHz grade in `build/reef_hdrm_fast` (settings in
